@@ -1,0 +1,238 @@
+colonia-qrd specification
+=========================
+
+colonia-qrd keeps a QR factor of the background covariance of the last 256 pixels of an imager line stream and runs
+the adaptive coherence estimator (ACE) on every pixel. Each pixel has N binned bands (N = 48 as built). For every
+pixel the block
+
+- folds the new pixel x into the upper-triangular factor R by Givens rotations (update),
+- removes the pixel y that leaves the 256-pixel window by hyperbolic rotations (downdate),
+- solves R^T z = x and R^T w = s by forward substitution, s being the target signature,
+- reports w.z, z.z and w.w and the decision (w.z)^2 >= tau (w.w)(z.z).
+
+The block runs at 1.024 GHz (976 ps) in ASAP7 and takes one pixel every 960 cycles, sustained. It is built as eight
+copies of the hardened rotation tile `qrd_tile` and the top `colonia_qrd`, which holds the spine logic, the 14
+SRAMs and the tiles. The ports, registers and result fields are in the colonia-qrd interface manual.
+
+Sizes
+-----
+
+=============================== ================================ ===========================================
+item                            value                            note
+=============================== ================================ ===========================================
+band count N                    48                               parameter `BANDS`, 40 to 52
+tiles                           8                                column j of R in tile j mod 8
+column slots a tile C           ceil(N/8)                        6 at N = 48, 7 at N = 49 to 52
+pixel contexts                  3                                parameter `CONTEXTS`
+slot length P                   960 cycles                       parameter `SLOT_CYCLES`
+step length S                   45 cycles                        parameter `STEP_CYCLES`
+lane latency L                  18 cycles                        issue to result in the register file
+window                          256 pixels of N x 16 bits        six 256 x 128 SRAMs, seventh above N = 48
+factor entry                    32 bits, 16 fraction bits        signed, in the factor banks
+lane word                       36 bits, 18 fraction bits        signed
+=============================== ================================ ===========================================
+
+Arithmetic
+----------
+
+This section defines every result bit. The reference model (model/qrd_model.py) implements it, and the RTL matches
+the model bit for bit. `>>>` is an arithmetic shift right, which truncates towards minus infinity. `sat36(v)`
+clamps v to [-2^35, 2^35 - 1], `sat32` and `sat16` likewise.
+
+Scaling
+~~~~~~~
+
+A band count p (unsigned 16 bits) enters the lane as p x 2^-6, which the lane word holds exactly as the integer
+p << 12. The signature is scaled the same way. The largest value is then 1,024, a column norm over 256 pixels stays
+below 16,384, and with d0 at most 28,000 every diagonal entry stays below 2^15.
+
+A factor entry e (32 bits, 16 fraction bits) enters the lane as e << 2. A lane word v leaves for the bank as
+`sat32(round(v / 4))`, where the rounding is half away from zero: `(v + 2) >>> 2` for v >= 0 and
+`-((-v + 2) >>> 2)` for v < 0.
+
+CORDIC lane
+~~~~~~~~~~~
+
+Every mode runs 24 iterations with the shift sequences
+
+=========== =================================================================
+mode        shifts s_0 to s_23
+=========== =================================================================
+circular    0, 1, 2, ..., 23
+hyperbolic  1, 2, 3, 4, 4, 5, ..., 13, 13, 14, ..., 22 (4 and 13 repeated)
+linear      0, 1, 2, ..., 23
+=========== =================================================================
+
+Iteration n takes (X, Y) to (X', Y') with shift s = s_n and direction bit d_n:
+
+=========== ========================= ========================= =========================
+mode        d_n = 1                   d_n = 0                   vectoring d_n
+=========== ========================= ========================= =========================
+circular    X + (Y>>>s), Y - (X>>>s)  X - (Y>>>s), Y + (X>>>s)  Y >= 0
+hyperbolic  X - (Y>>>s), Y - (X>>>s)  X + (Y>>>s), Y + (X>>>s)  Y >= 0
+linear      X, Y - (X>>>s)            X, Y + (X>>>s)            Y >= 0
+=========== ========================= ========================= =========================
+
+Both shifts of one iteration read the values from before it. In vectoring mode d_n follows from Y; in rotation
+mode it is taken from a broadcast. No intermediate value leaves the 36-bit range for operands within the stated
+ranges, so the iterations do not saturate.
+
+Gain compensation multiplies a result by a 26-bit constant: `sat36((v * G) >>> 25)`, with Gc = 20,376,027 for
+circular results and Gh = 40,516,878 for hyperbolic results (round(2^25/K) for the gains
+K = 1.64676025812 and 0.82815936096 of the sequences above).
+
+Lane operations:
+
+- Circular vectoring (update, diagonal tile). X = R[k][k], Y = x[k]. The result R'[k][k] = comp_c(X_24) is kept as
+  a lane word; d_0 to d_23 are broadcast.
+- Circular rotation (update, other columns j > k). X = R[k][j] from the bank, Y = x[j]. R'[k][j] = comp_c(X_24) and
+  x'[j] = comp_c(Y_24), both kept as lane words.
+- Hyperbolic vectoring (downdate, diagonal tile). X = R'[k][k], Y = y[k]. With U = X + Y and V = X - Y, the row
+  faults if U <= 0 or V <= 0 (then X <= |Y|). A faulting row, and every row of a pixel that is not downdated, is
+  skipped: R''[k][k] = X and the broadcast carries skip = 1 (and fault = 1 for a fault). Otherwise the pre-rotation
+  shift is m = max(0, (bl(U) - bl(V)) >> 1), bl being the bit length of a positive number, m at most 31. The
+  pre-rotated pair is U' = U >>> m and V' = sat36(V << m), the iterations start from X_0 = (U' + V') >>> 1 and
+  Y_0 = (U' - V') >>> 1, and R''[k][k] = comp_h(X_24). m and d_0 to d_23 are broadcast.
+- Hyperbolic rotation (downdate, other columns). X = R'[k][j], Y = y[j]. With skip, R''[k][j] = X and y[j] is kept.
+  Otherwise U, V, U', V', X_0 and Y_0 are formed as above with the broadcast m (U and V may have any sign here),
+  R''[k][j] = comp_h(X_24) and y'[j] = comp_h(Y_24).
+- Reciprocal (linear vectoring, diagonal tile, after the hyperbolic vectoring). X = max(R''[k][k], 1), taken as the
+  lane word before write-back rounding, with its leading one at bit p. X is normalized to Xn = X << (34 - p), and the iterations run from (Xn, 2^34). The reciprocal word
+  is {2'b00, p[5:0], q[23:0]} with q = 2 D - (2^24 - 1), where D is the direction bits read as a binary number with
+  d_0 as its most significant bit. q x 2^-23 approximates 2^34 / Xn.
+
+Every R'' entry is written back to the bank as `sat32(round(v / 4))`. The diagonal's reciprocal word goes to the
+bank's spare word for that column.
+
+Multiplier
+~~~~~~~~~~
+
+Each tile has one signed 36 x 36 multiplier with a shift and an adder behind it, and a latency M of 4 cycles from
+issue to result. Its operations:
+
+- z[k] = sat36((b[k] * q) >>> (p + 5)) and w[k] = sat36((c[k] * q) >>> (p + 5)), on the diagonal tile, with p and q
+  from the reciprocal word of column k as read back from the bank.
+- Forward step for column j > k: b[j] = sat36(b[j] - ((e * z[k]) >>> 16)) and c[j] = sat36(c[j] - ((e * w[k]) >>> 16)),
+  with e = R''[k][j] as written to the bank (32 bits).
+- Accumulation on the diagonal tile: A_wz += (w[k] * z[k]) >>> 16, A_zz += (z[k] * z[k]) >>> 16,
+  A_ww += (w[k] * w[k]) >>> 16, in 64-bit accumulators (20 fraction bits), which cannot overflow.
+
+b and c start each pixel as x and s.
+
+Score
+~~~~~
+
+The reduction tree adds the eight tiles' accumulators of a context exactly. With the sums A_wz, A_zz and A_ww and
+tau (16 bits, 16 fraction bits), the pixel is a target when A_wz^2 x 2^16 >= tau x A_ww x A_zz, computed exactly in
+integers.
+
+Schedule
+--------
+
+Pixel slots and contexts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot counter divides time into slots of P = 960 cycles, from the end of the core reset. A pixel starts at a slot
+boundary if a complete pixel is staged, the factor is initialized, no start is pending, and the result queue has
+room for it and every pixel in flight. A pixel started in slot number q uses context q mod 3. A pixel takes
+(N + 4) S + 30 cycles (2,370 at N = 48, 2,550 at N = 52), less than 3P, so its context is free again when slot
+q + 3 begins.
+
+Steps
+~~~~~
+
+A pixel's life is a sequence of steps of S = 45 cycles from its slot boundary: LOAD (step -1), steps 0 to N + 1, and
+REDUCE. The scheduler sends each tile a command for each step, which is in the tile's command input register in the
+cycle before the step's offset 0. An operation issued at offset n has its operands in the lane or multiplier operand
+register in that cycle. In step s:
+
+- update of row s (s < N): the diagonal tile s mod 8 issues the circular vectoring at offset 0;
+- downdate of row s - 1 (1 <= s <= N): the diagonal tile (s - 1) mod 8 issues the hyperbolic vectoring at offset 1,
+  and its reciprocal at offset 19, as soon as R''[s-1][s-1] is in its register file;
+- forward step of row s - 2 (2 <= s <= N + 1): the diagonal tile (s - 2) mod 8 issues z at offset 4 and w at
+  offset 5 on the multiplier, and broadcasts them together when both are done;
+- every tile reads the factor row s + 1 it holds (entries R[s+1][j], j >= s + 1) into its register file.
+
+A broadcast that reaches a tile queues that tile's work for the row: circular rotations of its columns j > k,
+hyperbolic rotations of its columns j > k, or forward steps of its columns j > k and, on the diagonal tile, the three
+accumulations. Queued work issues in arrival order, the next column (j = k + 1) of a row first, one lane operation
+and one multiplier operation a cycle, and gives way to the fixed-offset operations above. Bank accesses go in the
+order: reciprocal write, reciprocal read, write-backs, row reads.
+
+Because contexts start P = 21 S + 15 cycles apart, the fixed-offset operations of the three contexts fall on
+distinct cycles modulo S (offsets 0, 1, 4, 5, 19 and those plus 15 and 30), so they never meet in a lane, on the
+multiplier or on the broadcast.
+
+Recurrences and budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The update's recurrence is: vectoring issue (offset 0), direction bits in the tile's broadcast register at offset
+15, in every tile's broadcast input register at offset 17, rotation of column s + 1 issued at offset 18 and its
+x[s+1] in the register file at offset 36, before the next vectoring at offset 45. The downdate runs one cycle later.
+The reciprocal of R''[s-1][s-1] is issued at offset 19 and ready at 37, written to the bank at 37 and read back into
+the tile's input register by 42, before z needs it at offset 49.
+
+The broadcast from the diagonal tile's output register to every tile's input register takes 2 cycles, and an operand
+is in the lane or multiplier operand register the cycle after: 3 cycles in all. A factor bank read takes 5 cycles
+(tile address register, SRAM, top read register, tile input register, operand register). Both are checked by
+assertions in the testbench.
+
+Row hazard: the next pixel reads row k in its step k - 1, at least P - 2S - 60 = 810 cycles after this pixel
+wrote it back.
+
+The schedule simulation in the reference model (model/schedule.py) replays this schedule cycle by cycle for
+N = 40 to 52, checks every lane, multiplier, bank and broadcast slot, the register-file and accumulator use of each
+context, the recurrences and the row hazard, and prints the latency and cycles a pixel.
+
+Tile
+----
+
+The tile holds columns j = t + 8i (slot i = 0 to C - 1, while j < N) of its index t.
+
+- CORDIC lane: operand register, two pre-rotation stages, twelve iteration stages of two iterations, two gain
+  stages and the result register. The direction bits of a vectoring are in the broadcast output register 15
+  cycles after issue.
+- Register file, for each context and slot: x, y, b and c (lane words); the prefetched factor row R (32 bits, two
+  rows); the updated row R' (lane words, two rows); the downdated row R'' (32 bits, two rows); and the diagonal
+  values of the row in flight. Every entry has a valid bit, and use of an invalid entry fires an assertion.
+- Multiplier with three 64-bit accumulators and a fault bit for each context.
+- Lane controller: decodes commands and broadcasts into lane, multiplier and bank operations as in Schedule, keeps
+  the queue of broadcast work, and drives the bank port.
+
+Bank map of tile t, column slot i (column j = t + 8i): entry R[k][j] is at address base_i + k, with
+base_i = i (t + 1) + 4 i (i - 1), and the reciprocal of R[j][j] is at address 255 - i. At N = 52 tile 3 uses 196
+entry words and 7 spare words.
+
+INIT writes all 256 words of the bank: d0 (from `opi_data`, entry format) at the diagonal addresses base_i + j,
+and 0 elsewhere. It takes 256 cycles.
+
+Top
+---
+
+- Pixel feeder: AXI4-Stream slave, staging register of N x 16 bits, framing checks, window address (pixel index
+  mod 256) and fill count. The first 256 pixels after a start are not downdated (`warm`).
+- Window store: `qrd_window_ram` wrappers around six `fakeram_256x128` (macro m holds bands 8m to 8m + 7, band 8m + i
+  in bits [16i+15:16i]). At the LOAD step the leaving pixel is read, macro by macro, before the new pixel is written.
+- Factor banks: `qrd_factor_ram` wrappers around eight `fakeram7_256x32`, bank t served by tile t only. Each read is
+  registered in the top.
+- Central network: the operand rotator (puts x, y and s of column slot i, bands t + 8i, on tile t's operand channel
+  during LOAD, and d0 during INIT), the broadcast register (takes the one valid `bco_` of the cycle and drives
+  `bci_` of all eight tiles), and the reduction tree (adds the eight tiles' `red_` sums and ORs their fault bits).
+- Pass scheduler: slot counter, context steps and commands, start and INIT sequencing.
+- Score unit: tau of each context, the ACE decision, result formatting, and the four-entry result queue.
+- APB registers and the commit transfer: working set, committed set, and a toggle handshake that moves the
+  committed set into the core (the set is held stable until the core acknowledges).
+- Reset synchronizers (`qrd_reset_sync`), a bit synchronizer (`qrd_sync_bit`) and clock gates (`qrd_clock_gate`),
+  each a wrapper.
+
+Clocks, resets and modes
+------------------------
+
+The clocks, resets and their minimum lengths are in the interface manual, section Resets. Every clock gate is an
+ICG cell inside `qrd_clock_gate`, with its test enable on `scan_en`, and its enable forced high while the domain's
+reset is asserted, so that every gated flip-flop sees the synchronous reset. Port registers and reset
+synchronizers are on ungated clocks.
+
+In mode `func` both clocks run at their periods with `scan_en` = 0 and `test_mode` = 0. In mode `shift` both run at
+100 MHz with `scan_en` = 1. Full scan, with chains inside a partition and a clock domain: two a tile, two core chains
+and one APB chain in the top, 19 in all.
