@@ -1,0 +1,8 @@
+create_clock -name clk -period 976 [get_ports clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+
+# Scan shift and test mode are off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+# test_mode forces the clock gates open and takes the resets from their pins, so it is held low
+# to time the gated clocks and the synchronized resets as they run.
+set_case_analysis 0 [get_ports test_mode]
