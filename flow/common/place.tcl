@@ -1,0 +1,39 @@
+source flow/common/open.tcl
+
+set block [ord::get_db_block]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* TAPCELL*}
+
+# global placement, then the chains by location
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+source flow/common/scan_stitch.tcl
+
+# port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+
+# setup repair at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# figures
+report_units
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 3
+set vt_count [dict create]
+foreach inst [$block getInsts] {
+  regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt
+  if {[info exists vt]} { dict incr vt_count $vt; unset vt }
+}
+puts "cells by threshold: $vt_count"
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,26 @@
+source flow/common/open.tcl
+
+# Every plain flop becomes its scan twin. SDFHxN has the pins of DFFHQNxN plus SE and SI,
+# so the swap keeps every connection. SI stays open until the chains are stitched by location.
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+set unscannable {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential]} continue
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {![$inst swapMaster $twin]} { error "swap of [$inst getName] to [$twin getName] failed" }
+    [$inst findITerm SE] connect $scan_enable
+    incr swapped
+  } elseif {![string match ICG* [$master getName]] && ![string match SDF* [$master getName]]} {
+    lappend unscannable "[$inst getName] ([$master getName])"
+  }
+}
+puts "scan: $swapped flops swapped to SDFH"
+if {[llength $unscannable]} {
+  error "scan: flops without a scan twin: [join [lrange $unscannable 0 19] {, }]"
+}
+
+write_db $::env(STAGE_OUTPUT)

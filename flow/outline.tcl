@@ -1,0 +1,14 @@
+# Block outline numbers that both levels build on. Every x offset that a tile or channel adds is a
+# multiple of the track period (three M7 tracks, four M5 tracks), so the tiles' pins stay on the
+# top's M5 tracks and their straps stay between the reserved M7 tracks.
+set track_period 0.192
+set spine_height 100.44
+set tile_channel 8.64
+set block_margin 1.92
+set tile_utilization 0.58
+set row_height 0.27
+set site_width 0.054
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}

@@ -1,0 +1,19 @@
+export DESIGN_NAME = qrd_tile
+export DESIGN_NICKNAME = qrd_tile
+export PLATFORM = asap7
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/qrd_tile.func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# slow corner, LVT first so that flops and clock buffers are LVT
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+
+# The stock half and full adder map gives slow carry chains at this clock, and the synth command's
+# own ABC pass is skipped because the flow maps once more for delay.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# ABC aims below the period because it sees no wire, scan mux, uncertainty or derate.
+export ABC_CLOCK_PERIOD_IN_PS = 800

@@ -1,0 +1,27 @@
+#!/bin/bash
+# flow/synth.sh LEVEL OUTPUT: ORFS synthesis of one level at the slow corner, netlist copied to OUTPUT.
+set -euo pipefail
+
+level=$1
+output=$2
+work=$(pwd)/build/flow/$level/orfs
+rm -rf "$work"
+mkdir -p "$work"
+
+# sources as the level's design file lists them, less the SRAM models, which synthesis takes as macros
+design=$([ "$level" = colonia_qrd ] && echo design.json || echo "designs/$level.json")
+files=$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/models/")))' "$design")
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command line. DFFHQx4 has no
+# scan twin and would stay out of the chains.
+make --no-print-directory -f "$FLOW_HOME/Makefile" \
+  DESIGN_CONFIG="$(pwd)/flow/$level/config.mk" \
+  WORK_HOME="$work" \
+  PROJECT_DIR="$(pwd)" \
+  RTL_FILES="$(for f in $files; do printf '%s ' "$(pwd)/$f"; done)" \
+  NUM_CORES="$THREADS" \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+  "$work/results/asap7/$level/base/1_2_yosys.v"
+
+cp "$work/results/asap7/$level/base/1_2_yosys.v" "$output"
+cp "$work/reports/asap7/$level/base/synth_stat.txt" "$(dirname "$output")/synth_stat.txt"
