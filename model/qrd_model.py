@@ -32,9 +32,28 @@ INDEX_MODULO = 4096
 RECIPROCAL_ONE = 1 << 34
 
 
+# range events, counted only while tracking is on
+counters = None
+
+
+def track(enabled=True):
+    global counters
+    counters = {"wrap36": 0, "sat36": 0, "sat32": 0, "sat16": 0, "prerotation": 0} if enabled else None
+    return counters
+
+
+def _count(name, v, low, high):
+    if isinstance(v, np.ndarray):
+        counters[name] += int(np.count_nonzero((v > high) | (v < low)))
+    elif v > high or v < low:
+        counters[name] += 1
+
+
 def saturate(v, bits):
     high = (1 << (bits - 1)) - 1
     low = -(1 << (bits - 1))
+    if counters is not None:
+        _count("sat%d" % bits, v, low, high)
     if isinstance(v, np.ndarray):
         return np.clip(v, low, high)
     return min(max(v, low), high)
@@ -54,6 +73,8 @@ def sat16(v):
 
 def wrap36(v):
     # the iteration registers are 36 bits wide, so an out-of-range value wraps instead of clamping
+    if counters is not None:
+        _count("wrap36", v, LANE_MIN, LANE_MAX)
     if isinstance(v, np.ndarray):
         if v.size and (v.max() > LANE_MAX or v.min() < LANE_MIN):
             return ((v + (1 << 35)) & LANE_MASK) - (1 << 35)
@@ -62,6 +83,8 @@ def wrap36(v):
 
 
 def shift_left_sat36(v, m):
+    if counters is not None:
+        _count("prerotation", v, LANE_MIN >> m, LANE_MAX >> m)
     if isinstance(v, np.ndarray):
         return np.where(v > (LANE_MAX >> m), LANE_MAX, np.where(v < (LANE_MIN >> m), LANE_MIN, v << m))
     return sat36(v << m)
@@ -86,7 +109,7 @@ def from_entry(e):
 def to_entry(v):
     if isinstance(v, np.ndarray):
         rounded = np.where(v >= 0, (v + 2) >> 2, -((2 - v) >> 2))
-        return np.clip(rounded, ENTRY_MIN, ENTRY_MAX)
+        return sat32(rounded)
     rounded = (v + 2) >> 2 if v >= 0 else -((-v + 2) >> 2)
     return sat32(rounded)
 
@@ -234,7 +257,7 @@ def fwd(acc, e, zw):
         high = zw >> 18
         low = zw & ((1 << 18) - 1)
         product = e * high * 4 + ((e * low) >> 16)
-        return np.clip(acc - product, LANE_MIN, LANE_MAX)
+        return sat36(acc - product)
     return sat36(int(acc) - ((int(e) * zw) >> PRODUCT_SHIFT))
 
 
