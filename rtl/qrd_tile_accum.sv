@@ -1,0 +1,109 @@
+module qrd_tile_accum #(
+  parameter int CONTEXTS = 3
+) (
+  input  logic        clk,
+  input  logic        accum_clk,
+  input  logic        reset_n,
+
+  input  logic        clear_valid,
+  input  logic [1:0]  clear_ctx,
+  input  logic        fault_valid,
+  input  logic [1:0]  fault_ctx,
+  input  logic        add_valid,
+  input  logic [1:0]  add_ctx,
+  input  logic [1:0]  add_sel,
+  input  logic [63:0] add_data,
+  input  logic        reduce_valid,
+  input  logic [1:0]  reduce_ctx,
+
+  output logic        clock_enable,
+
+  output logic        red_valid,
+  output logic [1:0]  red_ctx,
+  output logic [1:0]  red_sel,
+  output logic [63:0] red_data,
+  output logic        red_fault
+);
+
+  logic [63:0]         sum   [CONTEXTS][3];
+  logic [CONTEXTS-1:0] fault;
+
+  assign clock_enable = clear_valid || fault_valid || add_valid;
+
+  // sums
+  always_ff @(posedge accum_clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int k = 0; k < 3; k++) begin
+        if (clear_valid && int'(clear_ctx) == c)
+          sum[c][k] <= '0;
+        else if (add_valid && int'(add_ctx) == c && int'(add_sel) == k)
+          sum[c][k] <= sum[c][k] + add_data;
+      end
+    end
+  end
+
+  // fault bits
+  always_ff @(posedge accum_clk) begin
+    if (!reset_n)
+      fault <= '0;
+    else
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (fault_valid && int'(fault_ctx) == c)
+          fault[c] <= 1'b1;
+        else if (clear_valid && int'(clear_ctx) == c)
+          fault[c] <= 1'b0;
+      end
+  end
+
+  // reduction beats
+  logic       reduce_busy;
+  logic [1:0] reduce_sel;
+  logic [1:0] reduce_hold;
+  logic       beat_valid;
+  logic [1:0] beat_ctx;
+  logic [1:0] beat_sel;
+
+  assign beat_valid = reduce_valid || reduce_busy;
+  assign beat_ctx   = reduce_busy ? reduce_hold : reduce_ctx;
+  assign beat_sel   = reduce_busy ? reduce_sel : 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reduce_busy <= 1'b0;
+      reduce_sel  <= '0;
+    end else if (reduce_valid && !reduce_busy) begin
+      reduce_busy <= 1'b1;
+      reduce_sel  <= 2'd1;
+    end else if (reduce_busy) begin
+      reduce_busy <= reduce_sel != 2'd2;
+      reduce_sel  <= reduce_sel + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reduce_valid && !reduce_busy)
+      reduce_hold <= reduce_ctx;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      red_valid <= 1'b0;
+      red_fault <= 1'b0;
+    end else begin
+      red_valid <= beat_valid;
+      red_fault <= beat_valid && fault[beat_ctx];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    red_ctx  <= beat_ctx;
+    red_sel  <= beat_sel;
+    red_data <= beat_valid ? sum[beat_ctx][beat_sel] : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n)
+      assert (!(reduce_valid && reduce_busy));
+  end
+
+endmodule

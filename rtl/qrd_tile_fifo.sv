@@ -1,0 +1,51 @@
+module qrd_tile_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] head,
+  output logic             empty
+);
+
+  localparam int PW = $clog2(DEPTH);
+
+  logic [WIDTH-1:0] storage [DEPTH];
+  logic [PW-1:0]    read_ptr;
+  logic [PW-1:0]    write_ptr;
+  logic [PW:0]      count;
+
+  assign head  = storage[read_ptr];
+  assign empty = count == '0;
+
+  always_ff @(posedge clk) begin
+    if (push)
+      storage[write_ptr] <= push_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_ptr  <= '0;
+      write_ptr <= '0;
+      count     <= '0;
+    end else begin
+      if (push)
+        write_ptr <= write_ptr == PW'(DEPTH - 1) ? '0 : write_ptr + 1'b1;
+      if (pop)
+        read_ptr <= read_ptr == PW'(DEPTH - 1) ? '0 : read_ptr + 1'b1;
+      count <= count + (PW+1)'(push) - (PW+1)'(pop);
+    end
+  end
+
+  // overrun and underrun
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(push && !pop && int'(count) == DEPTH));
+      assert (!(pop && empty));
+    end
+  end
+
+endmodule

@@ -1,0 +1,282 @@
+module qrd_tile_regfile #(
+  parameter int SLOTS = 6
+) (
+  input  logic               clk,
+  input  logic               reset_n,
+
+  // pixel operands
+  input  logic               operand_write,
+  input  logic [1:0]         operand_sel,
+  input  logic [2:0]         operand_slot,
+  input  logic [35:0]        operand_data,
+
+  // factor row from the bank
+  input  logic               row_write,
+  input  logic [2:0]         row_slot,
+  input  logic               row_parity,
+  input  logic [31:0]        row_data,
+
+  // lane results
+  input  logic               lane_write,
+  input  logic [2:0]         lane_write_op,
+  input  logic [2:0]         lane_write_slot,
+  input  logic               lane_write_parity,
+  input  logic [35:0]        lane_write_x,
+  input  logic [31:0]        lane_write_entry,
+  input  logic [35:0]        lane_write_y,
+  input  logic               diagonal_write,
+  input  logic [35:0]        diagonal_data,
+
+  // multiplier results
+  input  logic               mult_write,
+  input  logic               mult_write_second,
+  input  logic [2:0]         mult_write_slot,
+  input  logic [35:0]        mult_write_data,
+
+  input  logic               recip_write,
+  input  logic [31:0]        recip_data,
+
+  // lane operands
+  input  logic               lane_read,
+  input  logic [2:0]         lane_read_op,
+  input  logic [2:0]         lane_read_slot,
+  input  logic               lane_read_parity,
+  output logic [35:0]        lane_x,
+  output logic [35:0]        lane_y,
+
+  // multiplier operands
+  input  logic               mult_read,
+  input  logic [2:0]         mult_read_op,
+  input  logic [2:0]         mult_read_slot,
+  input  logic               mult_read_parity,
+  output logic [35:0]        mult_a,
+  output logic [35:0]        mult_acc,
+  output logic [31:0]        mult_recip,
+
+  output logic               clock_enable
+);
+
+  localparam logic [2:0] LANE_CVEC  = 3'd0;
+  localparam logic [2:0] LANE_HVEC  = 3'd1;
+  localparam logic [2:0] LANE_CROT  = 3'd2;
+  localparam logic [2:0] LANE_HROT  = 3'd3;
+  localparam logic [2:0] LANE_RECIP = 3'd4;
+
+  localparam logic [2:0] MULT_FWD_B   = 3'd0;
+  localparam logic [2:0] MULT_FWD_C   = 3'd1;
+  localparam logic [2:0] MULT_SCALE_Z = 3'd2;
+  localparam logic [2:0] MULT_SCALE_W = 3'd3;
+
+  assign clock_enable = operand_write || row_write || lane_write || diagonal_write || mult_write
+                     || recip_write || lane_read || mult_read;
+
+  // storage
+  logic [35:0] x_word     [SLOTS];
+  logic [35:0] y_word     [SLOTS];
+  logic [35:0] b_word     [SLOTS];
+  logic [35:0] c_word     [SLOTS];
+  logic [31:0] row_entry  [SLOTS][2];
+  logic [35:0] updated    [SLOTS][2];
+  logic [31:0] downdated  [SLOTS][2];
+  logic [35:0] diagonal;
+  logic [31:0] recip;
+
+  logic [SLOTS-1:0] x_valid;
+  logic [SLOTS-1:0] y_valid;
+  logic [SLOTS-1:0] b_valid;
+  logic [SLOTS-1:0] c_valid;
+  logic [1:0]       row_valid       [SLOTS];
+  logic [1:0]       updated_valid   [SLOTS];
+  logic [1:0]       downdated_valid [SLOTS];
+  logic             diagonal_valid;
+  logic             recip_valid;
+
+  // write decode
+  logic lane_circular;
+  logic lane_hyperbolic;
+  logic lane_rotation;
+  logic read_circular;
+  logic read_hyperbolic;
+  logic read_recip;
+  logic read_fwd;
+  logic read_b;
+  logic read_c;
+
+  assign lane_circular   = lane_write_op == LANE_CVEC || lane_write_op == LANE_CROT;
+  assign lane_hyperbolic = lane_write_op == LANE_HROT;
+  assign lane_rotation   = lane_write_op == LANE_CROT;
+
+  assign read_circular   = lane_read_op == LANE_CVEC || lane_read_op == LANE_CROT;
+  assign read_hyperbolic = lane_read_op == LANE_HVEC || lane_read_op == LANE_HROT;
+  assign read_recip      = lane_read_op == LANE_RECIP;
+  assign read_fwd        = mult_read_op == MULT_FWD_B || mult_read_op == MULT_FWD_C;
+  assign read_b          = mult_read_op == MULT_FWD_B || mult_read_op == MULT_SCALE_Z;
+  assign read_c          = mult_read_op == MULT_FWD_C || mult_read_op == MULT_SCALE_W;
+
+  // per-entry set and clear strobes
+  logic [SLOTS-1:0] x_load;
+  logic [SLOTS-1:0] y_load;
+  logic [SLOTS-1:0] b_load;
+  logic [SLOTS-1:0] c_load;
+  logic [SLOTS-1:0] x_set;
+  logic [SLOTS-1:0] x_clear;
+  logic [SLOTS-1:0] y_set;
+  logic [SLOTS-1:0] y_clear;
+  logic [SLOTS-1:0] b_set;
+  logic [SLOTS-1:0] b_clear;
+  logic [SLOTS-1:0] c_set;
+  logic [SLOTS-1:0] c_clear;
+  logic [1:0]       row_set         [SLOTS];
+  logic [1:0]       row_clear       [SLOTS];
+  logic [1:0]       updated_set     [SLOTS];
+  logic [1:0]       updated_clear   [SLOTS];
+  logic [1:0]       downdated_set   [SLOTS];
+  logic [1:0]       downdated_clear [SLOTS];
+  logic             diagonal_clear;
+  logic             recip_clear;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      x_load[i] = operand_write && operand_sel == 2'd0 && int'(operand_slot) == i;
+      y_load[i] = operand_write && operand_sel == 2'd1 && int'(operand_slot) == i;
+      b_load[i] = x_load[i];
+      c_load[i] = operand_write && operand_sel == 2'd2 && int'(operand_slot) == i;
+      x_set[i]  = x_load[i] || (lane_write && lane_rotation && int'(lane_write_slot) == i);
+      y_set[i]  = y_load[i] || (lane_write && lane_hyperbolic && int'(lane_write_slot) == i);
+      b_set[i]  = b_load[i] || (mult_write && !mult_write_second && int'(mult_write_slot) == i);
+      c_set[i]  = c_load[i] || (mult_write && mult_write_second && int'(mult_write_slot) == i);
+
+      x_clear[i] = lane_read && read_circular && int'(lane_read_slot) == i;
+      y_clear[i] = lane_read && read_hyperbolic && int'(lane_read_slot) == i;
+      b_clear[i] = mult_read && read_b && int'(mult_read_slot) == i;
+      c_clear[i] = mult_read && read_c && int'(mult_read_slot) == i;
+
+      for (int p = 0; p < 2; p++) begin
+        row_set[i][p]         = row_write && int'(row_slot) == i && int'(row_parity) == p;
+        updated_set[i][p]     = lane_write && lane_circular && int'(lane_write_slot) == i
+                             && int'(lane_write_parity) == p;
+        downdated_set[i][p]   = lane_write && lane_hyperbolic && int'(lane_write_slot) == i
+                             && int'(lane_write_parity) == p;
+        row_clear[i][p]       = x_clear[i] && int'(lane_read_parity) == p;
+        updated_clear[i][p]   = y_clear[i] && int'(lane_read_parity) == p;
+        downdated_clear[i][p] = mult_read && mult_read_op == MULT_FWD_C && int'(mult_read_slot) == i
+                             && int'(mult_read_parity) == p;
+      end
+    end
+  end
+
+  assign diagonal_clear = lane_read && read_recip;
+  assign recip_clear    = mult_read && mult_read_op == MULT_SCALE_W;
+
+  // data
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (x_set[i])
+        x_word[i] <= x_load[i] ? operand_data : lane_write_y;
+      if (y_set[i])
+        y_word[i] <= y_load[i] ? operand_data : lane_write_y;
+      if (b_set[i])
+        b_word[i] <= b_load[i] ? operand_data : mult_write_data;
+      if (c_set[i])
+        c_word[i] <= c_load[i] ? operand_data : mult_write_data;
+      for (int p = 0; p < 2; p++) begin
+        if (row_set[i][p])
+          row_entry[i][p] <= row_data;
+        if (updated_set[i][p])
+          updated[i][p] <= lane_write_x;
+        if (downdated_set[i][p])
+          downdated[i][p] <= lane_write_entry;
+      end
+    end
+    if (diagonal_write)
+      diagonal <= diagonal_data;
+    if (recip_write)
+      recip <= recip_data;
+  end
+
+  // valid bits: a write sets, the consuming read clears
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      x_valid        <= '0;
+      y_valid        <= '0;
+      b_valid        <= '0;
+      c_valid        <= '0;
+      diagonal_valid <= 1'b0;
+      recip_valid    <= 1'b0;
+      for (int i = 0; i < SLOTS; i++) begin
+        row_valid[i]       <= '0;
+        updated_valid[i]   <= '0;
+        downdated_valid[i] <= '0;
+      end
+    end else begin
+      x_valid        <= (x_valid & ~x_clear) | x_set;
+      y_valid        <= (y_valid & ~y_clear) | y_set;
+      b_valid        <= (b_valid & ~b_clear) | b_set;
+      c_valid        <= (c_valid & ~c_clear) | c_set;
+      diagonal_valid <= (diagonal_valid && !diagonal_clear) || diagonal_write;
+      recip_valid    <= (recip_valid && !recip_clear) || recip_write;
+      for (int i = 0; i < SLOTS; i++) begin
+        row_valid[i]       <= (row_valid[i] & ~row_clear[i]) | row_set[i];
+        updated_valid[i]   <= (updated_valid[i] & ~updated_clear[i]) | updated_set[i];
+        downdated_valid[i] <= (downdated_valid[i] & ~downdated_clear[i]) | downdated_set[i];
+      end
+    end
+  end
+
+  // lane operands
+  logic [31:0] row_read_entry;
+
+  assign row_read_entry = row_entry[lane_read_slot][lane_read_parity];
+
+  always_comb begin
+    if (read_recip) begin
+      lane_x = diagonal;
+      lane_y = '0;
+    end else if (read_circular) begin
+      lane_x = {{2{row_read_entry[31]}}, row_read_entry, 2'b00};
+      lane_y = x_word[lane_read_slot];
+    end else begin
+      lane_x = updated[lane_read_slot][lane_read_parity];
+      lane_y = y_word[lane_read_slot];
+    end
+  end
+
+  // multiplier operands
+  logic [31:0] fwd_entry;
+
+  assign fwd_entry  = downdated[mult_read_slot][mult_read_parity];
+  assign mult_acc   = read_b ? b_word[mult_read_slot] : c_word[mult_read_slot];
+  assign mult_a     = read_fwd ? {{4{fwd_entry[31]}}, fwd_entry} : mult_acc;
+  assign mult_recip = recip;
+
+  // register-file use: no read of an empty entry, no overwrite of an unread one
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        assert (!(x_clear[i] && !x_valid[i]));
+        assert (!(y_clear[i] && !y_valid[i]));
+        assert (!(b_clear[i] && !b_valid[i]));
+        assert (!(c_clear[i] && !c_valid[i]));
+        assert (!(x_set[i] && x_valid[i] && !x_clear[i]));
+        assert (!(y_set[i] && y_valid[i] && !y_clear[i]));
+        assert (!(b_set[i] && b_valid[i] && !b_clear[i]));
+        assert (!(c_set[i] && c_valid[i] && !c_clear[i]));
+        for (int p = 0; p < 2; p++) begin
+          assert (!(row_clear[i][p] && !row_valid[i][p]));
+          assert (!(updated_clear[i][p] && !updated_valid[i][p]));
+          assert (!(row_set[i][p] && row_valid[i][p] && !row_clear[i][p]));
+          assert (!(updated_set[i][p] && updated_valid[i][p] && !updated_clear[i][p]));
+          assert (!(downdated_set[i][p] && downdated_valid[i][p] && !downdated_clear[i][p]));
+        end
+        assert (!(mult_read && read_fwd && int'(mult_read_slot) == i
+                  && !downdated_valid[i][mult_read_parity]));
+      end
+      assert (!(diagonal_clear && !diagonal_valid));
+      assert (!(recip_clear && !recip_valid));
+      assert (!(diagonal_write && diagonal_valid && !diagonal_clear));
+      assert (!(recip_write && recip_valid && !recip_clear));
+      assert (!(mult_read && mult_read_op == MULT_SCALE_Z && !recip_valid));
+    end
+  end
+
+endmodule
