@@ -1,0 +1,65 @@
+module qrd_result_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        push,
+  input  logic [63:0] push_data,
+  output logic [2:0]  occupancy,
+
+  output logic [63:0] m_axis_res_tdata,
+  output logic        m_axis_res_tvalid,
+  input  logic        m_axis_res_tready
+);
+
+  // the output register is the head entry, three more wait behind it
+  localparam int DEPTH = 3;
+
+  logic [DEPTH-1:0][63:0] entry;
+  logic [1:0]             read_pointer;
+  logic [1:0]             write_pointer;
+  logic [1:0]             count;
+  logic                   pop;
+  logic                   advance;
+  logic                   bypass;
+  logic                   store;
+
+  assign pop     = m_axis_res_tvalid & m_axis_res_tready;
+  assign advance = !m_axis_res_tvalid | pop;
+  assign bypass  = push & advance & count == '0;
+  assign store   = push & !bypass;
+
+  always_ff @(posedge clk) begin
+    if (store)
+      entry[write_pointer] <= push_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_res_tvalid <= 1'b0;
+      m_axis_res_tdata  <= '0;
+      read_pointer      <= '0;
+      write_pointer     <= '0;
+      count             <= '0;
+      occupancy         <= '0;
+    end else begin
+      if (advance) begin
+        if (count != '0) begin
+          m_axis_res_tdata  <= entry[read_pointer];
+          m_axis_res_tvalid <= 1'b1;
+        end else begin
+          m_axis_res_tdata  <= push_data;
+          m_axis_res_tvalid <= push;
+        end
+      end
+      if (advance && count != '0)
+        read_pointer <= read_pointer == 2'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
+      if (store)
+        write_pointer <= write_pointer == 2'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
+      count     <= count + 2'(store) - 2'(advance && count != '0);
+      occupancy <= occupancy + 3'(push) - 3'(pop);
+    end
+  end
+
+  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(store && count == 2'(DEPTH) && !advance));
+
+endmodule
