@@ -1,0 +1,18 @@
+#!/bin/sh
+# tile smoke test: eight tiles on behavioural banks against the reference model
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${OUT:-$root/build/tile_rtl/smoke}
+bands=${BANDS:-48}
+pixels=${PIXELS:-5}
+lane_rtl=${LANE_RTL:-"$(ls "$root"/rtl/qrd_cordic_*.sv "$root"/rtl/qrd_mult_*.sv)"}
+
+mkdir -p "$out"
+python3 "$root/tests/unit/tile/make_case.py" --out "$out/case" --bands "$bands" --pixels "$pixels"
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  -GBANDS="$bands" -GPIXELS="$pixels" -GCASE="\"$out/case\"" \
+  --top-module tb_tile -Mdir "$out/obj" -o tb_tile \
+  "$root/tests/unit/tile/tb_tile.sv" "$root"/rtl/qrd_tile*.sv "$root/rtl/qrd_clock_gate.sv" \
+  "$root/tb/models/ICGx1_ASAP7_75t_R.sv" $lane_rtl >"$out/build.log"
+"$out/obj/tb_tile" | tee "$out/run.log"
+grep -q '^PASS' "$out/run.log"
