@@ -25,11 +25,12 @@ def main():
     parser.add_argument("--pixels", type=int, default=5)
     parser.add_argument("--warm", type=int, default=2, help="pixels before the window is full")
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--d0", type=int, default=20000, help="initial diagonal in scaled units")
     args = parser.parse_args()
 
     rng = np.random.default_rng(args.seed)
     n = args.bands
-    d0 = 20000 << 16
+    d0 = args.d0 << 16
     signature = rng.integers(0, 1 << 16, n)
 
     block = qm.Block(n)
@@ -55,6 +56,7 @@ def main():
     write_hex(os.path.join(args.out, "sums.hex"), sums, 64)
     write_hex(os.path.join(args.out, "fault.hex"), faults, 1)
     write_hex(os.path.join(args.out, "d0.hex"), [d0], 32)
+    print("pixels %d, warm %d, faults %d" % (args.pixels, sum(warm), sum(faults)))
     banks = []
     for tile in range(8):
         banks.extend(block.bank_image(tile))

@@ -8,7 +8,7 @@ pixels=${PIXELS:-5}
 lane_rtl=${LANE_RTL:-"$(ls "$root"/rtl/qrd_cordic_*.sv "$root"/rtl/qrd_mult_*.sv)"}
 
 mkdir -p "$out"
-python3 "$root/tests/unit/tile/make_case.py" --out "$out/case" --bands "$bands" --pixels "$pixels"
+python3 "$root/tests/unit/tile/make_case.py" --out "$out/case" --bands "$bands" --pixels "$pixels" ${D0:+--d0 $D0}
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -GBANDS="$bands" -GPIXELS="$pixels" -GCASE="\"$out/case\"" \
   --top-module tb_tile -Mdir "$out/obj" -o tb_tile \

@@ -127,6 +127,7 @@ module tb_tile;
   int hyperbolics_seen = 0;
   int forwards_seen = 0;
   int reductions_seen = 0;
+  int faults_seen = 0;
 
   function automatic int pixel_start(int q);
     return FIRST + 300 + q * SLOT;
@@ -234,8 +235,11 @@ module tb_tile;
         if (cycle != expected)
           $fatal(1, "broadcast kind %0d row %0d of pixel %0d in cycle %0d, expected %0d",
                  bco_kind[t], bco_row[t], q, cycle, expected);
-        if (bco_kind[t] == 2'd1 && bco_data[t][29] != warm[q][0])
-          $fatal(1, "downdate skip %0d on pixel %0d", bco_data[t][29], q);
+        if (bco_kind[t] == 2'd1 && (bco_data[t][29] != (warm[q][0] || bco_data[t][30])
+                                    || (warm[q][0] && bco_data[t][30])))
+          $fatal(1, "downdate skip %0d fault %0d on pixel %0d", bco_data[t][29], bco_data[t][30], q);
+        if (bco_kind[t] == 2'd1 && bco_data[t][30])
+          faults_seen++;
       end
   end
 
@@ -306,7 +310,8 @@ module tb_tile;
     if (vectors_seen != PIXELS * BANDS || hyperbolics_seen != PIXELS * BANDS || forwards_seen != PIXELS * BANDS)
       $fatal(1, "broadcasts %0d %0d %0d, expected %0d each", vectors_seen, hyperbolics_seen, forwards_seen,
              PIXELS * BANDS);
-    $display("PASS %0d pixels, %0d broadcasts, bank images match", PIXELS, 3 * PIXELS * BANDS);
+    $display("PASS %0d pixels, %0d broadcasts, %0d faulting rows, bank images match", PIXELS, 3 * PIXELS * BANDS,
+             faults_seen);
     $finish;
   end
 
