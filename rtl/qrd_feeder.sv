@@ -149,7 +149,8 @@ module qrd_feeder #(
   logic [BANDS-1:0][15:0] staging;
 
   for (genvar beat = 0; beat < BEATS; beat++) begin : g_staging
-    logic gated_clk;
+    logic        gated_clk;
+    logic [15:0] lower;
 
     qrd_clock_gate u_gate (
       .clk          (clk),
@@ -160,14 +161,20 @@ module qrd_feeder #(
     );
 
     always_ff @(posedge gated_clk) begin
-      staging[2*beat] <= beat_data[15:0];
+      lower <= beat_data[15:0];
     end
+
+    assign staging[2*beat] = lower;
 
     // for odd N the upper half of the last beat is ignored
     if (2 * beat + 1 < BANDS) begin : g_upper
+      logic [15:0] upper;
+
       always_ff @(posedge gated_clk) begin
-        staging[2*beat+1] <= beat_data[31:16];
+        upper <= beat_data[31:16];
       end
+
+      assign staging[2*beat+1] = upper;
     end
   end
 

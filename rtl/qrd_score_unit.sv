@@ -53,7 +53,7 @@ module qrd_score_unit #(
 
   qrd_clock_gate u_gate (
     .clk          (clk),
-    .enable       (sum_valid || state != IDLE),
+    .enable       (sum_valid || &received || state != IDLE),
     .reset_active (!rst_n),
     .scan_en      (scan_en),
     .gated_clk    (gated_clk)
