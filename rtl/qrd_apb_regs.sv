@@ -48,7 +48,9 @@ module qrd_apb_regs #(
   qrd_sync_bit u_sync_framing  (.clk(apb_clk), .rst_n(apb_rst_n), .d(core_framing),  .q(framing_seen));
 
   // address decode
-  logic       setup;
+  logic       start;
+  logic       stall;
+  logic       answer;
   logic       is_id;
   logic       is_tau;
   logic       is_d0;
@@ -58,7 +60,8 @@ module qrd_apb_regs #(
   logic       listed;
   logic [5:0] band;
 
-  assign setup        = apb_psel & !apb_penable;
+  // a transfer is answered in its setup phase, or in its access phase if the setup was missed
+  assign start        = apb_psel & (!apb_penable | !apb_pready);
   assign band         = apb_paddr[7:2];
   assign is_id        = apb_paddr[11:2] == 10'h000;
   assign is_tau       = apb_paddr[11:2] == 10'h001;
@@ -72,44 +75,42 @@ module qrd_apb_regs #(
   logic [15:0]            work_tau;
   logic [31:0]            work_d0;
   logic [BANDS-1:0][15:0] work_signature;
-  logic                   write_setup;
+  logic                   write_access;
 
-  assign write_setup = setup & apb_pwrite;
+  assign write_access = answer & apb_pwrite;
 
   qrd_apb_word #(.WIDTH(16)) u_tau (
     .clk (apb_clk), .rst_n (apb_rst_n), .scan_en (scan_en),
-    .write (write_setup & is_tau), .data (apb_pwdata[15:0]), .value (work_tau)
+    .write (write_access & is_tau), .data (apb_pwdata[15:0]), .value (work_tau)
   );
 
   qrd_apb_word #(.WIDTH(32)) u_d0 (
     .clk (apb_clk), .rst_n (apb_rst_n), .scan_en (scan_en),
-    .write (write_setup & is_d0), .data (apb_pwdata), .value (work_d0)
+    .write (write_access & is_d0), .data (apb_pwdata), .value (work_d0)
   );
 
   for (genvar i = 0; i < BANDS; i++) begin : g_signature
     qrd_apb_word #(.WIDTH(16)) u_band (
       .clk (apb_clk), .rst_n (apb_rst_n), .scan_en (scan_en),
-      .write (write_setup && is_signature && band == 6'(i)), .data (apb_pwdata[15:0]), .value (work_signature[i])
+      .write (write_access && is_signature && band == 6'(i)), .data (apb_pwdata[15:0]), .value (work_signature[i])
     );
   end
 
   // commit handshake
   logic busy;
-  logic commit_waiting;
-  logic commit_now;
   logic commit_fire;
   logic committed;
   logic resend;
 
   assign busy        = commit_request | ack_seen;
-  assign commit_now  = !busy && ((write_setup && is_commit) || commit_waiting);
-  assign commit_fire = commit_now & apb_pwdata[0] & apb_rst_n;
-  assign resend      = committed && !busy && !reset_seen && !has_set_seen && !commit_now;
+  assign stall       = start & apb_pwrite & is_commit & busy;
+  assign answer      = start & !stall & apb_rst_n;
+  assign commit_fire = write_access & is_commit & apb_pwdata[0];
+  assign resend      = committed && !busy && !reset_seen && !has_set_seen && !(start && apb_pwrite && is_commit);
 
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       commit_request <= 1'b0;
-      commit_waiting <= 1'b0;
       committed      <= 1'b0;
     end else begin
       if (reset_seen)
@@ -120,10 +121,6 @@ module qrd_apb_regs #(
         commit_request <= 1'b0;
       if (commit_fire)
         committed <= 1'b1;
-      if (write_setup && is_commit && busy)
-        commit_waiting <= 1'b1;
-      else if (commit_now)
-        commit_waiting <= 1'b0;
     end
   end
 
@@ -164,7 +161,7 @@ module qrd_apb_regs #(
         settle <= settle + 1'b1;
       if (framing_rise)
         framing <= 1'b1;
-      else if (write_setup && is_status && apb_pwdata[4])
+      else if (write_access && is_status && apb_pwdata[4])
         framing <= 1'b0;
     end
   end
@@ -192,15 +189,10 @@ module qrd_apb_regs #(
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
     end else begin
-      apb_pready <= 1'b0;
-      if (setup && !(apb_pwrite && is_commit && busy)) begin
-        apb_pready  <= 1'b1;
+      apb_pready <= answer;
+      if (answer) begin
         apb_pslverr <= !listed;
         apb_prdata  <= apb_pwrite ? '0 : read_value;
-      end else if (commit_waiting && commit_now) begin
-        apb_pready  <= 1'b1;
-        apb_pslverr <= 1'b0;
-        apb_prdata  <= '0;
       end
     end
   end

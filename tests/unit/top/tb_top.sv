@@ -249,9 +249,12 @@ module tb_top;
   end
 
   // properties of the pins
+  logic core_reset_last = 1'b0;
+
   always @(posedge clk) begin
-    if (!dut.core_rst_n && (s_axis_pix_tready || m_axis_res_tvalid))
+    if (core_reset_last && !dut.core_rst_n && (s_axis_pix_tready || m_axis_res_tvalid))
       fail("stream handshake active in reset");
+    core_reset_last <= !dut.core_rst_n;
   end
 
   logic        held_valid = 0;
@@ -389,6 +392,89 @@ module tb_top;
       send_pixel(p, BEATS - 1);
     end
     wait (results == PIXELS + 4);
+
+    // core reset alone in the middle of a pixel: the set is sent again and the core starts over
+    fork
+      begin
+        for (number = 0; number < 8; number++) begin
+          pixel_t p;
+          p = make_pixel(number + 7);
+          sent.push_back(pack(p));
+          send_pixel(p, BEATS - 1);
+        end
+      end
+      begin
+        wait (results == PIXELS + 6);
+        wait (dut.u_feeder.beat_count == 5'd10);
+        @(posedge clk);
+        #1 rst_n = 0;
+        repeat (8) @(posedge clk);
+        sent.delete();
+        expected_index = 0;
+        degraded_model = 0;
+        #1 rst_n = 1;
+      end
+    join
+    wait (sent.size() == 0);
+    repeat (5000) @(posedge clk);
+    if (dut.g_tile[1].u_tile.init_count != 3)
+      fail("no INIT after the core reset");
+    expect_read(12'h010, 32'h6, 32'h7);
+
+    $display("%0t: core reset done, results %0d", $time, results);
+    // register reset alone: the core keeps its set and goes on
+    @(posedge apb_clk);
+    #1 apb_rst_n = 0;
+    repeat (4) @(posedge apb_clk);
+    #1 apb_rst_n = 1;
+    repeat (3) @(posedge apb_clk);
+    expect_read(12'h010, 32'h4, 32'h7);
+    expect_read(12'h004, 32'h0, '1);
+    number = results;
+    for (int i = 0; i < 3; i++) begin
+      pixel_t p;
+      p = make_pixel(i + 20);
+      sent.push_back(pack(p));
+      send_pixel(p, BEATS - 1);
+    end
+    wait (results == number + 3);
+    if (dut.g_tile[1].u_tile.init_count != 3)
+      fail("register reset restarted the core");
+
+    $display("%0t: register reset done, results %0d", $time, results);
+    // both resets: the core waits for a first commit
+    #1;
+    rst_n = 0;
+    apb_rst_n = 0;
+    repeat (10) @(posedge clk);
+    #1;
+    rst_n = 1;
+    repeat (4) @(posedge apb_clk);
+    #1 apb_rst_n = 1;
+    repeat (3000) @(posedge clk);
+    if (s_axis_pix_tready || dut.has_set)
+      fail("core running before a first commit");
+    expect_read(12'h010, 32'h0, '1);
+    write_set(1);
+    apb_write(12'h008, 32'h0100_0000);
+    apb_write(12'h00c, 32'h1);
+    data = 0;
+    for (int i = 0; i < 400 && !data[2]; i++)
+      apb_read(12'h010, data);
+    if (!data[2] || dut.g_tile[1].u_tile.init_count != 4)
+      fail("core did not start on the first commit after both resets");
+    expected_index = 0;
+    degraded_model = 0;
+    number = results;
+    // the reset fell between pixels, so the feeder drops the next whole pixel
+    send_pixel(make_pixel(29), BEATS - 1);
+    for (int i = 0; i < 2; i++) begin
+      pixel_t p;
+      p = make_pixel(i + 30);
+      sent.push_back(pack(p));
+      send_pixel(p, BEATS - 1);
+    end
+    wait (results == number + 2);
 
     errors += dut.g_tile[0].u_tile.errors + dut.g_tile[1].u_tile.errors + dut.g_tile[2].u_tile.errors
             + dut.g_tile[3].u_tile.errors + dut.g_tile[4].u_tile.errors + dut.g_tile[5].u_tile.errors
