@@ -30,14 +30,27 @@ module qrd_tile_accum #(
 
   assign clock_enable = clear_valid || fault_valid || add_valid;
 
-  // sums
+  // sums, one adder shared by all nine
+  logic [63:0] addend;
+  logic [63:0] total;
+
+  always_comb begin
+    addend = '0;
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int k = 0; k < 3; k++)
+        if (int'(add_ctx) == c && int'(add_sel) == k)
+          addend = sum[c][k];
+  end
+
+  assign total = addend + add_data;
+
   always_ff @(posedge accum_clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
       for (int k = 0; k < 3; k++) begin
         if (clear_valid && int'(clear_ctx) == c)
           sum[c][k] <= '0;
         else if (add_valid && int'(add_ctx) == c && int'(add_sel) == k)
-          sum[c][k] <= sum[c][k] + add_data;
+          sum[c][k] <= total;
       end
     end
   end

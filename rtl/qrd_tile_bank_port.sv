@@ -1,7 +1,7 @@
 module qrd_tile_bank_port #(
   parameter int SLOTS      = 6,
-  parameter int WB_DEPTH   = 4,
-  parameter int ROW_DEPTH  = 4
+  parameter int WB_DEPTH   = 2,
+  parameter int ROW_DEPTH  = 2
 ) (
   input  logic               clk,
   input  logic               bank_clk,

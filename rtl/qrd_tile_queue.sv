@@ -1,7 +1,7 @@
 module qrd_tile_queue #(
   parameter int SLOTS       = 6,
-  parameter int LANE_DEPTH  = 8,
-  parameter int MULT_DEPTH  = 4
+  parameter int LANE_DEPTH  = 2,
+  parameter int MULT_DEPTH  = 2
 ) (
   input  logic                 clk,
   input  logic                 reset_n,
