@@ -598,24 +598,30 @@ module qrd_tile #(
   assign bco_forward = mult_out_valid && mult_out_op == MULT_SCALE_W;
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       bco_valid <= 1'b0;
-    else
+      bco_kind  <= '0;
+      bco_ctx   <= '0;
+      bco_row   <= '0;
+    end else begin
       bco_valid <= bco_vector || bco_forward;
+      if (bco_vector) begin
+        bco_kind <= {1'b0, lane_dir_tag[13:11] == LANE_HVEC};
+        bco_ctx  <= lane_dir_tag[10:9];
+        bco_row  <= lane_dir_tag[5:0];
+      end else if (bco_forward) begin
+        bco_kind <= 2'd2;
+        bco_ctx  <= mult_out_ctx;
+        bco_row  <= mult_out_tag[5:0];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (bco_vector) begin
-      bco_kind <= {1'b0, lane_dir_tag[13:11] == LANE_HVEC};
-      bco_ctx  <= lane_dir_tag[10:9];
-      bco_row  <= lane_dir_tag[5:0];
+    if (bco_vector)
       bco_data <= {41'd0, lane_dir_fault, lane_dir_skip, lane_dir_m, lane_dir_bits};
-    end else if (bco_forward) begin
-      bco_kind <= 2'd2;
-      bco_ctx  <= mult_out_ctx;
-      bco_row  <= mult_out_tag[5:0];
+    else if (bco_forward)
       bco_data <= {mult_out_data[35:0], z_hold};
-    end
   end
 
   // bank port

@@ -102,15 +102,17 @@ module qrd_tile_accum #(
     if (!reset_n) begin
       red_valid <= 1'b0;
       red_fault <= 1'b0;
+      red_ctx   <= '0;
+      red_sel   <= '0;
     end else begin
       red_valid <= beat_valid;
       red_fault <= beat_valid && fault[beat_ctx];
+      red_ctx   <= beat_ctx;
+      red_sel   <= beat_sel;
     end
   end
 
   always_ff @(posedge clk) begin
-    red_ctx  <= beat_ctx;
-    red_sel  <= beat_sel;
     red_data <= beat_valid ? sum[beat_ctx][beat_sel] : '0;
   end
 

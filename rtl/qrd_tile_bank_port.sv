@@ -229,16 +229,17 @@ module qrd_tile_bank_port #(
   // port registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      bank_ce <= 1'b0;
-      bank_we <= 1'b0;
+      bank_ce   <= 1'b0;
+      bank_we   <= 1'b0;
+      bank_addr <= '0;
     end else begin
-      bank_ce <= grant_valid;
-      bank_we <= grant_write;
+      bank_ce   <= grant_valid;
+      bank_we   <= grant_write;
+      bank_addr <= grant_addr;
     end
   end
 
   always_ff @(posedge clk) begin
-    bank_addr  <= grant_addr;
     bank_wdata <= grant_data;
   end
 
