@@ -39,7 +39,7 @@ place-tile: synth-tile
 	$(call stage,$(tile_env),$(TILE),2_floorplan.odb,1_synth.v,flow/qrd_tile/floorplan.tcl,constraints/qrd_tile.sdc constraints/qrd_tile.func.sdc)
 	$(call stage,$(tile_env),$(TILE),3_scan.odb,2_floorplan.odb,flow/common/scan_swap.tcl)
 	$(call stage,$(tile_env),$(TILE),4_pdn.odb,3_scan.odb,flow/qrd_tile/pdn.tcl)
-	$(call stage,$(tile_env),$(TILE),5_place.odb,4_pdn.odb,flow/common/place.tcl,flow/common/scan_stitch.tcl,PLACE_DENSITY=0.66 SCAN_CHAINS="0 clk 1 clk")
+	$(call stage,$(tile_env),$(TILE),5_place.odb,4_pdn.odb,flow/common/place.tcl,flow/common/scan_stitch.tcl flow/common/scan_rules.tcl,PLACE_DENSITY=0.66 SCAN_CHAINS="0 clk 1 clk")
 
 # The top is placed against views of the placed tile: an abstract LEF and timing models whose
 # clock has no tree yet. Figures at the top rest on them until the routed tile's views replace them.
@@ -57,7 +57,7 @@ place-top: synth-top views-tile
 	$(call stage,$(top_env),$(TOP),2_floorplan.odb,1_synth.v,flow/colonia_qrd/floorplan.tcl,$(TILE_VIEWS) constraints/colonia_qrd.sdc constraints/colonia_qrd.func.sdc)
 	$(call stage,$(top_env),$(TOP),3_scan.odb,2_floorplan.odb,flow/common/scan_swap.tcl,$(TILE_VIEWS))
 	$(call stage,$(top_env),$(TOP),4_pdn.odb,3_scan.odb,flow/colonia_qrd/pdn.tcl,$(TILE_VIEWS))
-	$(call stage,$(top_env),$(TOP),5_place.odb,4_pdn.odb,flow/common/place.tcl,$(TILE_VIEWS) flow/common/scan_stitch.tcl,PLACE_DENSITY=0.55 SCAN_CHAINS="16 clk 17 clk 18 apb_clk")
+	$(call stage,$(top_env),$(TOP),5_place.odb,4_pdn.odb,flow/common/place.tcl,$(TILE_VIEWS) flow/common/scan_stitch.tcl flow/common/scan_rules.tcl,PLACE_DENSITY=0.55 SCAN_CHAINS="16 clk 17 clk 18 apb_clk")
 
 # checks
 ci-flow: place-tile

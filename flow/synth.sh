@@ -23,5 +23,12 @@ make --no-print-directory -f "$FLOW_HOME/Makefile" \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
   "$work/results/asap7/$level/base/1_2_yosys.v"
 
-cp "$work/results/asap7/$level/base/1_2_yosys.v" "$output"
+# Yosys writes the hardened tile's parameter values on its instances, which OpenSTA can't read.
+# They are the RTL's defaults, so they are dropped.
+python3 - "$work/results/asap7/$level/base/1_2_yosys.v" "$output" <<'PYTHON'
+import re, sys
+netlist = open(sys.argv[1]).read()
+netlist = re.sub(r"\b(qrd_tile)\s*#\((?:[^()]|\([^()]*\))*\)", r"\1", netlist)
+open(sys.argv[2], "w").write(netlist)
+PYTHON
 cp "$work/reports/asap7/$level/base/synth_stat.txt" "$(dirname "$output")/synth_stat.txt"

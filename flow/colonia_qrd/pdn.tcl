@@ -16,15 +16,15 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The M5 straps are 96 nm wide and centred between two reserved M7 tracks (0.112 um into each
-# track period), so the via stacks from M8 down to them stay off those tracks. The tiles' straps
-# follow the same rule in their own frame, and every macro stands on a multiple of the period.
-set strap_width 0.096
+# The M5 straps are centred between two reserved M7 tracks (0.112 um into each track period). The
+# stacks from M8 down to them have one column of cuts, so their M6 and M7 pads stay narrow and off
+# those tracks. The tiles' straps follow the same rule in their own frame, and every macro stands
+# on a multiple of the period.
+set strap_width 0.12
 set strap_pitch [expr {10 * $track_period}]
 proc strap_offset {origin} {
   global track_period strap_width
-  set first_edge [expr {0.112 - $strap_width / 2}]
-  return [expr {fmod($first_edge - $origin + 100 * $track_period, $track_period) + $track_period}]
+    return [expr {fmod(0.112 - $origin + 100 * $track_period, $track_period) + $track_period}]
 }
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 
@@ -39,12 +39,12 @@ add_pdn_stripe -grid spine -layer M8 -width 1.6 -pitch 10.8 -spacing 3.8 -offset
 add_pdn_stripe -grid spine -layer M9 -width 1.6 -pitch 21.6 -spacing 9.2 -offset 4.0
 add_pdn_connect -grid spine -layers {M1 M2}
 add_pdn_connect -grid spine -layers {M2 M5}
-add_pdn_connect -grid spine -layers {M5 M8}
+add_pdn_connect -grid spine -layers {M5 M8} -max_columns 1
 add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
 # The tiles' M5 straps are their supply pins and join the M8 mesh by stacks.
 define_pdn_grid -name tiles -macro -cells qrd_tile -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid tiles -layers {M5 M8}
+add_pdn_connect -grid tiles -layers {M5 M8} -max_columns 1
 
 # The SRAMs' supply pins run on M4 across each macro: M5 straps over them reach the mesh.
 foreach sram {fakeram_256x128 fakeram7_256x32} {
@@ -52,7 +52,7 @@ foreach sram {fakeram_256x128 fakeram7_256x32} {
   add_pdn_stripe -grid $sram -layer M5 -width $strap_width -pitch $strap_pitch \
     -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset [strap_offset 0]
   add_pdn_connect -grid $sram -layers {M4 M5}
-  add_pdn_connect -grid $sram -layers {M5 M8}
+  add_pdn_connect -grid $sram -layers {M5 M8} -max_columns 1
 }
 pdngen
 

@@ -25,7 +25,7 @@ define_corners {*}$corners
 foreach corner $corners {
   set tag [dict get {slow SS fast FF} $corner]
   foreach vt $vt_list {
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_{211120,220122,220123}.lib*]] {
       read_liberty -corner $corner $lib
     }
   }

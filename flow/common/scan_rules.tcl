@@ -18,9 +18,27 @@ proc clock_source {iterm} {
 }
 
 
-# A synchronizer's first stage must not end a chain: the chain's output would then load it.
+# A synchronizer's first stage must not end a chain: the chain's output would then load it. Flops
+# are named by synthesis, so the register is known by the net it drives (stage1 in the project's
+# synchronizer wrappers), through the inverter that follows QN and any buffer after it.
 proc first_stage {inst} {
-  return [regexp {(^|[./])stage1($|[^0-9])} [$inst getName]]
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      if {[regexp {(^|\.)stage1$} [$net getName]]} { return 1 }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutput]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match INV* $master] || [string match BUF* $master]} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
 }
 
 # The scan inputs and ports that a net reaches, through buffers that repair may have added.

@@ -14,14 +14,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2 and straps on M5, which are also the tile's supply pins. The straps are
-# 96 nm wide and centred between two reserved M7 tracks of the top (0.112 um into each track
-# period), so the top's via stacks onto them stay off those tracks.
+# centred between two reserved M7 tracks of the top (0.112 um into each track period), where the
+# top's single-column via stacks onto them stay off those tracks.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-set strap_width 0.096
+set strap_width 0.12
 set strap_pitch [expr {10 * $track_period}]
-set first_edge [expr {0.112 - $strap_width / 2}]
-set strap_offset [expr {fmod($first_edge - $core_left + 10 * $strap_pitch, $track_period) + $track_period}]
+set strap_offset [expr {fmod(0.112 - $core_left + 10 * $strap_pitch, $track_period) + $track_period}]
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

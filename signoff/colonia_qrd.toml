@@ -1,0 +1,54 @@
+include = "signoff/colonia_qrd.limits.toml"
+design = "design.json"
+
+[vars]
+tile_views = "build/flow/qrd_tile"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/colonia_qrd.func.sdc", "constraints/colonia_qrd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/colonia_qrd.shift.sdc", "constraints/colonia_qrd.sdc"]
+
+[files]
+synth = "build/flow/colonia_qrd/1_synth.v"
+odb = "build/flow/colonia_qrd/6_final.odb"
+gds = "build/flow/colonia_qrd/6_final.gds"
+
+[[macro]]
+name = "qrd_tile"
+lef = "$tile_views/qrd_tile.lef"
+gds = "$tile_views/6_final.gds"
+lib = { slow = "$tile_views/qrd_tile_slow.lib", fast = "$tile_views/qrd_tile_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each domain's asynchronous reset enters its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "test mode takes each reset straight from its pin, and both are held while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_out[16]", "scan_out[17]", "scan_out[18]"]
+stage = "layout"
+reason = "plain flops of the top are swapped for scan flops after the floorplan and stitched by location after placement"

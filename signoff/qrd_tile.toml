@@ -1,0 +1,21 @@
+include = "signoff/qrd_tile.limits.toml"
+design = "designs/qrd_tile.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qrd_tile.func.sdc", "constraints/qrd_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qrd_tile.shift.sdc", "constraints/qrd_tile.sdc"]
+
+[files]
+synth = "build/flow/qrd_tile/1_synth.v"
+odb = "build/flow/qrd_tile/6_final.odb"
+gds = "build/flow/qrd_tile/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "plain flops are swapped for scan flops after the floorplan and stitched by location after placement"
