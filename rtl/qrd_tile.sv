@@ -323,11 +323,11 @@ module qrd_tile #(
   assign mult_out_slot = mult_out_tag[8:6];
 
   // register files, one gated clock a context
-  logic [35:0] read_lane_x     [CONTEXTS];
-  logic [35:0] read_lane_y     [CONTEXTS];
-  logic [35:0] read_mult_a     [CONTEXTS];
-  logic [35:0] read_mult_acc   [CONTEXTS];
-  logic [31:0] read_mult_recip [CONTEXTS];
+  logic [CONTEXTS-1:0][35:0] read_lane_x;
+  logic [CONTEXTS-1:0][35:0] read_lane_y;
+  logic [CONTEXTS-1:0][35:0] read_mult_a;
+  logic [CONTEXTS-1:0][35:0] read_mult_acc;
+  logic [CONTEXTS-1:0][31:0] read_mult_recip;
 
   logic        row_return_valid;
   logic [1:0]  row_return_ctx;
@@ -350,8 +350,19 @@ module qrd_tile #(
   assign mult_store    = mult_out_valid && (mult_out_op == MULT_FWD_B || mult_out_op == MULT_FWD_C);
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
-    logic regfile_clk;
-    logic regfile_enable;
+    logic        regfile_clk;
+    logic        regfile_enable;
+    logic [35:0] lane_x;
+    logic [35:0] lane_y;
+    logic [35:0] mult_a;
+    logic [35:0] mult_acc;
+    logic [31:0] mult_recip;
+
+    assign read_lane_x[c]     = lane_x;
+    assign read_lane_y[c]     = lane_y;
+    assign read_mult_a[c]     = mult_a;
+    assign read_mult_acc[c]   = mult_acc;
+    assign read_mult_recip[c] = mult_recip;
 
     qrd_clock_gate u_regfile_gate (
       .clk          (clk),
@@ -393,15 +404,15 @@ module qrd_tile #(
       .lane_read_op      (lane_op),
       .lane_read_slot    (lane_slot),
       .lane_read_parity  (lane_row[0]),
-      .lane_x            (read_lane_x[c]),
-      .lane_y            (read_lane_y[c]),
+      .lane_x            (lane_x),
+      .lane_y            (lane_y),
       .mult_read         (mult_issue && int'(mult_ctx) == c),
       .mult_read_op      (mult_op),
       .mult_read_slot    (mult_slot),
       .mult_read_parity  (mult_row[0]),
-      .mult_a            (read_mult_a[c]),
-      .mult_acc          (read_mult_acc[c]),
-      .mult_recip        (read_mult_recip[c]),
+      .mult_a            (mult_a),
+      .mult_acc          (mult_acc),
+      .mult_recip        (mult_recip),
       .clock_enable      (regfile_enable)
     );
   end
