@@ -347,7 +347,7 @@ class Block:
         if len(sig) != self.bands:
             raise ValueError("signature needs one value a band")
         self.tau = int(tau) & 0xFFFF
-        self.d0 = sat32(int(d0))
+        self.d0 = ((int(d0) + (1 << 31)) & 0xFFFFFFFF) - (1 << 31)
         self.signature = np.array(sig, dtype=np.int64) & 0xFFFF
         self.has_set = True
         if start or self.start_pending:
