@@ -52,6 +52,10 @@ module qrd_broadcast #(
       bci_valid <= |bco_valid;
   end
 
-  single_source: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(bco_valid));
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert ((bco_valid & (bco_valid - 1'b1)) == '0);
+  end
 
 endmodule

@@ -314,7 +314,12 @@ module qrd_feeder #(
 
   assign rotate_ctx = load_ctx;
 
-  beat_overrun: assert property (@(posedge clk) disable iff (!rst_n) !(hold_valid && beat_valid_q));
-  start_unstaged: assert property (@(posedge clk) disable iff (!rst_n) pixel_start |-> staged_q && !load_active);
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(hold_valid && beat_valid_q));
+      assert (!pixel_start || (staged_q && !load_active));
+    end
+  end
 
 endmodule

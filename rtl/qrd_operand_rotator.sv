@@ -109,6 +109,10 @@ module qrd_operand_rotator #(
       opi_valid <= stage_valid;
   end
 
-  operand_clash: assert property (@(posedge clk) disable iff (!rst_n) !(init_operand && rotate_valid));
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!(init_operand && rotate_valid));
+  end
 
 endmodule

@@ -58,9 +58,13 @@ module qrd_reduction_tree #(
   assign sum_fault = fault_q[2];
 
   // every tile sends its partial sums of one context in the same cycles
-  for (genvar tile = 1; tile < TILES; tile++) begin : g_aligned
-    aligned: assert property (@(posedge clk) disable iff (!rst_n)
-      red_valid[tile] == red_valid[0] && (!red_valid[0] || (red_ctx[tile] == red_ctx[0] && red_sel[tile] == red_sel[0])));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int tile = 1; tile < TILES; tile++) begin
+        assert (red_valid[tile] == red_valid[0]);
+        assert (!red_valid[0] || (red_ctx[tile] == red_ctx[0] && red_sel[tile] == red_sel[0]));
+      end
+    end
   end
 
 endmodule

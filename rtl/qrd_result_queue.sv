@@ -60,6 +60,10 @@ module qrd_result_queue (
     end
   end
 
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(store && count == 2'(DEPTH) && !advance));
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!(store && count == 2'(DEPTH) && !advance));
+  end
 
 endmodule

@@ -215,11 +215,16 @@ module qrd_scheduler #(
   end
 
   // contexts start 15 cycles apart modulo a step, so their commands never meet
-  command_clash: assert property (@(posedge clk) disable iff (!rst_n)
-    $onehot0({init_issue, pixel_start, issue}));
-  context_reuse: assert property (@(posedge clk) disable iff (!rst_n)
-    !(slot_boundary && pixel_staged && factor_ready && !start_pending && room && active[slot_ctx]));
-  flight_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    4'(in_flight) + 4'(queue_occupancy) <= 4'(QUEUE_DEPTH));
+  logic [CONTEXTS+1:0] sources;
+
+  assign sources = {init_issue, pixel_start, issue};
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((sources & (sources - 1'b1)) == '0);
+      assert (!(slot_boundary && pixel_staged && factor_ready && !start_pending && room && active[slot_ctx]));
+      assert (4'(in_flight) + 4'(queue_occupancy) <= 4'(QUEUE_DEPTH));
+    end
+  end
 
 endmodule

@@ -49,6 +49,7 @@ module qrd_score_unit #(
 
   // everything below runs on the gated clock
   logic [2:0] state;
+  logic [2:0] received;
   logic       gated_clk;
 
   qrd_clock_gate u_gate (
@@ -63,7 +64,6 @@ module qrd_score_unit #(
   logic [W-1:0] sum_wz;
   logic [W-1:0] sum_zz;
   logic [W-1:0] sum_ww;
-  logic [2:0]   received;
   logic         fault;
   logic [1:0]   ctx;
 
@@ -174,7 +174,10 @@ module qrd_score_unit #(
     end
   end
 
-  sums_in_order: assert property (@(posedge clk) disable iff (!rst_n)
-    sum_valid |-> !received[sum_sel] && (received == '0 || sum_ctx == ctx));
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!sum_valid || (!received[sum_sel] && (received == '0 || sum_ctx == ctx)));
+  end
 
 endmodule
