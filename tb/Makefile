@@ -1,0 +1,47 @@
+ROOT := $(abspath ..)
+BUILD := $(ROOT)/build/bench
+BINARY := $(BUILD)/obj/colonia_qrd_tb
+
+RTL := $(wildcard $(ROOT)/rtl/*.sv)
+MODELS := $(wildcard $(ROOT)/rtl/models/*.sv) $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv
+BENCH := $(ROOT)/tb/colonia_qrd_tb.sv
+
+RUNS := workload backpressure stalls core_reset apb_reset both_resets commit restart framing fault registers
+RUN ?= workload
+PERIOD_NS ?= 0.976
+THREADS ?= 4
+SEED ?= 1
+
+.PHONY: build sim sim-random all cases
+
+build: $(BINARY)
+
+$(BINARY): $(RTL) $(MODELS) $(BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module colonia_qrd_tb \
+	  --x-initial unique --x-assign unique -Mdir $(BUILD)/obj -o colonia_qrd_tb -j $(THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" $(RTL) $(MODELS) $(BENCH)
+
+# one run, from the project root as sign-off runs it
+sim: $(BINARY)
+	cd $(ROOT) && $(BINARY) +test=$(RUN) +period_ns=$(PERIOD_NS) > $(BUILD)/$(RUN).log 2>&1; \
+	  tail -n 30 $(BUILD)/$(RUN).log; \
+	  ! grep -q "BENCH FAIL" $(BUILD)/$(RUN).log && grep -qx "BENCH PASS" $(BUILD)/$(RUN).log
+
+# the same run from Verilator's random start state, as in gate-level runs
+sim-random: $(BINARY)
+	cd $(ROOT) && $(BINARY) +test=$(RUN) +verilator+rand+reset+2 +verilator+seed+$(SEED) +period_ns=$(PERIOD_NS) \
+	  > $(BUILD)/$(RUN).random.log 2>&1; \
+	  tail -n 30 $(BUILD)/$(RUN).random.log; \
+	  ! grep -q "BENCH FAIL" $(BUILD)/$(RUN).random.log && grep -qx "BENCH PASS" $(BUILD)/$(RUN).random.log
+
+all: $(BINARY)
+	@status=0; for run in $(RUNS); do \
+	  start=$$(date +%s.%N); \
+	  (cd $(ROOT) && $(BINARY) +test=$$run +period_ns=$(PERIOD_NS) > $(BUILD)/$$run.log 2>&1); \
+	  end=$$(date +%s.%N); \
+	  if ! grep -q "BENCH FAIL" $(BUILD)/$$run.log && grep -qx "BENCH PASS" $(BUILD)/$$run.log; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  printf "%-13s %-4s %6.2f s\n" $$run $$verdict $$(echo "$$end - $$start" | bc); \
+	done; exit $$status
+
+cases:
+	cd $(ROOT) && python3 tests/gen_cases.py
