@@ -217,6 +217,6 @@ Broadcast payload:
 kind            `bci_data` / `bco_data`
 =============== =========================================================================
 circular        [23:0] direction bits d0 to d23
-hyperbolic      [23:0] direction bits, [28:24] pre-rotation shift m, [29] skip, [30] fault
+hyperbolic      [23:0] direction bits, [28:24] pre-rotation shift m, [29] skip, [30] fault, [31] n
 z and w         [35:0] z[k], [71:36] w[k]
 =============== =========================================================================

@@ -75,7 +75,7 @@ linear      X, Y - (X>>>s)            X, Y + (X>>>s)            Y >= 0
 
 Both shifts of one iteration read the values from before it. In vectoring mode d_n follows from Y; in rotation
 mode it is taken from a broadcast. No intermediate value leaves the 36-bit range for operands within the stated
-ranges, so the iterations do not saturate.
+ranges, so the iterations do not saturate (the model wraps at 36 bits, as the RTL does).
 
 Gain compensation multiplies a result by a 26-bit constant: `sat36((v * G) >>> 25)`, with Gc = 20,376,027 for
 circular results and Gh = 40,516,878 for hyperbolic results (round(2^25/K) for the gains
@@ -89,12 +89,14 @@ Lane operations:
   x'[j] = comp_c(Y_24), both kept as lane words.
 - Hyperbolic vectoring (downdate, diagonal tile). X = R'[k][k], Y = y[k]. With U = X + Y and V = X - Y, the row
   faults if U <= 0 or V <= 0 (then X <= |Y|). A faulting row, and every row of a pixel that is not downdated, is
-  skipped: R''[k][k] = X and the broadcast carries skip = 1 (and fault = 1 for a fault). Otherwise the pre-rotation
-  shift is m = max(0, (bl(U) - bl(V)) >> 1), bl being the bit length of a positive number, m at most 31. The
-  pre-rotated pair is U' = U >>> m and V' = sat36(V << m), the iterations start from X_0 = (U' + V') >>> 1 and
-  Y_0 = (U' - V') >>> 1, and R''[k][k] = comp_h(X_24). m and d_0 to d_23 are broadcast.
+  skipped: R''[k][k] = X and the broadcast carries skip = 1 (and fault = 1 for a fault), with m, n and the
+  direction bits 0. Otherwise the row is pre-rotated by m ln 2 towards U = V, bl being the bit length of a positive
+  number. If U >= V, then n = 0, m = (bl(U) - bl(V)) >> 1, U' = U >>> m and V' = sat36(V << m). If U < V (a
+  negative y[k]), then n = 1, m = (bl(V) - bl(U)) >> 1, U' = sat36(U << m) and V' = V >>> m. m is at most 17. The
+  iterations start from X_0 = (U' + V') >>> 1 and Y_0 = (U' - V') >>> 1, and R''[k][k] = comp_h(X_24). m, n and
+  d_0 to d_23 are broadcast.
 - Hyperbolic rotation (downdate, other columns). X = R'[k][j], Y = y[j]. With skip, R''[k][j] = X and y[j] is kept.
-  Otherwise U, V, U', V', X_0 and Y_0 are formed as above with the broadcast m (U and V may have any sign here),
+  Otherwise U, V, U', V', X_0 and Y_0 are formed as above with the broadcast m and n (U and V may have any sign here),
   R''[k][j] = comp_h(X_24) and y'[j] = comp_h(Y_24).
 - Reciprocal (linear vectoring, diagonal tile, after the hyperbolic vectoring). X = max(R''[k][k], 1), taken as the
   lane word before write-back rounding, with its leading one at bit p. X is normalized to Xn = X << (34 - p), and the iterations run from (Xn, 2^34). The reciprocal word
