@@ -322,7 +322,7 @@ module qrd_tile #(
   assign mult_out_ctx  = mult_out_tag[10:9];
   assign mult_out_slot = mult_out_tag[8:6];
 
-  // register files, one gated clock a context
+  // register files
   logic [CONTEXTS-1:0][35:0] read_lane_x;
   logic [CONTEXTS-1:0][35:0] read_lane_y;
   logic [CONTEXTS-1:0][35:0] read_mult_a;
@@ -350,8 +350,6 @@ module qrd_tile #(
   assign mult_store    = mult_out_valid && (mult_out_op == MULT_FWD_B || mult_out_op == MULT_FWD_C);
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
-    logic        regfile_clk;
-    logic        regfile_enable;
     logic [35:0] lane_x;
     logic [35:0] lane_y;
     logic [35:0] mult_a;
@@ -364,19 +362,12 @@ module qrd_tile #(
     assign read_mult_acc[c]   = mult_acc;
     assign read_mult_recip[c] = mult_recip;
 
-    qrd_clock_gate u_regfile_gate (
-      .clk          (clk),
-      .enable       (regfile_enable),
-      .reset_active (reset_active),
-      .scan_en      (scan_en),
-      .gated_clk    (regfile_clk)
-    );
-
     qrd_tile_regfile #(
       .SLOTS (SLOTS)
     ) u_regfile (
-      .clk               (regfile_clk),
+      .clk               (clk),
       .reset_n           (reset_n),
+      .scan_en           (scan_en),
       .operand_write     (opi_valid_q && opi_sel_q != 2'd3 && int'(opi_ctx_q) == c),
       .operand_sel       (opi_sel_q),
       .operand_slot      (opi_slot_q),
@@ -412,8 +403,7 @@ module qrd_tile #(
       .mult_read_parity  (mult_row[0]),
       .mult_a            (mult_a),
       .mult_acc          (mult_acc),
-      .mult_recip        (mult_recip),
-      .clock_enable      (regfile_enable)
+      .mult_recip        (mult_recip)
     );
   end
 

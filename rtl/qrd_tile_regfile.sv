@@ -3,6 +3,7 @@ module qrd_tile_regfile #(
 ) (
   input  logic               clk,
   input  logic               reset_n,
+  input  logic               scan_en,
 
   // pixel operands
   input  logic               operand_write,
@@ -51,9 +52,7 @@ module qrd_tile_regfile #(
   input  logic               mult_read_parity,
   output logic [35:0]        mult_a,
   output logic [35:0]        mult_acc,
-  output logic [31:0]        mult_recip,
-
-  output logic               clock_enable
+  output logic [31:0]        mult_recip
 );
 
   localparam logic [2:0] LANE_CVEC  = 3'd0;
@@ -67,19 +66,32 @@ module qrd_tile_regfile #(
   localparam logic [2:0] MULT_SCALE_Z = 3'd2;
   localparam logic [2:0] MULT_SCALE_W = 3'd3;
 
-  assign clock_enable = operand_write || row_write || lane_write || diagonal_write || mult_write
+  logic reset_active;
+  logic valid_clk;
+  logic valid_enable;
+
+  assign reset_active = !reset_n;
+  assign valid_enable = operand_write || row_write || lane_write || diagonal_write || mult_write
                      || recip_write || lane_read || mult_read;
 
+  qrd_clock_gate u_valid_gate (
+    .clk          (clk),
+    .enable       (valid_enable),
+    .reset_active (reset_active),
+    .scan_en      (scan_en),
+    .gated_clk    (valid_clk)
+  );
+
   // storage
-  logic [35:0] x_word     [SLOTS];
-  logic [35:0] y_word     [SLOTS];
-  logic [35:0] b_word     [SLOTS];
-  logic [35:0] c_word     [SLOTS];
-  logic [31:0] row_entry  [SLOTS][2];
-  logic [35:0] updated    [SLOTS][2];
-  logic [31:0] downdated  [SLOTS][2];
-  logic [35:0] diagonal;
-  logic [31:0] recip;
+  logic [SLOTS-1:0][35:0]      x_word;
+  logic [SLOTS-1:0][35:0]      y_word;
+  logic [SLOTS-1:0][35:0]      b_word;
+  logic [SLOTS-1:0][35:0]      c_word;
+  logic [SLOTS-1:0][1:0][31:0] row_entry;
+  logic [SLOTS-1:0][1:0][35:0] updated;
+  logic [SLOTS-1:0][1:0][31:0] downdated;
+  logic [35:0]                 diagonal;
+  logic [31:0]                 recip;
 
   logic [SLOTS-1:0] x_valid;
   logic [SLOTS-1:0] y_valid;
@@ -116,7 +128,6 @@ module qrd_tile_regfile #(
   // per-entry set and clear strobes
   logic [SLOTS-1:0] x_load;
   logic [SLOTS-1:0] y_load;
-  logic [SLOTS-1:0] b_load;
   logic [SLOTS-1:0] c_load;
   logic [SLOTS-1:0] x_set;
   logic [SLOTS-1:0] x_clear;
@@ -139,11 +150,10 @@ module qrd_tile_regfile #(
     for (int i = 0; i < SLOTS; i++) begin
       x_load[i] = operand_write && operand_sel == 2'd0 && int'(operand_slot) == i;
       y_load[i] = operand_write && operand_sel == 2'd1 && int'(operand_slot) == i;
-      b_load[i] = x_load[i];
       c_load[i] = operand_write && operand_sel == 2'd2 && int'(operand_slot) == i;
       x_set[i]  = x_load[i] || (lane_write && lane_rotation && int'(lane_write_slot) == i);
       y_set[i]  = y_load[i] || (lane_write && lane_hyperbolic && int'(lane_write_slot) == i);
-      b_set[i]  = b_load[i] || (mult_write && !mult_write_second && int'(mult_write_slot) == i);
+      b_set[i]  = x_load[i] || (mult_write && !mult_write_second && int'(mult_write_slot) == i);
       c_set[i]  = c_load[i] || (mult_write && mult_write_second && int'(mult_write_slot) == i);
 
       x_clear[i] = lane_read && read_circular && int'(lane_read_slot) == i;
@@ -168,34 +178,99 @@ module qrd_tile_regfile #(
   assign diagonal_clear = lane_read && read_recip;
   assign recip_clear    = mult_read && mult_read_op == MULT_SCALE_W;
 
-  // data
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (x_set[i])
-        x_word[i] <= x_load[i] ? operand_data : lane_write_y;
-      if (y_set[i])
-        y_word[i] <= y_load[i] ? operand_data : lane_write_y;
-      if (b_set[i])
-        b_word[i] <= b_load[i] ? operand_data : mult_write_data;
-      if (c_set[i])
-        c_word[i] <= c_load[i] ? operand_data : mult_write_data;
-      for (int p = 0; p < 2; p++) begin
-        if (row_set[i][p])
-          row_entry[i][p] <= row_data;
-        if (updated_set[i][p])
-          updated[i][p] <= lane_write_x;
-        if (downdated_set[i][p])
-          downdated[i][p] <= lane_write_entry;
-      end
+  // write data; operands and results of one context never arrive in the same cycle
+  logic [35:0] x_data;
+  logic [35:0] y_data;
+  logic [35:0] b_data;
+  logic [35:0] c_data;
+
+  assign x_data = operand_write ? operand_data : lane_write_y;
+  assign y_data = operand_write ? operand_data : lane_write_y;
+  assign b_data = operand_write ? operand_data : mult_write_data;
+  assign c_data = operand_write ? operand_data : mult_write_data;
+
+  // one clock gate a word, so that the words need no hold multiplexers
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic        x_clk;
+    logic        y_clk;
+    logic        b_clk;
+    logic        c_clk;
+    logic [35:0] x_stored;
+    logic [35:0] y_stored;
+    logic [35:0] b_stored;
+    logic [35:0] c_stored;
+
+    qrd_clock_gate u_x_gate (
+      .clk (clk), .enable (x_set[i]), .reset_active (reset_active), .scan_en (scan_en), .gated_clk (x_clk)
+    );
+    qrd_clock_gate u_y_gate (
+      .clk (clk), .enable (y_set[i]), .reset_active (reset_active), .scan_en (scan_en), .gated_clk (y_clk)
+    );
+    qrd_clock_gate u_b_gate (
+      .clk (clk), .enable (b_set[i]), .reset_active (reset_active), .scan_en (scan_en), .gated_clk (b_clk)
+    );
+    qrd_clock_gate u_c_gate (
+      .clk (clk), .enable (c_set[i]), .reset_active (reset_active), .scan_en (scan_en), .gated_clk (c_clk)
+    );
+
+
+    always_ff @(posedge x_clk) x_stored <= x_data;
+    always_ff @(posedge y_clk) y_stored <= y_data;
+    always_ff @(posedge b_clk) b_stored <= b_data;
+    always_ff @(posedge c_clk) c_stored <= c_data;
+
+    assign x_word[i] = x_stored;
+    assign y_word[i] = y_stored;
+    assign b_word[i] = b_stored;
+    assign c_word[i] = c_stored;
+
+    for (genvar p = 0; p < 2; p++) begin : g_parity
+      logic        row_clk;
+      logic        updated_clk;
+      logic        downdated_clk;
+      logic [31:0] row_stored;
+      logic [35:0] updated_stored;
+      logic [31:0] downdated_stored;
+
+      qrd_clock_gate u_row_gate (
+        .clk (clk), .enable (row_set[i][p]), .reset_active (reset_active), .scan_en (scan_en),
+        .gated_clk (row_clk)
+      );
+      qrd_clock_gate u_updated_gate (
+        .clk (clk), .enable (updated_set[i][p]), .reset_active (reset_active), .scan_en (scan_en),
+        .gated_clk (updated_clk)
+      );
+      qrd_clock_gate u_downdated_gate (
+        .clk (clk), .enable (downdated_set[i][p]), .reset_active (reset_active), .scan_en (scan_en),
+        .gated_clk (downdated_clk)
+      );
+
+      always_ff @(posedge row_clk) row_stored <= row_data;
+      always_ff @(posedge updated_clk) updated_stored <= lane_write_x;
+      always_ff @(posedge downdated_clk) downdated_stored <= lane_write_entry;
+
+      assign row_entry[i][p] = row_stored;
+      assign updated[i][p]   = updated_stored;
+      assign downdated[i][p] = downdated_stored;
     end
-    if (diagonal_write)
-      diagonal <= diagonal_data;
-    if (recip_write)
-      recip <= recip_data;
   end
 
+  logic diagonal_clk;
+  logic recip_clk;
+
+  qrd_clock_gate u_diagonal_gate (
+    .clk (clk), .enable (diagonal_write), .reset_active (reset_active), .scan_en (scan_en),
+    .gated_clk (diagonal_clk)
+  );
+  qrd_clock_gate u_recip_gate (
+    .clk (clk), .enable (recip_write), .reset_active (reset_active), .scan_en (scan_en), .gated_clk (recip_clk)
+  );
+
+  always_ff @(posedge diagonal_clk) diagonal <= diagonal_data;
+  always_ff @(posedge recip_clk) recip <= recip_data;
+
   // valid bits: a write sets, the consuming read clears
-  always_ff @(posedge clk) begin
+  always_ff @(posedge valid_clk) begin
     if (!reset_n) begin
       x_valid        <= '0;
       y_valid        <= '0;
@@ -252,6 +327,7 @@ module qrd_tile_regfile #(
   // register-file use: no read of an empty entry, no overwrite of an unread one
   always_ff @(posedge clk) begin
     if (reset_n) begin
+      assert (!(operand_write && (lane_write || mult_write)));
       for (int i = 0; i < SLOTS; i++) begin
         assert (!(x_clear[i] && !x_valid[i]));
         assert (!(y_clear[i] && !y_valid[i]));
