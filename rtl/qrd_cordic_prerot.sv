@@ -63,6 +63,7 @@ module qrd_cordic_prerot #(
   logic               measure_linear;
   logic signed [36:0] u_shifted;
   logic signed [71:0] v_wide;
+  logic [35:0]        v_leaving;
   logic               v_overflow;
   logic signed [36:0] v_prerotated;
   logic signed [37:0] start_sum;
@@ -136,11 +137,20 @@ module qrd_cordic_prerot #(
   assign measure_linear = measure_mode == MODE_LINEAR;
   assign u_shifted = measure_u >>> measure_shift[4:0];
   assign v_wide = {{35{measure_v[36]}}, measure_v} <<< measure_left;
-  assign v_overflow = v_wide[71:35] != {37{v_wide[71]}};
+
+  // v << m leaves the range when a bit that reaches position 35 or above differs from the sign;
+  // the check runs beside the shifter rather than after it
+  always_comb begin
+    for (int position = 0; position < 36; position++) begin
+      v_leaving[position] = (measure_v[position] != measure_v[36]) && (position + 32'(measure_left) >= 35);
+    end
+  end
+
+  assign v_overflow = |v_leaving;
 
   always_comb begin
     if (measure_saturate && v_overflow) begin
-      v_prerotated = v_wide[71] ? LANE_MIN : LANE_MAX;
+      v_prerotated = measure_v[36] ? LANE_MIN : LANE_MAX;
     end else begin
       v_prerotated = v_wide[36:0];
     end

@@ -33,50 +33,33 @@ module qrd_cordic_stage #(
 );
 
   logic               hyperbolic;
-  logic               linear;
-  logic               from_y;
   logic               first_direction;
   logic               second_direction;
-  logic signed [35:0] middle_x;
-  logic signed [35:0] middle_y;
   logic signed [35:0] next_x;
   logic signed [35:0] next_y;
   logic [23:0]        next_dirs;
 
+  // linear and skipped operations hold x, skipped ones hold y as well
   assign hyperbolic = in_mode == 2'd1;
-  assign linear = in_mode == 2'd2;
-  assign from_y = in_vectoring & ~in_skip;
 
-  qrd_cordic_iteration #(
-    .CIRCULAR_SHIFT   (CIRCULAR_SHIFT_FIRST),
-    .HYPERBOLIC_SHIFT (HYPERBOLIC_SHIFT_FIRST)
-  ) u_first (
-    .hyperbolic          (hyperbolic),
-    .linear              (linear),
-    .hold                (in_skip),
-    .from_y              (from_y),
-    .broadcast_direction (in_dirs[FIRST]),
-    .x                   (in_x),
-    .y                   (in_y),
-    .direction           (first_direction),
-    .x_next              (middle_x),
-    .y_next              (middle_y)
-  );
-
-  qrd_cordic_iteration #(
-    .CIRCULAR_SHIFT   (CIRCULAR_SHIFT_SECOND),
-    .HYPERBOLIC_SHIFT (HYPERBOLIC_SHIFT_SECOND)
-  ) u_second (
-    .hyperbolic          (hyperbolic),
-    .linear              (linear),
-    .hold                (in_skip),
-    .from_y              (from_y),
-    .broadcast_direction (in_dirs[FIRST+1]),
-    .x                   (middle_x),
-    .y                   (middle_y),
-    .direction           (second_direction),
-    .x_next              (next_x),
-    .y_next              (next_y)
+  qrd_cordic_pair #(
+    .CIRCULAR_SHIFT_FIRST    (CIRCULAR_SHIFT_FIRST),
+    .CIRCULAR_SHIFT_SECOND   (CIRCULAR_SHIFT_SECOND),
+    .HYPERBOLIC_SHIFT_FIRST  (HYPERBOLIC_SHIFT_FIRST),
+    .HYPERBOLIC_SHIFT_SECOND (HYPERBOLIC_SHIFT_SECOND)
+  ) u_pair (
+    .hyperbolic       (hyperbolic),
+    .x_active         (~in_mode[1] & ~in_skip),
+    .y_active         (~in_skip),
+    .from_y           (in_vectoring & ~in_skip),
+    .broadcast_first  (in_dirs[FIRST]),
+    .broadcast_second (in_dirs[FIRST+1]),
+    .x                (in_x),
+    .y                (in_y),
+    .first_direction  (first_direction),
+    .second_direction (second_direction),
+    .x_next           (next_x),
+    .y_next           (next_y)
   );
 
   // record the directions taken, so vectoring leaves its own bits behind

@@ -4,7 +4,12 @@
 Each line holds the operation (mode, vectoring, skip, x, y, dirs, m) and the expected direction broadcast and
 results (dir_bits, dir_m, dir_skip, dir_fault, out_x, out_y, out_recip), all in hexadecimal, lane words as 36-bit
 two's complement. The expected values come from the arithmetic below, written from the specification, and every
-vector is cross-checked against the reference model (model/qrd_model.py) when it is present.
+vector is cross-checked against the reference model (model/qrd_model.py).
+
+The lane computes two iterations a stage and keeps the value between them exact, so a value out of the 36-bit
+range wraps at the stage register (after iterations 1, 3, ..., 23) only. The specification keeps every value in
+range, and the model wraps after every iteration; a disagreement with the model is accepted only where the same
+arithmetic wrapping after every iteration agrees with the model.
 """
 
 import pathlib
@@ -37,8 +42,9 @@ def wrap36(v):
 class Lane:
     """Lane arithmetic with a count of values that leave the 36-bit range."""
 
-    def __init__(self):
+    def __init__(self, wrap_every_iteration=False):
         self.wraps = 0
+        self.wrap_every_iteration = wrap_every_iteration
 
     def wrap(self, v):
         if v != wrap36(v):
@@ -57,8 +63,9 @@ class Lane:
                 x, y = (x - (y >> s), y - (x >> s)) if d else (x + (y >> s), y + (x >> s))
             else:
                 y = y - (x >> s) if d else y + (x >> s)
-            x = self.wrap(x)
-            y = self.wrap(y)
+            if n % 2 == 1 or self.wrap_every_iteration:
+                x = self.wrap(x)
+                y = self.wrap(y)
         return x, y, used
 
     def prerotate(self, x, y, m):
@@ -240,14 +247,18 @@ def main():
     ops = operations(rng, lane)
     lane.wraps = 0
     model = load_model()
+    every_iteration = Lane(wrap_every_iteration=True)
     disagreements = []
+    explained = 0
     lines = []
     for op in ops:
         mode, vectoring, skip, x, y, dirs, m = op
         expected = lane.operate(*op)
         if model is not None:
             problem = model_check(model, op, expected)
-            if problem:
+            if problem and model_check(model, op, every_iteration.operate(*op)) is None:
+                explained += 1
+            elif problem:
                 disagreements.append(problem)
         dir_bits, dir_m, dir_skip, dir_fault, out_x, out_y, out_recip = expected
         lines.append("%x %x %x %09x %09x %06x %02x %06x %02x %x %x %09x %09x %08x" % (
@@ -262,13 +273,14 @@ def main():
     print("wrote %d vectors to %s" % (len(ops), OUTPUT.relative_to(ROOT)))
     for key in sorted(counts):
         print("  %-22s %d" % (key, counts[key]))
-    print("  values wrapped at 36 bits: %d" % lane.wraps)
+    print("  values wrapped at a stage register: %d" % lane.wraps)
     if model is None:
         print("reference model not found, no cross-check")
         return 1
     for problem in disagreements[:20]:
         print("DISAGREE " + problem)
-    print("model cross-check: %d vectors, %d disagreements" % (len(ops), len(disagreements)))
+    print("model cross-check: %d vectors, %d disagreements, %d more from wrapping between the iterations of a stage" % (
+        len(ops), len(disagreements), explained))
     return 1 if disagreements else 0
 
 

@@ -6,5 +6,5 @@ python3 tests/unit/lane/lane_vectors.py
 verilator --binary --timing -j 4 --top-module tb_qrd_cordic_lane --Mdir build/unit/lane \
   tests/unit/lane/tb_qrd_cordic_lane.sv \
   rtl/qrd_cordic_lane.sv rtl/qrd_cordic_prerot.sv rtl/qrd_cordic_length.sv \
-  rtl/qrd_cordic_stage.sv rtl/qrd_cordic_iteration.sv rtl/qrd_cordic_gain.sv
+  rtl/qrd_cordic_stage.sv rtl/qrd_cordic_pair.sv rtl/qrd_cordic_gain.sv
 timeout 300 build/unit/lane/Vtb_qrd_cordic_lane "$@"
