@@ -1,9 +1,11 @@
 ROOT := $(abspath ..)
-BUILD := $(ROOT)/build/bench
+BUILD ?= $(ROOT)/build/bench
 BINARY := $(BUILD)/obj/colonia_qrd_tb
 
-RTL := $(wildcard $(ROOT)/rtl/*.sv)
-MODELS := $(wildcard $(ROOT)/rtl/models/*.sv) $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv
+# another RTL tree (a checkout of one commit) can be given as RTL_DIR with its own BUILD
+RTL_DIR ?= $(ROOT)/rtl
+RTL := $(wildcard $(RTL_DIR)/*.sv)
+MODELS := $(wildcard $(RTL_DIR)/models/*.sv) $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv
 BENCH := $(ROOT)/tb/colonia_qrd_tb.sv
 
 RUNS := workload backpressure stalls core_reset apb_reset both_resets commit restart framing fault registers

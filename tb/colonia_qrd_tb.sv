@@ -306,6 +306,7 @@ module colonia_qrd_tb;
   int ready_mode;
   int ready_left;
   int unsigned draw;
+  bit powered;
 
   initial begin
     sb_kind = SB_IDLE;
@@ -325,6 +326,7 @@ module colonia_qrd_tb;
     ready_mode = 0;
     ready_left = 0;
     res_tready = 1'b1;
+    powered = 1'b0;
   end
 
   task automatic check_flags(input logic [63:0] beat);
@@ -407,7 +409,7 @@ module colonia_qrd_tb;
     previous_stalled = res_tvalid && !res_tready;
     previous_data = res_tdata;
 
-    if (res_tvalid && res_tready) begin
+    if (res_tvalid && res_tready && powered) begin
       if (result_count < RESULT_DEPTH)
         result_cycle[result_count] = cycle;
       result_count++;
@@ -724,6 +726,7 @@ module colonia_qrd_tb;
       end
     join
     core_in_reset = 1'b0;
+    powered = 1'b1;
     in_core = 0;
     repeat (4) @(posedge apb_clk);
   endtask
