@@ -9,55 +9,63 @@ export FLOW_HOME THREADS
 
 TILE := $(BUILD)/qrd_tile
 TOP := $(BUILD)/colonia_qrd
-design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)),$(1))
-TILE_RTL = $(call design_files,designs/qrd_tile.json)
-TOP_RTL = $(call design_files,design.json)
+TILE_RTL = $(shell python3 flow/rtl_files.py qrd_tile)
+TOP_RTL = $(shell python3 flow/rtl_files.py colonia_qrd)
 COMMON_TCL := flow/common/open.tcl flow/outline.tcl
 
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+SRAM_FAST_LIBS := $(TOP)/views/fakeram_256x128_fast.lib $(TOP)/views/fakeram7_256x32_fast.lib
 TILE_VIEWS := $(TILE)/qrd_tile.lef $(TILE)/qrd_tile_slow.lib $(TILE)/qrd_tile_fast.lib
 
 tile_env = LEVEL=qrd_tile ASAP7_USE_VT="$(VT)" STAGE_OUTPUT_DIR=$(TILE)
 top_env = LEVEL=colonia_qrd ASAP7_USE_VT="$(VT)" STAGE_OUTPUT_DIR=$(TOP) \
   MACRO_LEFS="$(SRAM_LEFS) $(TILE)/qrd_tile.lef" \
   MACRO_LIBS_SLOW="$(SRAM_LIBS) $(TILE)/qrd_tile_slow.lib" \
-  MACRO_LIBS_FAST="$(SRAM_LIBS) $(TILE)/qrd_tile_fast.lib"
+  MACRO_LIBS_FAST="$(SRAM_FAST_LIBS) $(TILE)/qrd_tile_fast.lib"
 
 # $(call stage,ENV,DIR,OUTPUT,INPUT,SCRIPT,MORE INPUTS,MORE ENV)
 stage = $(STAGE) $(2)/$(3) $(2)/$(4) $(5) $(COMMON_TCL) $(6) -- \
   env $(1) STAGE_INPUT=$(2)/$(4) STAGE_OUTPUT=$(2)/$(3) $(7) $(OPENROAD) $(5)
 
-.PHONY: synth-tile place-tile views-tile synth-top place-top ci-flow check-floorplan early ci
+.PHONY: synth-tile place-tile views-tile synth-top place-top ci-flow check-floorplan reserved-tracks early ci
 
 # tile
 synth-tile:
-	$(STAGE) $(TILE)/1_synth.v $(TILE_RTL) designs/qrd_tile.json flow/synth.sh flow/qrd_tile/config.mk \
+	$(STAGE) $(TILE)/1_synth.v $(TILE_RTL) flow/rtl_files.py flow/synth.sh flow/qrd_tile/config.mk \
 	  constraints/qrd_tile.func.sdc -- flow/synth.sh qrd_tile $(TILE)/1_synth.v
 
 place-tile: synth-tile
 	$(call stage,$(tile_env),$(TILE),2_floorplan.odb,1_synth.v,flow/qrd_tile/floorplan.tcl,constraints/qrd_tile.sdc constraints/qrd_tile.func.sdc)
 	$(call stage,$(tile_env),$(TILE),3_scan.odb,2_floorplan.odb,flow/common/scan_swap.tcl)
 	$(call stage,$(tile_env),$(TILE),4_pdn.odb,3_scan.odb,flow/qrd_tile/pdn.tcl)
-	$(call stage,$(tile_env),$(TILE),5_place.odb,4_pdn.odb,flow/common/place.tcl,flow/common/scan_stitch.tcl flow/common/scan_rules.tcl,PLACE_DENSITY=0.66 SCAN_CHAINS="0 clk 1 clk")
+	$(call stage,$(tile_env),$(TILE),5_global_place.odb,4_pdn.odb,flow/common/global_place.tcl,flow/common/scan_stitch.tcl flow/common/scan_rules.tcl,PLACE_DENSITY=0.66 SCAN_CHAINS="0 clk 1 clk")
+	$(call stage,$(tile_env),$(TILE),6_place.odb,5_global_place.odb,flow/common/place.tcl)
 
 # The top is placed against views of the placed tile: an abstract LEF and timing models whose
 # clock has no tree yet. Figures at the top rest on them until the routed tile's views replace them.
 views-tile: place-tile
-	$(call stage,$(tile_env),$(TILE),qrd_tile.lef,5_place.odb,flow/qrd_tile/abstract.tcl,,VIEW=lef)
-	$(call stage,$(tile_env),$(TILE),qrd_tile_slow.lib,5_place.odb,flow/qrd_tile/abstract.tcl,,VIEW=lib CORNERS=slow)
-	$(call stage,$(tile_env),$(TILE),qrd_tile_fast.lib,5_place.odb,flow/qrd_tile/abstract.tcl,,VIEW=lib CORNERS=fast)
+	$(call stage,$(tile_env),$(TILE),qrd_tile.lef,6_place.odb,flow/qrd_tile/abstract.tcl,,VIEW=lef)
+	$(call stage,$(tile_env),$(TILE),qrd_tile_slow.lib,6_place.odb,flow/qrd_tile/abstract.tcl,,VIEW=lib CORNERS=slow)
+	$(call stage,$(tile_env),$(TILE),qrd_tile_fast.lib,6_place.odb,flow/qrd_tile/abstract.tcl,,VIEW=lib CORNERS=fast)
 
 # top
 synth-top:
-	$(STAGE) $(TOP)/1_synth.v $(TOP_RTL) design.json flow/synth.sh flow/colonia_qrd/config.mk \
+	$(STAGE) $(TOP)/1_synth.v $(TOP_RTL) flow/rtl_files.py flow/synth.sh flow/colonia_qrd/config.mk \
 	  constraints/colonia_qrd.func.sdc -- flow/synth.sh colonia_qrd $(TOP)/1_synth.v
 
-place-top: synth-top views-tile
+# The SRAMs have one typical view. OpenSTA takes a library name once, so the fast corner reads a
+# copy under another name.
+$(TOP)/views/%_fast.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	mkdir -p $(dir $@)
+	sed 's/^library *( *$* *)/library($*_fast)/' $< > $@
+
+place-top: synth-top views-tile $(SRAM_FAST_LIBS)
 	$(call stage,$(top_env),$(TOP),2_floorplan.odb,1_synth.v,flow/colonia_qrd/floorplan.tcl,$(TILE_VIEWS) constraints/colonia_qrd.sdc constraints/colonia_qrd.func.sdc)
 	$(call stage,$(top_env),$(TOP),3_scan.odb,2_floorplan.odb,flow/common/scan_swap.tcl,$(TILE_VIEWS))
 	$(call stage,$(top_env),$(TOP),4_pdn.odb,3_scan.odb,flow/colonia_qrd/pdn.tcl,$(TILE_VIEWS))
-	$(call stage,$(top_env),$(TOP),5_place.odb,4_pdn.odb,flow/common/place.tcl,$(TILE_VIEWS) flow/common/scan_stitch.tcl flow/common/scan_rules.tcl,PLACE_DENSITY=0.55 SCAN_CHAINS="16 clk 17 clk 18 apb_clk")
+	$(call stage,$(top_env),$(TOP),5_global_place.odb,4_pdn.odb,flow/common/global_place.tcl,$(TILE_VIEWS) flow/common/scan_stitch.tcl flow/common/scan_rules.tcl,PLACE_DENSITY=0.55 SCAN_CHAINS="16 clk 17 clk 18 apb_clk")
+	$(call stage,$(top_env),$(TOP),6_place.odb,5_global_place.odb,flow/common/place.tcl,$(TILE_VIEWS))
 
 # checks
 ci-flow: place-tile
@@ -65,14 +73,17 @@ ci-flow: place-tile
 LEVELS ?= qrd_tile colonia_qrd
 check-floorplan:
 	@for level in $(LEVELS); do \
-	  env LEVEL=$$level ASAP7_USE_VT="$(VT)" STAGE_INPUT=$(BUILD)/$$level/5_place.odb START_INPUT=$(BUILD)/$$level/3_scan.odb CORNERS=slow \
+	  env LEVEL=$$level ASAP7_USE_VT="$(VT)" STAGE_INPUT=$(BUILD)/$$level/6_place.odb START_INPUT=$(BUILD)/$$level/3_scan.odb CORNERS=slow \
 	    MACRO_LIBS_SLOW="$(SRAM_LIBS) $(TILE)/qrd_tile_slow.lib" \
 	    $(OPENROAD) flow/check_floorplan.tcl || exit 1; \
 	done
 
+reserved-tracks:
+	env STAGE_INPUT=$(or $(ODB),$(TOP)/6_place.odb) $(OPENROAD) flow/colonia_qrd/count_reserved.tcl
+
 early:
-	signoff run signoff/qrd_tile.toml --early $(TILE)/5_place.odb --out build/signoff/qrd_tile.early
-	signoff run signoff/colonia_qrd.toml --early $(if $(wildcard $(TOP)/5_place.odb),$(TOP)/5_place.odb,$(TOP)/1_synth.v) \
+	signoff run signoff/qrd_tile.toml --early $(TILE)/6_place.odb --out build/signoff/qrd_tile.early
+	signoff run signoff/colonia_qrd.toml --early $(if $(wildcard $(TOP)/6_place.odb),$(TOP)/6_place.odb,$(TOP)/1_synth.v) \
 	  --out build/signoff/colonia_qrd.early
 
 ci:

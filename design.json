@@ -18,7 +18,7 @@
     "rtl/qrd_cordic_gain.sv",
     "rtl/qrd_cordic_length.sv",
     "rtl/qrd_cordic_prerot.sv",
-    "rtl/qrd_cordic_iteration.sv",
+    "rtl/qrd_cordic_pair.sv",
     "rtl/qrd_cordic_stage.sv",
     "rtl/qrd_cordic_lane.sv",
     "rtl/qrd_mult_booth.sv",

@@ -23,8 +23,14 @@ proc box_text {box} {
   return [format "(%.2f %.2f %.2f %.2f)" [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
+proc corners {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 proc overlaps {a b} {
-  return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
 proc std_cell_area {some_block} {
@@ -56,8 +62,11 @@ if {$level eq "qrd_tile"} {
 set placed_utilization [expr {[std_cell_area $block] / $core_area}]
 rule "placed cell area" [expr {$level ne "qrd_tile" || $placed_utilization <= 0.72}] \
   [format "%.1f%% of the core" [expr {100 * $placed_utilization}]]
-check_placement
-rule "legal placement" 1 "check_placement clean"
+if {[catch {check_placement} message]} {
+  rule "legal placement" 0 $message
+} else {
+  rule "legal placement" 1 "check_placement clean"
+}
 
 # routing layers
 set signal_layer [expr {$level eq "qrd_tile" ? "M5" : "M7"}]
@@ -146,16 +155,18 @@ if {$level eq "colonia_qrd"} {
   rule "tile rows and orientation" [expr {![llength $bad_tiles]}] "[llength $bad_tiles] wrong [lrange $bad_tiles 0 3]"
   set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 
-  set widest 0
-  foreach a $tiles {
-    foreach b $tiles {
-      set gap [expr {[[$b getBBox] xMin] - [[$a getBBox] xMax]}]
-      if {$gap > 0 && abs([[$a getBBox] yMin] - [[$b getBBox] yMin]) == 0 && $gap < 2 * [[$a getBBox] dx]} {
-        if {$gap < [[$b getBBox] dx]} { set widest [expr {max($widest, $gap)}] }
-      }
-    }
+  set lefts {}
+  foreach tile $tiles {
+    if {[[$tile getBBox] yMax] <= [$die yMax] / 2} { lappend lefts [list [[$tile getBBox] xMin] [[$tile getBBox] xMax]] }
   }
-  rule "channels between tiles" [expr {$widest > 0 && [microns $widest] <= 10.0}] [format "widest %.2f um" [microns $widest]]
+  set gaps {}
+  set lefts [lsort -integer -index 0 $lefts]
+  for {set i 1} {$i < [llength $lefts]} {incr i} {
+    lappend gaps [microns [expr {[lindex $lefts $i 0] - [lindex $lefts $i-1 1]}]]
+  }
+  set widest [expr {[llength $gaps] ? [tcl::mathfunc::max {*}$gaps] : -1}]
+  set narrowest [expr {[llength $gaps] ? [tcl::mathfunc::min {*}$gaps] : -1}]
+  rule "channels between tiles" [expr {[llength $gaps] == 3 && $narrowest > 0 && $widest <= 10.0}] "$gaps um"
 
   set bad_srams {}
   set blocked_channels {}
@@ -166,15 +177,15 @@ if {$level eq "colonia_qrd"} {
     if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} { lappend bad_srams "[$sram getName] outside the spine" }
     set reach [expr {round(12.0 * $dbu)}]
     if {$orientation eq "R0"} {
-      set channel [odb::Rect_create [expr {[$box xMin] - $reach}] [$box yMin] [$box xMin] [$box yMax]]
+      set channel [list [expr {[$box xMin] - $reach}] [$box yMin] [$box xMin] [$box yMax]]
     } else {
-      set channel [odb::Rect_create [$box xMax] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+      set channel [list [$box xMax] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
     }
     foreach other [concat $srams $tiles] {
-      if {$other ne $sram && [overlaps $channel [$other getBBox]]} { lappend blocked_channels "[$sram getName] by [$other getName]" }
+      if {$other ne $sram && [overlaps $channel [corners [$other getBBox]]]} { lappend blocked_channels "[$sram getName] by [$other getName]" }
     }
     foreach blockage [$block getBlockages] {
-      if {![$blockage isSoft] && [overlaps $channel [$blockage getBBox]]} { lappend blocked_channels "[$sram getName] by the reserved place" }
+      if {![$blockage isSoft] && [overlaps $channel [corners [$blockage getBBox]]]} { lappend blocked_channels "[$sram getName] by the reserved place" }
     }
     if {[string match fakeram7_256x32 [[$sram getMaster] getName]]} {
       regexp {\[(\d+)\]} [$sram getName] -> index
@@ -204,7 +215,7 @@ if {$level eq "colonia_qrd"} {
         && [$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top} {
       set intruders 0
       foreach inst [$block getInsts] {
-        if {[overlaps $box [$inst getBBox]]} { incr intruders }
+        if {[overlaps [corners $box] [corners [$inst getBBox]]]} { incr intruders }
       }
       if {!$intruders} { set reserve_found 1 }
     }

@@ -1,10 +1,12 @@
 # Block outline numbers that both levels build on. Every x offset that a tile or channel adds is a
 # multiple of the track period (three M7 tracks, four M5 tracks), so the tiles' pins stay on the
-# top's M5 tracks and their straps stay between the reserved M7 tracks.
+# top's M5 tracks and their straps stay between the reserved M7 tracks. The margins are whole
+# sites and periods across, and whole rows down.
 set track_period 0.192
 set spine_height 100.44
 set tile_channel 8.64
-set block_margin 1.92
+set block_margin_x 1.728
+set block_margin_y 2.16
 set tile_utilization 0.58
 set row_height 0.27
 set site_width 0.054

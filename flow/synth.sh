@@ -8,9 +8,8 @@ work=$(pwd)/build/flow/$level/orfs
 rm -rf "$work"
 mkdir -p "$work"
 
-# sources as the level's design file lists them, less the SRAM models, which synthesis takes as macros
-design=$([ "$level" = colonia_qrd ] && echo design.json || echo "designs/$level.json")
-files=$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/models/")))' "$design")
+# sources that the level's top module instantiates; the SRAMs stay macros
+files=$(python3 flow/rtl_files.py "$level")
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command line. DFFHQx4 has no
 # scan twin and would stay out of the chains.

@@ -33,22 +33,23 @@ proc size_of {master_name} {
 
 # outline
 lassign [size_of qrd_tile] tile_width tile_height
-set die_width [expr {2 * $block_margin + 4 * $tile_width + 3 * $tile_channel}]
-set die_height [expr {2 * $block_margin + 2 * $tile_height + $spine_height}]
-set die_height [snap_up $die_height $track_period]
+set core_width [snap_up [expr {4 * $tile_width + 3 * $tile_channel}] $site_width]
+set core_height [snap_up [expr {2 * $tile_height + $spine_height}] $row_height]
+set die_width [expr {2 * $block_margin_x + $core_width}]
+set die_height [expr {2 * $block_margin_y + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $block_margin $block_margin [expr {$die_width - $block_margin}] [expr {$die_height - $block_margin}]]
+  -core_area [list $block_margin_x $block_margin_y [expr {$die_width - $block_margin_x}] [expr {$die_height - $block_margin_y}]]
 source $platform/openRoad/make_tracks.tcl
-set spine_bottom [expr {$block_margin + $tile_height}]
-set spine_top [expr {$die_height - $block_margin - $tile_height}]
+set spine_bottom [expr {$block_margin_y + $tile_height}]
+set spine_top [expr {$die_height - $block_margin_y - $tile_height}]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 puts [format "block %.3f x %.3f um (%.2f : 1), tile %.3f x %.3f um, spine %.2f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $tile_width $tile_height [expr {$spine_top - $spine_bottom}]]
 
 proc column_left {column} {
-  global block_margin tile_width tile_channel
-  return [expr {$block_margin + $column * ($tile_width + $tile_channel)}]
+  global block_margin_x tile_width tile_channel
+  return [expr {$block_margin_x + $column * ($tile_width + $tile_channel)}]
 }
 
 proc place {inst x y orientation} {
@@ -67,7 +68,7 @@ foreach tile $tiles {
   set index [index_of $tile]
   set column [expr {$index % 4}]
   if {$index < 4} {
-    place $tile [column_left $column] $block_margin R0
+    place $tile [column_left $column] $block_margin_y R0
   } else {
     place $tile [column_left $column] $spine_top MX
   }
@@ -126,6 +127,29 @@ set spare_right [expr {$spare_left + $spare_width + $pin_channel}]
 set reserve [odb::dbBlockage_create $block [expr {round($spare_left * $dbu)}] [expr {round($spare_bottom * $dbu)}] \
   [expr {round($spare_right * $dbu)}] [expr {round(($spare_bottom + $spare_height) * $dbu)}]]
 puts [format "reserved for the seventh window SRAM: %.2f to %.2f um" $spare_left $spare_right]
+
+# Rows are cut around the reserved place too, so that no tap or end cap lands in it.
+set reserve_box [$reserve getBBox]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] >= [$reserve_box yMax] || [$row_box yMax] <= [$reserve_box yMin]} continue
+  if {[$row_box xMax] <= [$reserve_box xMin] || [$row_box xMin] >= [$reserve_box xMax]} continue
+  set site [$row getSite]
+  set site_step [$row getSpacing]
+  lassign [$row getOrigin] row_x row_y
+  set name [$row getName]
+  set orientation [$row getOrient]
+  set left_sites [expr {([$reserve_box xMin] - $row_x) / $site_step}]
+  set right_x [expr {$row_x + int(ceil(double([$reserve_box xMax] - $row_x) / $site_step)) * $site_step}]
+  set right_sites [expr {([$row_box xMax] - $right_x) / $site_step}]
+  odb::dbRow_destroy $row
+  if {$left_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_x $row_y $orientation HORIZONTAL $left_sites $site_step
+  }
+  if {$right_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $right_x $row_y $orientation HORIZONTAL $right_sites $site_step
+  }
+}
 
 # The pin channels get soft blockages, which keep the placer's cells out of them and still let
 # buffers in.

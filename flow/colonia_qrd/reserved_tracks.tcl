@@ -21,6 +21,18 @@ proc on_reserved_track {xmin xmax} {
   return 0
 }
 
+# The M7 boxes of a via placed at x y.
+proc via_boxes {via x y} {
+  global m7
+  set boxes {}
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $m7} {
+      lappend boxes [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+    }
+  }
+  return $boxes
+}
+
 set reserved_hits 0
 set reserved_examples {}
 proc count_shape {net xmin ymin xmax ymax} {
@@ -37,9 +49,9 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia]} {
-        foreach box [$sbox getViaLayerBoxes $m7] {
-          count_shape $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        }
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+        foreach box [via_boxes $via {*}[$sbox getViaXY]] { count_shape $net {*}$box }
       } elseif {[$sbox getTechLayer] eq $m7} {
         count_shape $net [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
       }
@@ -54,9 +66,9 @@ foreach net [$block getNets] {
     while {[$paths getNextShape $path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
       if {[$shape isVia]} {
-        foreach box [$shape getViaBoxes] {
-          if {[$box getTechLayer] eq $m7} { count_shape $net [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
-        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        foreach box [via_boxes $via {*}[$shape getViaXY]] { count_shape $net {*}$box }
       } elseif {[$shape getTechLayer] eq $m7} {
         count_shape $net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
       }

@@ -3,10 +3,6 @@ source flow/common/open.tcl
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* TAPCELL*}
 
-# global placement, then the chains by location
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
-source flow/common/scan_stitch.tcl
-
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports

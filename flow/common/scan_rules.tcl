@@ -5,7 +5,7 @@ proc clock_source {iterm} {
     foreach bterm [$net getBTerms] { return [$bterm getName] }
     set driver ""
     foreach other [$net getITerms] {
-      if {[$other isOutput]} { set driver $other }
+      if {[$other getIoType] eq "OUTPUT"} { set driver $other }
     }
     if {$driver eq ""} { return "" }
     set inst [$driver getInst]
@@ -29,7 +29,7 @@ proc first_stage {inst} {
       if {$net eq "NULL"} continue
       if {[regexp {(^|\.)stage1$} [$net getName]]} { return 1 }
       foreach iterm [$net getITerms] {
-        if {[$iterm isOutput]} continue
+        if {[$iterm getIoType] eq "OUTPUT"} continue
         set master [[[$iterm getInst] getMaster] getName]
         if {[string match INV* $master] || [string match BUF* $master]} {
           lappend next [[[$iterm getInst] findITerm Y] getNet]
@@ -45,7 +45,7 @@ proc first_stage {inst} {
 proc scan_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutput]} continue
+    if {[$iterm getIoType] eq "OUTPUT"} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {

@@ -9,7 +9,7 @@ set swapped 0
 set unscannable {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential]} continue
+  if {[$master isBlock] || ![$master isSequential]} continue
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
     set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
     set name [$inst getName]

@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
 # Core shape from the block's 2:1 outline: four tiles and three channels across, two tiles and
 # the spine down, so the tile is wider than high by half the spine less the channels' share.
 set core_area [expr {$cell_area / $tile_utilization}]
-set widening [expr {(2 * $spine_height + 2 * $block_margin - 3 * $tile_channel) / 4.0}]
+set widening [expr {(2 * $spine_height + 4 * $block_margin_y - 2 * $block_margin_x - 3 * $tile_channel) / 4.0}]
 set core_height [expr {(-$widening + sqrt($widening * $widening + 4 * $core_area)) / 2}]
 set core_height [snap_up $core_height $row_height]
 set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
