@@ -216,6 +216,7 @@ module qrd_tile #(
   ) u_queue (
     .clk        (clk),
     .reset_n    (reset_n),
+    .scan_en    (scan_en),
     .tile_id    (tile_id_q),
     .column     (column),
     .column_own (column_own),
@@ -478,16 +479,24 @@ module qrd_tile #(
       result_valid <= lane_out_valid;
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (lane_out_valid) begin
-      result_op    <= lane_out_tag[13:11];
-      result_ctx   <= lane_out_tag[10:9];
-      result_slot  <= lane_out_tag[8:6];
-      result_row   <= lane_out_tag[5:0];
-      result_x     <= lane_out_x;
-      result_y     <= lane_out_y;
-      result_recip <= lane_out_recip;
-    end
+  logic result_clk;
+
+  qrd_clock_gate u_result_gate (
+    .clk          (clk),
+    .enable       (lane_out_valid),
+    .reset_active (reset_active),
+    .scan_en      (scan_en),
+    .gated_clk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_op    <= lane_out_tag[13:11];
+    result_ctx   <= lane_out_tag[10:9];
+    result_slot  <= lane_out_tag[8:6];
+    result_row   <= lane_out_tag[5:0];
+    result_x     <= lane_out_x;
+    result_y     <= lane_out_y;
+    result_recip <= lane_out_recip;
   end
 
   // write-back rounding, half away from zero
@@ -585,11 +594,17 @@ module qrd_tile #(
 
   // z waits one cycle for w
   logic [35:0] z_hold;
+  logic        z_clk;
 
-  always_ff @(posedge clk) begin
-    if (mult_out_valid && mult_out_op == MULT_SCALE_Z)
-      z_hold <= mult_out_data[35:0];
-  end
+  qrd_clock_gate u_z_gate (
+    .clk          (clk),
+    .enable       (mult_out_valid && mult_out_op == MULT_SCALE_Z),
+    .reset_active (reset_active),
+    .scan_en      (scan_en),
+    .gated_clk    (z_clk)
+  );
+
+  always_ff @(posedge z_clk) z_hold <= mult_out_data[35:0];
 
   // broadcast output register
   logic bco_vector;
@@ -643,6 +658,7 @@ module qrd_tile #(
     .clk                (clk),
     .bank_clk           (bank_clk),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
     .column             (column),
     .column_own         (column_own),
     .base               (base),
@@ -697,6 +713,7 @@ module qrd_tile #(
     .clk          (clk),
     .accum_clk    (accum_clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .clear_valid  (load_valid),
     .clear_ctx    (load_ctx),
     .fault_valid  (fault_valid),

@@ -4,6 +4,7 @@ module qrd_tile_accum #(
   input  logic        clk,
   input  logic        accum_clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        clear_valid,
   input  logic [1:0]  clear_ctx,
@@ -25,10 +26,10 @@ module qrd_tile_accum #(
   output logic        red_fault
 );
 
-  logic [63:0]         sum   [CONTEXTS][3];
-  logic [CONTEXTS-1:0] fault;
+  logic [CONTEXTS-1:0][2:0][63:0] sum;
+  logic [CONTEXTS-1:0]            fault;
 
-  assign clock_enable = clear_valid || fault_valid || add_valid;
+  assign clock_enable = clear_valid || fault_valid;
 
   // sums, one adder shared by all nine
   logic [63:0] addend;
@@ -44,14 +45,29 @@ module qrd_tile_accum #(
 
   assign total = addend + add_data;
 
-  always_ff @(posedge accum_clk) begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      for (int k = 0; k < 3; k++) begin
-        if (clear_valid && int'(clear_ctx) == c)
-          sum[c][k] <= '0;
-        else if (add_valid && int'(add_ctx) == c && int'(add_sel) == k)
-          sum[c][k] <= total;
-      end
+  // one clock gate a sum; a load clears its context while another context may be adding
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+    logic        clear;
+    logic [63:0] next;
+
+    assign clear = clear_valid && int'(clear_ctx) == c;
+    assign next  = clear ? '0 : total;
+
+    for (genvar k = 0; k < 3; k++) begin : g_sum
+      logic        sum_clk;
+      logic [63:0] stored;
+
+      qrd_clock_gate u_sum_gate (
+        .clk          (clk),
+        .enable       (clear || (add_valid && int'(add_ctx) == c && int'(add_sel) == k)),
+        .reset_active (!reset_n),
+        .scan_en      (scan_en),
+        .gated_clk    (sum_clk)
+      );
+
+      always_ff @(posedge sum_clk) stored <= next;
+
+      assign sum[c][k] = stored;
     end
   end
 

@@ -6,6 +6,7 @@ module qrd_tile_bank_port #(
   input  logic               clk,
   input  logic               bank_clk,
   input  logic               reset_n,
+  input  logic               scan_en,
 
   input  logic [SLOTS*6-1:0] column,
   input  logic [SLOTS-1:0]   column_own,
@@ -116,8 +117,9 @@ module qrd_tile_bank_port #(
     .WIDTH ($bits(writeback_t)),
     .DEPTH (WB_DEPTH)
   ) u_writeback_fifo (
-    .clk       (bank_clk),
+    .clk       (clk),
     .reset_n   (reset_n),
+    .scan_en   (scan_en),
     .push      (writeback_valid),
     .push_data (writeback_in),
     .pop       (writeback_pop),
@@ -144,8 +146,9 @@ module qrd_tile_bank_port #(
     .WIDTH (8),
     .DEPTH (ROW_DEPTH)
   ) u_row_fifo (
-    .clk       (bank_clk),
+    .clk       (clk),
     .reset_n   (reset_n),
+    .scan_en   (scan_en),
     .push      (row_request_valid),
     .push_data (row_request_in),
     .pop       (row_request_pop),

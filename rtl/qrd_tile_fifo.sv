@@ -4,6 +4,7 @@ module qrd_tile_fifo #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -13,17 +14,30 @@ module qrd_tile_fifo #(
 
   localparam int PW = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] storage [DEPTH];
-  logic [PW-1:0]    read_ptr;
-  logic [PW-1:0]    write_ptr;
-  logic [PW:0]      count;
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
+  logic [PW-1:0]               read_ptr;
+  logic [PW-1:0]               write_ptr;
+  logic [PW:0]                 count;
 
   assign head  = storage[read_ptr];
   assign empty = count == '0;
 
-  always_ff @(posedge clk) begin
-    if (push)
-      storage[write_ptr] <= push_data;
+  // one clock gate an entry
+  for (genvar n = 0; n < DEPTH; n++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    qrd_clock_gate u_entry_gate (
+      .clk          (clk),
+      .enable       (push && int'(write_ptr) == n),
+      .reset_active (!reset_n),
+      .scan_en      (scan_en),
+      .gated_clk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) stored <= push_data;
+
+    assign storage[n] = stored;
   end
 
   always_ff @(posedge clk) begin

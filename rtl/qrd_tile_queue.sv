@@ -5,6 +5,7 @@ module qrd_tile_queue #(
 ) (
   input  logic                 clk,
   input  logic                 reset_n,
+  input  logic                 scan_en,
   input  logic [2:0]           tile_id,
   input  logic [SLOTS*6-1:0]   column,
   input  logic [SLOTS-1:0]     column_own,
@@ -142,6 +143,7 @@ module qrd_tile_queue #(
   ) u_lane_fifo (
     .clk       (clk),
     .reset_n   (reset_n),
+    .scan_en   (scan_en),
     .push      (lane_push),
     .push_data (lane_arrival),
     .pop       (lane_pop),
@@ -241,6 +243,7 @@ module qrd_tile_queue #(
   ) u_mult_fifo (
     .clk       (clk),
     .reset_n   (reset_n),
+    .scan_en   (scan_en),
     .push      (mult_push),
     .push_data (mult_arrival),
     .pop       (mult_pop),
