@@ -101,8 +101,10 @@ the first review of the plan, rows R12 to R17 from a second one. No requirement 
    * - R15
      - Rounding and gain errors accumulate in a factor that is never rebuilt.
      - serious
-     - Software restarts at least every 1,048,576 pixels (COMMIT with start). The drift over that run is measured
-       by the model against double precision; a proved bound is still open.
+     - Software restarts at least every 4,096 pixels (COMMIT with start). The drift, measured by the model against
+       double precision, grows linearly by about 3.6e-6 a pixel in the whitened metric. Rounding the gain
+       compensation would cut it 2.4 times but breaks the truncating arithmetic that the requirements fix. A proved
+       bound is still open.
      - model/drift.py (measurement); open item in the README.
    * - R16
      - A pixel dropped for a misplaced `tlast` after 8 beats had already overwritten half of the leaving pixel.

@@ -125,7 +125,9 @@ at 0. It is requested by COMMIT[1] = 1 with COMMIT[0] = 1, and happens by itself
 after a core reset. The core finishes the pixels in flight, then initializes the factor banks in 256 cycles, and
 then accepts pixels again. Pixels arriving meanwhile wait in the stream.
 
-Software keeps d0 positive and at most 28,000 (0x6D60_0000), and restarts at least once every 1,048,576 pixels.
+Software keeps d0 positive and at most 28,000 (0x6D60_0000), and restarts at least once every 4,096 pixels. The
+truncating arithmetic lets the factor drift from the window covariance by about 3.6e-6 a pixel in the whitened metric
+(model/drift.py, 5,000 pixels of its steady scene), so 4,096 pixels keep the drift near 1.5%.
 
 Ordering where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
