@@ -1,5 +1,4 @@
 module qrd_tile_queue #(
-  parameter int SLOTS       = 6,
   parameter int LANE_DEPTH  = 2,
   parameter int MULT_DEPTH  = 2
 ) (
@@ -7,8 +6,6 @@ module qrd_tile_queue #(
   input  logic                 reset_n,
   input  logic                 scan_en,
   input  logic [2:0]           tile_id,
-  input  logic [SLOTS*6-1:0]   column,
-  input  logic [SLOTS-1:0]     column_own,
   input  logic [2:0]           last_slot,
 
   input  logic                 bci_valid,
@@ -45,21 +42,14 @@ module qrd_tile_queue #(
   localparam logic [2:0] MULT_FWD_C  = 3'd1;
   localparam logic [2:0] MULT_ACC_WZ = 3'd4;
 
-  // first own column after the broadcast row
-  logic [SLOTS-1:0] after_row;
-  logic [2:0]       first_slot;
-  logic             has_columns;
+  // first own column after the broadcast row: column t + 8i follows row 8a + b from slot a, or a + 1 if b >= t
+  logic [3:0] first_wide;
+  logic [2:0] first_slot;
+  logic       has_columns;
 
-  always_comb begin
-    first_slot = '0;
-    for (int i = SLOTS - 1; i >= 0; i--) begin
-      after_row[i] = column_own[i] && column[i*6 +: 6] > bci_row;
-      if (after_row[i])
-        first_slot = 3'(i);
-    end
-  end
-
-  assign has_columns = |after_row;
+  assign first_wide  = {1'b0, bci_row[5:3]} + {3'd0, bci_row[2:0] >= tile_id};
+  assign first_slot  = first_wide[2:0];
+  assign has_columns = first_wide <= {1'b0, last_slot};
 
   // broadcast decode
   logic lane_event;
