@@ -33,10 +33,18 @@ module qrd_cordic_pair #(
   logic               y_carry_first;
   logic signed [36:0] middle_y;
 
-  logic [CIRCULAR_SHIFT_SECOND:0]   x_low_circular;
-  logic [CIRCULAR_SHIFT_SECOND:0]   y_low_circular;
-  logic [HYPERBOLIC_SHIFT_SECOND:0] x_low_hyperbolic;
-  logic [HYPERBOLIC_SHIFT_SECOND:0] y_low_hyperbolic;
+  logic signed [35:0] x_shifted_circular;
+  logic signed [35:0] y_shifted_circular;
+  logic signed [35:0] x_shifted_hyperbolic;
+  logic signed [35:0] y_shifted_hyperbolic;
+  logic [CIRCULAR_SHIFT_SECOND:0]   x_low_add_circular;
+  logic [CIRCULAR_SHIFT_SECOND:0]   x_low_subtract_circular;
+  logic [CIRCULAR_SHIFT_SECOND:0]   y_low_add_circular;
+  logic [CIRCULAR_SHIFT_SECOND:0]   y_low_subtract_circular;
+  logic [HYPERBOLIC_SHIFT_SECOND:0] x_low_add_hyperbolic;
+  logic [HYPERBOLIC_SHIFT_SECOND:0] x_low_subtract_hyperbolic;
+  logic [HYPERBOLIC_SHIFT_SECOND:0] y_low_add_hyperbolic;
+  logic [HYPERBOLIC_SHIFT_SECOND:0] y_low_subtract_hyperbolic;
   logic               x_low_carry;
   logic               y_low_carry;
 
@@ -52,8 +60,8 @@ module qrd_cordic_pair #(
   assign first_direction = from_y ? ~y[35] : broadcast_first;
   assign x_subtract_first = hyperbolic ? first_direction : ~first_direction;
   assign y_subtract_first = first_direction;
-  assign x_shifted_first = hyperbolic ? (x >>> HYPERBOLIC_SHIFT_FIRST) : (x >>> CIRCULAR_SHIFT_FIRST);
-  assign y_shifted_first = hyperbolic ? (y >>> HYPERBOLIC_SHIFT_FIRST) : (y >>> CIRCULAR_SHIFT_FIRST);
+  assign x_shifted_first = hyperbolic ? x_shifted_hyperbolic : x_shifted_circular;
+  assign y_shifted_first = hyperbolic ? y_shifted_hyperbolic : y_shifted_circular;
   assign x_term_first = x_active ? y_shifted_first ^ {36{x_subtract_first}} : '0;
   assign y_term_first = y_active ? x_shifted_first ^ {36{y_subtract_first}} : '0;
   assign x_carry_first = x_active & x_subtract_first;
@@ -64,13 +72,41 @@ module qrd_cordic_pair #(
   assign middle_y = {y[35], y} + {y_term_first[35], y_term_first} + 37'(y_carry_first);
   assign second_direction = from_y ? ~middle_y[36] : broadcast_second;
 
-  // middle >>> s equals (first operand >>> s) + (first term >>> s) + carry out of the low s bits
-  assign x_low_circular = {1'b0, x[CIRCULAR_SHIFT_SECOND-1:0]} + {1'b0, x_term_first[CIRCULAR_SHIFT_SECOND-1:0]} + (CIRCULAR_SHIFT_SECOND+1)'(x_carry_first);
-  assign y_low_circular = {1'b0, y[CIRCULAR_SHIFT_SECOND-1:0]} + {1'b0, y_term_first[CIRCULAR_SHIFT_SECOND-1:0]} + (CIRCULAR_SHIFT_SECOND+1)'(y_carry_first);
-  assign x_low_hyperbolic = {1'b0, x[HYPERBOLIC_SHIFT_SECOND-1:0]} + {1'b0, x_term_first[HYPERBOLIC_SHIFT_SECOND-1:0]} + (HYPERBOLIC_SHIFT_SECOND+1)'(x_carry_first);
-  assign y_low_hyperbolic = {1'b0, y[HYPERBOLIC_SHIFT_SECOND-1:0]} + {1'b0, y_term_first[HYPERBOLIC_SHIFT_SECOND-1:0]} + (HYPERBOLIC_SHIFT_SECOND+1)'(y_carry_first);
-  assign x_low_carry = hyperbolic ? x_low_hyperbolic[HYPERBOLIC_SHIFT_SECOND] : x_low_circular[CIRCULAR_SHIFT_SECOND];
-  assign y_low_carry = hyperbolic ? y_low_hyperbolic[HYPERBOLIC_SHIFT_SECOND] : y_low_circular[CIRCULAR_SHIFT_SECOND];
+  // middle >>> s equals (first operand >>> s) + (first term >>> s) + carry out of the low s bits;
+  // the low carries are formed for both first directions so that they do not wait for it
+  assign x_shifted_circular = x >>> CIRCULAR_SHIFT_FIRST;
+  assign y_shifted_circular = y >>> CIRCULAR_SHIFT_FIRST;
+  assign x_shifted_hyperbolic = x >>> HYPERBOLIC_SHIFT_FIRST;
+  assign y_shifted_hyperbolic = y >>> HYPERBOLIC_SHIFT_FIRST;
+
+  assign x_low_add_circular = {1'b0, x[CIRCULAR_SHIFT_SECOND-1:0]} + {1'b0, y_shifted_circular[CIRCULAR_SHIFT_SECOND-1:0]};
+  assign x_low_subtract_circular = {1'b0, x[CIRCULAR_SHIFT_SECOND-1:0]} + {1'b0, ~y_shifted_circular[CIRCULAR_SHIFT_SECOND-1:0]} + 1'b1;
+  assign y_low_add_circular = {1'b0, y[CIRCULAR_SHIFT_SECOND-1:0]} + {1'b0, x_shifted_circular[CIRCULAR_SHIFT_SECOND-1:0]};
+  assign y_low_subtract_circular = {1'b0, y[CIRCULAR_SHIFT_SECOND-1:0]} + {1'b0, ~x_shifted_circular[CIRCULAR_SHIFT_SECOND-1:0]} + 1'b1;
+  assign x_low_add_hyperbolic = {1'b0, x[HYPERBOLIC_SHIFT_SECOND-1:0]} + {1'b0, y_shifted_hyperbolic[HYPERBOLIC_SHIFT_SECOND-1:0]};
+  assign x_low_subtract_hyperbolic = {1'b0, x[HYPERBOLIC_SHIFT_SECOND-1:0]} + {1'b0, ~y_shifted_hyperbolic[HYPERBOLIC_SHIFT_SECOND-1:0]} + 1'b1;
+  assign y_low_add_hyperbolic = {1'b0, y[HYPERBOLIC_SHIFT_SECOND-1:0]} + {1'b0, x_shifted_hyperbolic[HYPERBOLIC_SHIFT_SECOND-1:0]};
+  assign y_low_subtract_hyperbolic = {1'b0, y[HYPERBOLIC_SHIFT_SECOND-1:0]} + {1'b0, ~x_shifted_hyperbolic[HYPERBOLIC_SHIFT_SECOND-1:0]} + 1'b1;
+
+  always_comb begin
+    if (!x_active) begin
+      x_low_carry = 1'b0;
+    end else if (hyperbolic) begin
+      x_low_carry = x_subtract_first ? x_low_subtract_hyperbolic[HYPERBOLIC_SHIFT_SECOND] : x_low_add_hyperbolic[HYPERBOLIC_SHIFT_SECOND];
+    end else begin
+      x_low_carry = x_subtract_first ? x_low_subtract_circular[CIRCULAR_SHIFT_SECOND] : x_low_add_circular[CIRCULAR_SHIFT_SECOND];
+    end
+  end
+
+  always_comb begin
+    if (!y_active) begin
+      y_low_carry = 1'b0;
+    end else if (hyperbolic) begin
+      y_low_carry = y_subtract_first ? y_low_subtract_hyperbolic[HYPERBOLIC_SHIFT_SECOND] : y_low_add_hyperbolic[HYPERBOLIC_SHIFT_SECOND];
+    end else begin
+      y_low_carry = y_subtract_first ? y_low_subtract_circular[CIRCULAR_SHIFT_SECOND] : y_low_add_circular[CIRCULAR_SHIFT_SECOND];
+    end
+  end
 
   assign x_shifted_second = hyperbolic ? (x >>> HYPERBOLIC_SHIFT_SECOND) : (x >>> CIRCULAR_SHIFT_SECOND);
   assign y_shifted_second = hyperbolic ? (y >>> HYPERBOLIC_SHIFT_SECOND) : (y >>> CIRCULAR_SHIFT_SECOND);
