@@ -3,8 +3,8 @@
 
 Each line holds the operation (mode, vectoring, skip, x, y, dirs, m) and the expected direction broadcast and
 results (dir_bits, dir_m, dir_skip, dir_fault, out_x, out_y, out_recip), all in hexadecimal, lane words as 36-bit
-two's complement. The expected values come from the arithmetic below, written from the specification, and every
-vector is cross-checked against the reference model (model/qrd_model.py).
+two's complement. The expected values follow the colonia-qrd specification, section Arithmetic, and every vector is
+cross-checked against the reference model (model/qrd_model.py).
 
 The lane computes two iterations a stage and keeps the value between them exact, so a value out of the 36-bit
 range wraps at the stage register (after iterations 1, 3, ..., 23) only. The specification keeps every value in
@@ -265,7 +265,8 @@ def main():
             mode, vectoring, skip, x & 0xFFFFFFFFF, y & 0xFFFFFFFFF, dirs, m,
             dir_bits, dir_m, dir_skip, dir_fault, out_x & 0xFFFFFFFFF, out_y & 0xFFFFFFFFF, out_recip))
     OUTPUT.parent.mkdir(parents=True, exist_ok=True)
-    OUTPUT.write_text("".join(line + "\n" for line in lines))
+    header = "# written by tests/unit/lane/lane_vectors.py, one vector a line\n"
+    OUTPUT.write_text(header + "".join(line + "\n" for line in lines))
     counts = {}
     for op in ops:
         key = ("circular", "hyperbolic", "linear")[op[0]] + (" vectoring" if op[1] else " rotation")

@@ -89,6 +89,7 @@ module tb_qrd_cordic_lane;
     string path;
     int    file;
     int    fields;
+    string line;
     logic [35:0] mode, vectoring, skip, x, y, dirs, m, bits, dm, ds, df, ox, oy, recip;
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "tests/cases/unit_lane/vectors.txt";
@@ -99,11 +100,18 @@ module tb_qrd_cordic_lane;
       $finish;
     end
     vector_count = 0;
-    forever begin
-      fields = $fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
-                       mode, vectoring, skip, x, y, dirs, m, bits, dm, ds, df, ox, oy, recip);
+    while (!$feof(file)) begin
+      if ($fgets(line, file) == 0 || line.len() == 0 || line[0] == "#") begin
+        continue;
+      end
+      fields = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h", mode, vectoring, skip, x, y, dirs, m, bits, dm, ds, df, ox, oy, recip);
       if (fields != 14) begin
-        break;
+        $display("FAIL lane: unreadable vector line: %s", line);
+        $finish;
+      end
+      if (vector_count == MAX_VECTORS) begin
+        $display("FAIL lane: more than %0d vectors", MAX_VECTORS);
+        $finish;
       end
       vector_mode[vector_count] = mode[1:0];
       vector_vectoring[vector_count] = vectoring[0];

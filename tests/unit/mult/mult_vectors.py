@@ -2,8 +2,8 @@
 """Writes the multiplier unit vectors to tests/cases/unit_mult/vectors.txt.
 
 Each line holds the operation (op, a, b, p, acc) and the expected out_data, in hexadecimal, operands as 36-bit and
-the result as 64-bit two's complement. The expected values come from the arithmetic below, written from the
-specification, and every vector is cross-checked against the reference model (model/qrd_model.py).
+the result as 64-bit two's complement. The expected values follow the colonia-qrd
+specification, section Arithmetic, and every vector is cross-checked against the reference model (model/qrd_model.py).
 """
 
 import pathlib
@@ -121,7 +121,8 @@ def main():
         lines.append("%x %09x %09x %02x %09x %016x" % (
             kind, a & 0xFFFFFFFFF, b & 0xFFFFFFFFF, p, acc & 0xFFFFFFFFF, expected & 0xFFFFFFFFFFFFFFFF))
     OUTPUT.parent.mkdir(parents=True, exist_ok=True)
-    OUTPUT.write_text("".join(line + "\n" for line in lines))
+    header = "# written by tests/unit/mult/mult_vectors.py, one vector a line\n"
+    OUTPUT.write_text(header + "".join(line + "\n" for line in lines))
     counts = [sum(1 for op in ops if op[0] == kind) for kind in (SCALE, FORWARD, ACCUMULATE)]
     print("wrote %d vectors to %s" % (len(ops), OUTPUT.relative_to(ROOT)))
     print("  scale %d, forward %d, accumulate %d, saturated results %d" % (*counts, saturated))

@@ -68,6 +68,7 @@ module tb_qrd_mult_unit;
     string path;
     int    file;
     int    fields;
+    string line;
     logic [63:0] op, a, b, p, acc, data;
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "tests/cases/unit_mult/vectors.txt";
@@ -78,10 +79,18 @@ module tb_qrd_mult_unit;
       $finish;
     end
     vector_count = 0;
-    forever begin
-      fields = $fscanf(file, "%h %h %h %h %h %h\n", op, a, b, p, acc, data);
+    while (!$feof(file)) begin
+      if ($fgets(line, file) == 0 || line.len() == 0 || line[0] == "#") begin
+        continue;
+      end
+      fields = $sscanf(line, "%h %h %h %h %h %h", op, a, b, p, acc, data);
       if (fields != 6) begin
-        break;
+        $display("FAIL mult: unreadable vector line: %s", line);
+        $finish;
+      end
+      if (vector_count == MAX_VECTORS) begin
+        $display("FAIL mult: more than %0d vectors", MAX_VECTORS);
+        $finish;
       end
       vector_op[vector_count] = op[1:0];
       vector_a[vector_count] = a[35:0];
