@@ -1117,6 +1117,10 @@ module colonia_qrd_tb;
     wait_results(table_length(0), 20.0, "fault");
     close_table("up to the restart", table_length(0));
     wait_status(STATUS_DEGRADED, 1'b1, 20, "STATUS.degraded after the fault", reads);
+    read_status(status);
+    if (status[STATUS_FRAMING] !== 1'b1)
+      fail("STATUS.framing not set by the pixels dropped with the window full");
+    apb_write(ADDR_STATUS, 32'h0000_0010);
 
     // a start clears both flags
     commit(1'b1);

@@ -400,8 +400,16 @@ def fault():
                       % (level, band, value, d0, faults[0]))
     case.add_set(registers)
     after = scene(rng, 2)
+    dropped = scene(rng, 3)
     case.add_pixel(scene(rng, 1)[0], counted=False)
-    for p in pixels:
+
+    # framing errors with the window full: the pixels dropped around the fault must not touch the window
+    for i, p in enumerate(pixels):
+        if i == faults[0]:
+            case.add_pixel(dropped[0], counted=False, tlast_at=7, length=8)
+        if i == faults[0] + 1:
+            case.add_pixel(dropped[1], counted=False, tlast_at=-1)
+            case.add_pixel(dropped[2], counted=False)
         case.add_pixel(p)
     resume = len(case.beats)
     for p in after:
@@ -413,6 +421,8 @@ def fault():
     case.plan["p0"] = faults[0]
     case.plan["p1"] = resume
     case.notes.append("p0: result with the fault flag; p1: beats sent before the restart")
+    case.notes.append("a pixel with tlast at beat 7 comes before the faulting pixel, one without tlast and the pixel "
+                      "that ends its drop before the next")
     return case
 
 
