@@ -31,9 +31,15 @@ module qrd_tile_accum #(
 
   assign clock_enable = clear_valid || fault_valid;
 
-  // sums, one adder shared by all nine
+  // adder operands, registered so that the selection and the 64-bit add take a cycle each; two products for
+  // one sum are a step apart, so the sum read here is never one still in the adder
+  logic        operand_valid;
+  logic [1:0]  operand_ctx;
+  logic [1:0]  operand_sel;
+  logic [63:0] operand_sum;
+  logic [63:0] operand_data;
   logic [63:0] addend;
-  logic [63:0] total;
+  logic        operand_clk;
 
   always_comb begin
     addend = '0;
@@ -43,13 +49,37 @@ module qrd_tile_accum #(
           addend = sum[c][k];
   end
 
-  // Kogge-Stone carries written out, because synthesis maps a plain 64-bit add as a ripple chain
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      operand_valid <= 1'b0;
+    else
+      operand_valid <= add_valid;
+  end
+
+  qrd_clock_gate u_operand_gate (
+    .clk          (clk),
+    .enable       (add_valid),
+    .reset_active (!reset_n),
+    .scan_en      (scan_en),
+    .gated_clk    (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_ctx  <= add_ctx;
+    operand_sel  <= add_sel;
+    operand_sum  <= addend;
+    operand_data <= add_data;
+  end
+
+  // one adder shared by all nine sums, with Kogge-Stone carries written out because synthesis maps a plain
+  // 64-bit add as a ripple chain
   logic [63:0] generate_bits;
   logic [63:0] propagate_bits;
+  logic [63:0] total;
 
   always_comb begin
-    generate_bits  = addend & add_data;
-    propagate_bits = addend ^ add_data;
+    generate_bits  = operand_sum & operand_data;
+    propagate_bits = operand_sum ^ operand_data;
     for (int distance = 1; distance < 64; distance = distance * 2)
       for (int i = 63; i >= distance; i--) begin
         generate_bits[i]  = generate_bits[i] || (propagate_bits[i] && generate_bits[i - distance]);
@@ -57,7 +87,7 @@ module qrd_tile_accum #(
       end
   end
 
-  assign total = addend ^ add_data ^ {generate_bits[62:0], 1'b0};
+  assign total = operand_sum ^ operand_data ^ {generate_bits[62:0], 1'b0};
 
   // one clock gate a sum; a load clears its context while another context may be adding
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
@@ -73,7 +103,7 @@ module qrd_tile_accum #(
 
       qrd_clock_gate u_sum_gate (
         .clk          (clk),
-        .enable       (clear || (add_valid && int'(add_ctx) == c && int'(add_sel) == k)),
+        .enable       (clear || (operand_valid && int'(operand_ctx) == c && int'(operand_sel) == k)),
         .reset_active (!reset_n),
         .scan_en      (scan_en),
         .gated_clk    (sum_clk)
@@ -147,8 +177,11 @@ module qrd_tile_accum #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n)
+    if (reset_n) begin
       assert (!(reduce_valid && reduce_busy));
+      assert (!(add_valid && operand_valid && add_ctx == operand_ctx && add_sel == operand_sel));
+      assert (!(clear_valid && operand_valid && clear_ctx == operand_ctx));
+    end
   end
 
 endmodule
