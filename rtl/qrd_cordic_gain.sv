@@ -24,8 +24,9 @@ module qrd_cordic_gain (
   logic signed [61:0] wide;
   logic signed [61:0] term [SLOTS];
   logic signed [61:0] correction;
-  logic signed [61:0] partial_low;
-  logic signed [61:0] partial_high;
+  logic signed [61:0] partial_first;
+  logic signed [61:0] partial_second;
+  logic signed [61:0] partial_third;
   logic signed [61:0] product;
   logic signed [36:0] scaled;
 
@@ -60,14 +61,15 @@ module qrd_cordic_gain (
     end
   end
 
-  // first gain stage: two partial sums
+  // first gain stage: three partial sums
   always_ff @(posedge clk) begin
-    partial_low <= term[0] + term[1] + term[2] + term[3] + term[4] + correction;
-    partial_high <= term[5] + term[6] + term[7] + term[8] + term[9];
+    partial_first <= term[0] + term[1] + term[2] + correction;
+    partial_second <= term[3] + term[4] + term[5];
+    partial_third <= term[6] + term[7] + term[8] + term[9];
   end
 
   // second gain stage: (v * G) >>> 25, saturated
-  assign product = partial_low + partial_high;
+  assign product = partial_first + partial_second + partial_third;
   assign scaled = product[61:25];
 
   always_ff @(posedge clk) begin

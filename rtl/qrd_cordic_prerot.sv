@@ -41,6 +41,8 @@ module qrd_cordic_prerot #(
   logic [6:0]         length_gap;
   logic [4:0]         measured_shift;
   logic [4:0]         prerotation;
+  logic               use_measured;
+  logic               use_broadcast;
   logic               nonpositive;
   logic               fault;
   logic               skip;
@@ -93,15 +95,10 @@ module qrd_cordic_prerot #(
   assign fault = hyperbolic & op_vectoring & ~op_skip & nonpositive;
   assign skip = hyperbolic & (op_skip | fault);
 
-  always_comb begin
-    if (!hyperbolic || skip) begin
-      prerotation = 5'd0;
-    end else if (op_vectoring) begin
-      prerotation = measured_shift;
-    end else begin
-      prerotation = op_m;
-    end
-  end
+  // measured for a hyperbolic vectoring, broadcast for a hyperbolic rotation, 0 for a skip
+  assign use_measured = hyperbolic & op_vectoring & ~skip;
+  assign use_broadcast = hyperbolic & ~op_vectoring & ~op_skip;
+  assign prerotation = (measured_shift & {5{use_measured}}) | (op_m & {5{use_broadcast}});
 
   // reciprocal operand max(x, 1) and its leading one
   assign reciprocal_operand = (op_x[35] || op_x == '0) ? 36'd1 : op_x;
