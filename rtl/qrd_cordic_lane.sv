@@ -157,8 +157,15 @@ module qrd_cordic_lane #(
   assign last_shift = stage_shift[STAGES];
   assign last_dirs = stage_dirs[STAGES];
 
-  // direction broadcast straight from the last iteration register
-  assign dir_valid = last_valid & last_vectoring;
+  // direction broadcast straight from the last iteration register, with its own valid flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dir_valid <= 1'b0;
+    end else begin
+      dir_valid <= stage_valid[STAGES-1] & stage_vectoring[STAGES-1];
+    end
+  end
+
   assign dir_bits = last_dirs;
   assign dir_m = last_shift[4:0];
   assign dir_skip = last_skip;

@@ -64,7 +64,7 @@ module qrd_cordic_prerot #(
 
   logic               measure_linear;
   logic signed [36:0] u_shifted;
-  logic signed [71:0] v_wide;
+  logic signed [36:0] v_shifted;
   logic [35:0]        v_leaving;
   logic               v_overflow;
   logic signed [36:0] v_prerotated;
@@ -133,7 +133,7 @@ module qrd_cordic_prerot #(
   // stage 2: u >>> m, sat36(v << m), normalized reciprocal operand
   assign measure_linear = measure_mode == MODE_LINEAR;
   assign u_shifted = measure_u >>> measure_shift[4:0];
-  assign v_wide = {{35{measure_v[36]}}, measure_v} <<< measure_left;
+  assign v_shifted = measure_v <<< measure_left;
 
   // v << m leaves the range when a bit that reaches position 35 or above differs from the sign;
   // the check runs beside the shifter rather than after it
@@ -149,7 +149,7 @@ module qrd_cordic_prerot #(
     if (measure_saturate && v_overflow) begin
       v_prerotated = measure_v[36] ? LANE_MIN : LANE_MAX;
     end else begin
-      v_prerotated = v_wide[36:0];
+      v_prerotated = v_shifted;
     end
   end
 
@@ -173,7 +173,7 @@ module qrd_cordic_prerot #(
     start_shift <= measure_shift;
     start_dirs <= measure_dirs;
     start_tag <= measure_tag;
-    start_x <= measure_linear ? v_wide[35:0] : start_sum[36:1];
+    start_x <= measure_linear ? v_shifted[35:0] : start_sum[36:1];
     start_y <= measure_linear ? RECIPROCAL_ONE : start_difference[36:1];
   end
 
