@@ -157,7 +157,8 @@ module qrd_cordic_lane #(
   assign last_shift = stage_shift[STAGES];
   assign last_dirs = stage_dirs[STAGES];
 
-  // direction broadcast straight from the last iteration register, with its own valid flop
+  // direction broadcast from the last iteration register; valid and m have their own flops
+  // so that a rotation raises no valid and a reciprocal shows no m
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dir_valid <= 1'b0;
@@ -166,8 +167,11 @@ module qrd_cordic_lane #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    dir_m <= (stage_mode[STAGES-1] == MODE_HYPERBOLIC) ? stage_shift[STAGES-1][4:0] : 5'd0;
+  end
+
   assign dir_bits = last_dirs;
-  assign dir_m = last_shift[4:0];
   assign dir_skip = last_skip;
   assign dir_fault = stage_fault[STAGES];
   assign dir_tag = stage_tag[STAGES];

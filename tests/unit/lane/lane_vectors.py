@@ -99,8 +99,7 @@ class Lane:
         quotient = sum(((used >> n) & 1) << (23 - n) for n in range(24))
         q = 2 * quotient - ((1 << 24) - 1)
         assert 0 < q < (1 << 24)
-        # the direction port carries p in its m field for the reciprocal
-        return used, p & 0x1F, 0, 0, 0, 0, (p << 24) | q
+        return used, 0, 0, 0, 0, 0, (p << 24) | q
 
 
 def model_check(model, op, expected):
