@@ -320,11 +320,12 @@ module qrd_tile #(
   assign mult_out_slot = mult_out_tag[8:6];
 
   // register files
-  logic [CONTEXTS-1:0][35:0] read_lane_x;
-  logic [CONTEXTS-1:0][35:0] read_lane_y;
-  logic [CONTEXTS-1:0][35:0] read_mult_a;
-  logic [CONTEXTS-1:0][35:0] read_mult_acc;
-  logic [CONTEXTS-1:0][31:0] read_mult_recip;
+  logic [CONTEXTS-1:0][SLOTS-1:0][35:0] read_lane_x;
+  logic [CONTEXTS-1:0][SLOTS-1:0][35:0] read_lane_y;
+  logic [CONTEXTS-1:0][35:0]            read_lane_diagonal;
+  logic [CONTEXTS-1:0][SLOTS-1:0][35:0] read_mult_a;
+  logic [CONTEXTS-1:0][SLOTS-1:0][35:0] read_mult_acc;
+  logic [CONTEXTS-1:0][31:0]            read_mult_recip;
 
   logic        row_return_valid;
   logic [1:0]  row_return_ctx;
@@ -347,17 +348,19 @@ module qrd_tile #(
   assign mult_store    = mult_out_valid && (mult_out_op == MULT_FWD_B || mult_out_op == MULT_FWD_C);
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
-    logic [35:0] lane_x;
-    logic [35:0] lane_y;
-    logic [35:0] mult_a;
-    logic [35:0] mult_acc;
-    logic [31:0] mult_recip;
+    logic [SLOTS-1:0][35:0] lane_x;
+    logic [SLOTS-1:0][35:0] lane_y;
+    logic [35:0]            diagonal_word;
+    logic [SLOTS-1:0][35:0] mult_a;
+    logic [SLOTS-1:0][35:0] mult_acc;
+    logic [31:0]            mult_recip;
 
-    assign read_lane_x[c]     = lane_x;
-    assign read_lane_y[c]     = lane_y;
-    assign read_mult_a[c]     = mult_a;
-    assign read_mult_acc[c]   = mult_acc;
-    assign read_mult_recip[c] = mult_recip;
+    assign read_lane_x[c]        = lane_x;
+    assign read_lane_y[c]        = lane_y;
+    assign read_lane_diagonal[c] = diagonal_word;
+    assign read_mult_a[c]        = mult_a;
+    assign read_mult_acc[c]      = mult_acc;
+    assign read_mult_recip[c]    = mult_recip;
 
     qrd_tile_regfile #(
       .SLOTS (SLOTS)
@@ -394,6 +397,7 @@ module qrd_tile #(
       .lane_read_parity  (lane_row[0]),
       .lane_x            (lane_x),
       .lane_y            (lane_y),
+      .lane_diagonal     (diagonal_word),
       .mult_read         (mult_issue && int'(mult_ctx) == c),
       .mult_read_op      (mult_op),
       .mult_read_slot    (mult_slot),
@@ -403,6 +407,38 @@ module qrd_tile #(
       .mult_recip        (mult_recip)
     );
   end
+
+  // operand selection, context first and slot last
+  logic [SLOTS-1:0][35:0] lane_x_by_slot;
+  logic [SLOTS-1:0][35:0] lane_y_by_slot;
+  logic [SLOTS-1:0][35:0] mult_a_by_slot;
+  logic [SLOTS-1:0][35:0] mult_acc_by_slot;
+  logic [35:0]            lane_in_x;
+  logic [35:0]            lane_in_y;
+  logic [35:0]            mult_read_a;
+  logic [35:0]            mult_read_acc;
+
+  always_comb begin
+    lane_x_by_slot   = read_lane_x[0];
+    lane_y_by_slot   = read_lane_y[0];
+    mult_a_by_slot   = read_mult_a[0];
+    mult_acc_by_slot = read_mult_acc[0];
+    for (int c = 1; c < CONTEXTS; c++) begin
+      if (int'(lane_ctx) == c) begin
+        lane_x_by_slot = read_lane_x[c];
+        lane_y_by_slot = read_lane_y[c];
+      end
+      if (int'(mult_ctx) == c) begin
+        mult_a_by_slot   = read_mult_a[c];
+        mult_acc_by_slot = read_mult_acc[c];
+      end
+    end
+  end
+
+  assign lane_in_x     = lane_op == LANE_RECIP ? read_lane_diagonal[lane_ctx] : lane_x_by_slot[lane_slot];
+  assign lane_in_y     = lane_op == LANE_RECIP ? '0 : lane_y_by_slot[lane_slot];
+  assign mult_read_a   = mult_a_by_slot[mult_slot];
+  assign mult_read_acc = mult_acc_by_slot[mult_slot];
 
   // lane
   logic [1:0]        lane_mode;
@@ -449,8 +485,8 @@ module qrd_tile #(
     .in_mode      (lane_mode),
     .in_vectoring (lane_vectoring),
     .in_skip      (lane_skip),
-    .in_x         (read_lane_x[lane_ctx]),
-    .in_y         (read_lane_y[lane_ctx]),
+    .in_x         (lane_in_x),
+    .in_y         (lane_in_y),
     .in_dirs      (lane_dirs),
     .in_m         (lane_shift),
     .in_tag       (lane_tag),
@@ -543,15 +579,15 @@ module qrd_tile #(
     case (mult_op)
       MULT_SCALE_Z, MULT_SCALE_W: begin
         mult_unit_op = 2'd0;
-        mult_a       = read_mult_a[mult_ctx];
+        mult_a       = mult_read_a;
         mult_b       = {12'd0, mult_recip[23:0]};
         mult_p       = mult_recip[29:24];
       end
       MULT_FWD_B, MULT_FWD_C: begin
         mult_unit_op = 2'd1;
-        mult_a       = read_mult_a[mult_ctx];
+        mult_a       = mult_read_a;
         mult_b       = mult_op == MULT_FWD_B ? mult_z : mult_w;
-        mult_acc     = read_mult_acc[mult_ctx];
+        mult_acc     = mult_read_acc;
       end
       3'd4: begin
         mult_unit_op = 2'd2;

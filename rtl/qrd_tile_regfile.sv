@@ -42,16 +42,17 @@ module qrd_tile_regfile #(
   input  logic [2:0]         lane_read_op,
   input  logic [2:0]         lane_read_slot,
   input  logic               lane_read_parity,
-  output logic [35:0]        lane_x,
-  output logic [35:0]        lane_y,
+  output logic [SLOTS-1:0][35:0] lane_x,
+  output logic [SLOTS-1:0][35:0] lane_y,
+  output logic [35:0]        lane_diagonal,
 
   // multiplier operands
   input  logic               mult_read,
   input  logic [2:0]         mult_read_op,
   input  logic [2:0]         mult_read_slot,
   input  logic               mult_read_parity,
-  output logic [35:0]        mult_a,
-  output logic [35:0]        mult_acc,
+  output logic [SLOTS-1:0][35:0] mult_a,
+  output logic [SLOTS-1:0][35:0] mult_acc,
   output logic [31:0]        mult_recip
 );
 
@@ -298,31 +299,25 @@ module qrd_tile_regfile #(
     end
   end
 
-  // lane operands
-  logic [31:0] row_read_entry;
-
-  assign row_read_entry = row_entry[lane_read_slot][lane_read_parity];
-
+  // operands of every slot, chosen by parity and operation; the tile selects the slot last because the slot
+  // of a broadcast's first column is the latest select to settle
   always_comb begin
-    if (read_recip) begin
-      lane_x = diagonal;
-      lane_y = '0;
-    end else if (read_circular) begin
-      lane_x = {{2{row_read_entry[31]}}, row_read_entry, 2'b00};
-      lane_y = x_word[lane_read_slot];
-    end else begin
-      lane_x = updated[lane_read_slot][lane_read_parity];
-      lane_y = y_word[lane_read_slot];
+    for (int i = 0; i < SLOTS; i++) begin
+      if (read_circular) begin
+        lane_x[i] = {{2{row_entry[i][lane_read_parity][31]}}, row_entry[i][lane_read_parity], 2'b00};
+        lane_y[i] = x_word[i];
+      end else begin
+        lane_x[i] = updated[i][lane_read_parity];
+        lane_y[i] = y_word[i];
+      end
+      mult_acc[i] = read_b ? b_word[i] : c_word[i];
+      mult_a[i]   = read_fwd ? {{4{downdated[i][mult_read_parity][31]}}, downdated[i][mult_read_parity]}
+                  : mult_acc[i];
     end
   end
 
-  // multiplier operands
-  logic [31:0] fwd_entry;
-
-  assign fwd_entry  = downdated[mult_read_slot][mult_read_parity];
-  assign mult_acc   = read_b ? b_word[mult_read_slot] : c_word[mult_read_slot];
-  assign mult_a     = read_fwd ? {{4{fwd_entry[31]}}, fwd_entry} : mult_acc;
-  assign mult_recip = recip;
+  assign lane_diagonal = diagonal;
+  assign mult_recip    = recip;
 
   // register-file use: no read of an empty entry, no overwrite of an unread one
   always_ff @(posedge clk) begin
