@@ -10,7 +10,7 @@ lane_rtl=${LANE_RTL:-"$(ls "$root"/rtl/qrd_cordic_*.sv "$root"/rtl/qrd_mult_*.sv
 mkdir -p "$out"
 python3 "$root/tests/unit/tile/make_case.py" --out "$out/case" --bands "$bands" --pixels "$pixels" ${D0:+--d0 $D0}
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  -GBANDS="$bands" -GPIXELS="$pixels" -GCASE="\"$out/case\"" \
+  -GBANDS="$bands" -GPIXELS="$pixels" -GRESET_AT="${RESET_AT:-0}" -GCASE="\"$out/case\"" \
   --top-module tb_tile -Mdir "$out/obj" -o tb_tile \
   "$root/tests/unit/tile/tb_tile.sv" "$root"/rtl/qrd_tile*.sv "$root/rtl/qrd_clock_gate.sv" \
   "$root/tb/models/ICGx1_ASAP7_75t_R.sv" $lane_rtl >"$out/build.log"

@@ -4,11 +4,14 @@ module tb_tile;
   parameter int    BANDS  = 48;
   parameter int    PIXELS = 5;
   parameter string CASE   = "case";
+  // a core reset of eight cycles at this cycle, in mid-traffic, after which the whole case runs again
+  parameter int    RESET_AT = 0;
 
   localparam int SLOTS  = (BANDS + 7) / 8;
   localparam int STEP   = 45;
   localparam int SLOT   = 960;
-  localparam int FIRST  = 400;
+  localparam int FIRST   = 400;
+  localparam int RESTART = RESET_AT > 0 ? RESET_AT + 60 : FIRST;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -130,6 +133,10 @@ module tb_tile;
   int faults_seen = 0;
 
   function automatic int pixel_start(int q);
+    return RESTART + 300 + q * SLOT;
+  endfunction
+
+  function automatic int first_run_start(int q);
     return FIRST + 300 + q * SLOT;
   endfunction
 
@@ -147,8 +154,12 @@ module tb_tile;
       opi_data[t]  <= '0;
     end
 
+    // nothing reaches the tile from the reset until the restart
+    if (RESET_AT > 0 && n >= RESET_AT && n < RESTART)
+      return;
+
     // initialization
-    if (n == FIRST) begin
+    if (n == FIRST || n == RESTART) begin
       cmd_valid <= 1'b1;
       cmd_kind  <= 2'd0;
       for (int t = 0; t < 8; t++) begin
@@ -161,7 +172,7 @@ module tb_tile;
     for (int q = 0; q < PIXELS; q++) begin
       int start;
       int offset;
-      start  = pixel_start(q);
+      start  = n < RESTART ? first_run_start(q) : pixel_start(q);
       offset = n + 2 - start;
       // a command sits in the register in the cycle before offset 0, so it is on the port two cycles ahead
       if (offset >= 0 && offset % STEP == 0 && offset / STEP <= BANDS + 3) begin
@@ -207,13 +218,17 @@ module tb_tile;
     drive(cycle + 1);
     if (cycle == 10)
       rst_n <= 1'b1;
+    if (RESET_AT > 0 && cycle == RESET_AT - 1)
+      rst_n <= 1'b0;
+    if (RESET_AT > 0 && cycle == RESET_AT + 7)
+      rst_n <= 1'b1;
   end
 
   // broadcast timing: vectoring at offset 0 is in the output register at 15, the downdate one cycle later,
   // and z and w at offset 9 of the step after next
   always @(posedge clk) begin
     for (int t = 0; t < 8; t++)
-      if (bco_valid[t]) begin
+      if (bco_valid[t] && cycle >= RESTART) begin
         int q;
         int expected;
         q = -1;
@@ -250,7 +265,7 @@ module tb_tile;
   int          sum_errors = 0;
 
   always @(posedge clk) begin
-    if (red_valid[0]) begin
+    if (red_valid[0] && cycle >= RESTART) begin
       int q;
       total       = '0;
       total_fault = 1'b0;
