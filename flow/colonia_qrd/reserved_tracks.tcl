@@ -1,6 +1,7 @@
 # Counts the top level's own shapes on reserved M7 tracks: supply and signal wires, vias and port
-# pins that overlap the footprint of every third track of the M7 grid, counted from the first. The
-# obstructions that block those tracks are not shapes of a net. Leaves the count in reserved_hits.
+# pins that come nearer to every third track of the M7 grid, counted from the first, than a wire on
+# it allows (half its width and the spacing of the track pitch). The obstructions that block those
+# tracks are not shapes of a net. Leaves the count in reserved_hits.
 
 set tech [ord::get_db_tech]
 set block [ord::get_db_block]
@@ -8,7 +9,7 @@ set m7 [$tech findLayer M7]
 set track_x [[$block findTrackGrid $m7] getGridX]
 set reserved_first [lindex $track_x 0]
 set reserved_step [expr {[lindex $track_x 3] - $reserved_first}]
-set reserved_half [expr {[$m7 getWidth] / 2}]
+set reserved_half [expr {[$m7 getWidth] / 2 + [$m7 getPitch] - [$m7 getWidth]}]
 
 proc on_reserved_track {xmin xmax} {
   global reserved_first reserved_step reserved_half

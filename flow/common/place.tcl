@@ -3,6 +3,10 @@ source flow/common/open.tcl
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* TAPCELL*}
 
+# The flow leaves scan_en and test_mode free, so that repair buffers the scan enable's fanout and
+# times the shift paths with the functional ones. Sign-off holds them per mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports
