@@ -55,14 +55,16 @@ module qrd_cordic_prerot #(
   logic               measure_skip;
   logic               measure_fault;
   logic               measure_saturate;
-  logic [5:0]         measure_shift;
-  logic [5:0]         measure_left;
+  logic [4:0]         measure_prerotation;
+  logic [5:0]         measure_lead;
+  logic [5:0]         measure_normalize;
   logic [23:0]        measure_dirs;
   logic [TAG_W-1:0]   measure_tag;
   logic signed [36:0] measure_u;
   logic signed [36:0] measure_v;
 
   logic               measure_linear;
+  logic [5:0]         measure_left;
   logic signed [36:0] u_shifted;
   logic signed [36:0] v_shifted;
   logic [35:0]        v_leaving;
@@ -122,8 +124,9 @@ module qrd_cordic_prerot #(
     measure_skip <= skip;
     measure_fault <= fault;
     measure_saturate <= hyperbolic & ~skip;
-    measure_shift <= linear ? reciprocal_length - 6'd1 : {1'b0, prerotation};
-    measure_left <= linear ? 6'd35 - reciprocal_length : {1'b0, prerotation};
+    measure_prerotation <= prerotation;
+    measure_lead <= reciprocal_length - 6'd1;
+    measure_normalize <= 6'd35 - reciprocal_length;
     measure_dirs <= op_vectoring ? 24'd0 : op_dirs;
     measure_tag <= op_tag;
     measure_u <= sum;
@@ -132,7 +135,8 @@ module qrd_cordic_prerot #(
 
   // stage 2: u >>> m, sat36(v << m), normalized reciprocal operand
   assign measure_linear = measure_mode == MODE_LINEAR;
-  assign u_shifted = measure_u >>> measure_shift[4:0];
+  assign measure_left = measure_linear ? measure_normalize : {1'b0, measure_prerotation};
+  assign u_shifted = measure_u >>> measure_prerotation;
   assign v_shifted = measure_v <<< measure_left;
 
   // v << m leaves the range when a bit that reaches position 35 or above differs from the sign;
@@ -170,7 +174,7 @@ module qrd_cordic_prerot #(
     start_vectoring <= measure_vectoring;
     start_skip <= measure_skip;
     start_fault <= measure_fault;
-    start_shift <= measure_shift;
+    start_shift <= measure_linear ? measure_lead : {1'b0, measure_prerotation};
     start_dirs <= measure_dirs;
     start_tag <= measure_tag;
     start_x <= measure_linear ? v_shifted[35:0] : start_sum[36:1];
