@@ -75,7 +75,7 @@ linear      X, Y - (X>>>s)            X, Y + (X>>>s)            Y >= 0
 
 Both shifts of one iteration read the values from before it. In vectoring mode d_n follows from Y; in rotation
 mode it is taken from a broadcast. No intermediate value leaves the 36-bit range for operands within the stated
-ranges, so the iterations do not saturate (the model wraps at 36 bits, as the RTL does).
+ranges, so the iterations do not saturate (out of range, a value wraps at 36 bits after every second iteration, where the lane registers it).
 
 Gain compensation multiplies a result by a 26-bit constant: `sat36((v * G) >>> 25)`, with Gc = 20,376,027 for
 circular results and Gh = 40,516,878 for hyperbolic results (round(2^25/K) for the gains
