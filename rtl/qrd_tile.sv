@@ -521,9 +521,9 @@ module qrd_tile #(
     .gated_clk    (result_clk)
   );
 
-  // Write-back rounding, half away from zero: the word shifted right by two gains one where bit 1 is set
+  // write-back rounding, half away from zero: the word shifted right by two gains one where bit 1 is set
   // and, for a negative word, bit 0 as well. The increment is split at bit 17 across the result register,
-  // because synthesis maps it as a carry chain that does not fit one cycle behind the lane.
+  // so that neither the lane output nor the register-file write carries a 34-bit carry path.
   logic [33:0] round_upper;
   logic        round_up;
   logic [17:0] round_low;

@@ -71,23 +71,10 @@ module qrd_tile_accum #(
     operand_data <= add_data;
   end
 
-  // one adder shared by all nine sums, with Kogge-Stone carries written out because synthesis maps a plain
-  // 64-bit add as a ripple chain
-  logic [63:0] generate_bits;
-  logic [63:0] propagate_bits;
+  // one adder shared by all nine sums
   logic [63:0] total;
 
-  always_comb begin
-    generate_bits  = operand_sum & operand_data;
-    propagate_bits = operand_sum ^ operand_data;
-    for (int distance = 1; distance < 64; distance = distance * 2)
-      for (int i = 63; i >= distance; i--) begin
-        generate_bits[i]  = generate_bits[i] || (propagate_bits[i] && generate_bits[i - distance]);
-        propagate_bits[i] = propagate_bits[i] && propagate_bits[i - distance];
-      end
-  end
-
-  assign total = operand_sum ^ operand_data ^ {generate_bits[62:0], 1'b0};
+  assign total = operand_sum + operand_data;
 
   // one clock gate a sum; a load clears its context while another context may be adding
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
