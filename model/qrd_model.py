@@ -130,8 +130,9 @@ def _rotate(x, y, dirs, shifts, hyperbolic):
                 x, y = x + sy, y + sx
             else:
                 x, y = x - sy, y + sx
-        x = wrap36(x)
-        y = wrap36(y)
+        if n & 1:
+            x = wrap36(x)
+            y = wrap36(y)
     return x, y
 
 
@@ -151,22 +152,29 @@ def _vector(x, y, shifts, hyperbolic):
                 x, y = x + sy, y + sx
             else:
                 x, y = x - sy, y + sx
-        x = wrap36(x)
-        y = wrap36(y)
+        if n & 1:
+            x = wrap36(x)
+            y = wrap36(y)
     return x, y, dirs
 
 
-def _prerotate(x, y, m):
+def _prerotate(x, y, m, n):
     u = x + y
     v = x - y
-    u_shifted = u >> m
-    v_shifted = shift_left_sat36(v, m)
+    if n:
+        u_shifted = shift_left_sat36(u, m)
+        v_shifted = v >> m
+    else:
+        u_shifted = u >> m
+        v_shifted = shift_left_sat36(v, m)
     return wrap36((u_shifted + v_shifted) >> 1), wrap36((u_shifted - v_shifted) >> 1)
 
 
 # lane operations
 #
 # Direction bits are returned as an int with d_n in bit n, the layout of the broadcast payload [23:0].
+# The iteration registers sit after every second iteration, so an out-of-range value wraps only after an odd n,
+# and a vectoring direction at an odd n is taken from the unwrapped value.
 
 def circ_vec(x, y):
     """Circular vectoring: returns (comp_c(X_24), dirs)."""
@@ -181,33 +189,38 @@ def circ_rot(x, y, dirs):
 
 
 def prerotation_shift(u, v):
-    return max(0, (int(u).bit_length() - int(v).bit_length()) >> 1)
+    """Pre-rotation (m, n) of a positive pair: n = 1 turns the other way, for u < v."""
+    u_length = int(u).bit_length()
+    v_length = int(v).bit_length()
+    if u >= v:
+        return (u_length - v_length) >> 1, 0
+    return (v_length - u_length) >> 1, 1
 
 
 def hyp_vec(x, y, skip=False):
-    """Hyperbolic vectoring: returns (R'', dirs, m, skip, fault).
+    """Hyperbolic vectoring: returns (R'', dirs, m, skip, fault, n).
 
-    A skipped or faulting row returns x unchanged with dirs and m at 0.
+    A skipped or faulting row returns x unchanged with dirs, m and n at 0.
     """
     x = int(x)
     y = int(y)
     if skip:
-        return x, 0, 0, 1, 0
+        return x, 0, 0, 1, 0, 0
     u = x + y
     v = x - y
     if u <= 0 or v <= 0:
-        return x, 0, 0, 1, 1
-    m = prerotation_shift(u, v)
-    x0, y0 = _prerotate(x, y, m)
+        return x, 0, 0, 1, 1, 0
+    m, n = prerotation_shift(u, v)
+    x0, y0 = _prerotate(x, y, m, n)
     x24, _, dirs = _vector(x0, y0, HYPERBOLIC_SHIFTS, True)
-    return compensate(x24, GAIN_HYPERBOLIC), dirs, m, 0, 0
+    return compensate(x24, GAIN_HYPERBOLIC), dirs, m, 0, 0, n
 
 
-def hyp_rot(x, y, dirs, m, skip):
+def hyp_rot(x, y, dirs, m, skip, n):
     """Hyperbolic rotation: returns (R'', y')."""
     if skip:
         return x, y
-    x0, y0 = _prerotate(x, y, m)
+    x0, y0 = _prerotate(x, y, m, n)
     x24, y24 = _rotate(x0, y0, dirs, HYPERBOLIC_SHIFTS, True)
     return compensate(x24, GAIN_HYPERBOLIC), compensate(y24, GAIN_HYPERBOLIC)
 
@@ -222,9 +235,11 @@ def recip(x):
     for n, s in enumerate(LINEAR_SHIFTS):
         if y >= 0:
             quotient |= 1 << (23 - n)
-            y = wrap36(y - (normalized >> s))
+            y -= normalized >> s
         else:
-            y = wrap36(y + (normalized >> s))
+            y += normalized >> s
+        if n & 1:
+            y = wrap36(y)
     q = 2 * quotient - ((1 << 24) - 1)
     return (p << 24) | q
 
@@ -233,8 +248,8 @@ def recip_fields(word):
     return (word >> 24) & 0x3F, word & 0xFFFFFF
 
 
-def hyp_payload(dirs, m, skip, fault):
-    return dirs | (m << 24) | (skip << 29) | (fault << 30)
+def hyp_payload(dirs, m, skip, fault, n):
+    return dirs | (m << 24) | (skip << 29) | (fault << 30) | (n << 31)
 
 
 def zw_payload(z, w):
@@ -421,11 +436,11 @@ class Block:
 
             # downdate
             downdated = updated.copy()
-            diagonal, hyp_dirs, m, skip, row_fault = hyp_vec(updated[0], y[k], warm)
+            diagonal, hyp_dirs, m, skip, row_fault, hyp_n = hyp_vec(updated[0], y[k], warm)
             downdated[0] = diagonal
             fault |= bool(row_fault)
             if not skip and k + 1 < n:
-                downdated[1:], y[k + 1:] = hyp_rot(updated[1:], y[k + 1:], hyp_dirs, m, skip)
+                downdated[1:], y[k + 1:] = hyp_rot(updated[1:], y[k + 1:], hyp_dirs, m, skip, hyp_n)
 
             # write-back and reciprocal
             entries = to_entry(downdated)
@@ -446,7 +461,8 @@ class Block:
             if trace:
                 rows.append(dict(
                     row=k, circ_dirs=circ_dirs, updated=[int(v) for v in updated],
-                    hyp_payload=hyp_payload(hyp_dirs, m, skip, row_fault), downdated=[int(v) for v in downdated],
+                    hyp_payload=hyp_payload(hyp_dirs, m, skip, row_fault, hyp_n),
+                    downdated=[int(v) for v in downdated],
                     entries=[int(v) for v in entries], reciprocal=word, z=z, w=w,
                     b=int(b[k]), c=int(c[k])))
 

@@ -109,8 +109,9 @@ class Hyperbolic(unittest.TestCase):
         for x in self.magnitudes:
             for ratio in self.ratios:
                 y = int(round(sign * ratio * x))
-                r, _, _, skip, fault = qrd.hyp_vec(x, y)
-                self.assertEqual((skip, fault), (0, 0))
+                r, _, m, skip, fault, n = qrd.hyp_vec(x, y)
+                self.assertEqual((skip, fault, n), (0, 0, int(sign < 0)))
+                self.assertLessEqual(m, 17)
                 exact = math.sqrt(x * x - y * y)
                 # 24 truncating iterations on the pre-rotated pair cost up to about 32 LSB
                 worst = max(worst, abs(r - exact) / (64 + 2.0 ** -20 * exact))
@@ -119,52 +120,127 @@ class Hyperbolic(unittest.TestCase):
     def test_downdate_converges_for_positive_y(self):
         self.assertLessEqual(self.downdate_error(1), 1.0)
 
-    @unittest.expectedFailure
     def test_downdate_converges_for_negative_y(self):
-        # the pre-rotation shift is only formed for U > V, so y < 0 beyond the plain range of 0.8069 diverges
         self.assertLessEqual(self.downdate_error(-1), 1.0)
+
+    def test_prerotation_direction(self):
+        self.assertEqual(qrd.prerotation_shift(1 << 20, 1 << 10), (5, 0))
+        self.assertEqual(qrd.prerotation_shift(1 << 10, 1 << 20), (5, 1))
+        self.assertEqual(qrd.prerotation_shift(7, 7), (0, 0))
+        self.assertEqual(qrd.prerotation_shift(6, 7), (0, 1))
 
     def test_plain_range_without_prerotation(self):
         for sign in (1, -1):
             for ratio in (0.5, 0.8, 0.805):
                 x = 1 << 30
                 y = int(round(sign * ratio * x))
-                r, _, m, _, _ = qrd.hyp_vec(x, y)
+                r, _, m, _, _, _ = qrd.hyp_vec(x, y)
                 exact = math.sqrt(x * x - y * y)
                 self.assertLess(abs(r - exact), 64 + 2.0 ** -20 * exact, (sign, ratio))
 
     def test_fault_and_skip(self):
-        self.assertEqual(qrd.hyp_vec(100, 100)[3:], (1, 1))
-        self.assertEqual(qrd.hyp_vec(100, -100)[3:], (1, 1))
-        self.assertEqual(qrd.hyp_vec(-5, 0)[3:], (1, 1))
-        self.assertEqual(qrd.hyp_vec(100, 50, skip=True), (100, 0, 0, 1, 0))
-        self.assertEqual(qrd.hyp_rot(7, 9, 0xABC, 3, 1), (7, 9))
+        self.assertEqual(qrd.hyp_vec(100, 100)[3:5], (1, 1))
+        self.assertEqual(qrd.hyp_vec(100, -100)[3:5], (1, 1))
+        self.assertEqual(qrd.hyp_vec(-5, 0)[3:5], (1, 1))
+        self.assertEqual(qrd.hyp_vec(100, -100), (100, 0, 0, 1, 1, 0))
+        self.assertEqual(qrd.hyp_vec(100, 50, skip=True), (100, 0, 0, 1, 0, 0))
+        self.assertEqual(qrd.hyp_rot(7, 9, 0xABC, 3, 1, 1), (7, 9))
+
+    def test_payload(self):
+        self.assertEqual(qrd.hyp_payload(0xABCDEF, 17, 0, 0, 1), 0x91ABCDEF)
+        self.assertEqual(qrd.hyp_payload(0, 0, 1, 1, 0), 0x60000000)
 
     def test_rotation_of_the_diagonal_matches_vectoring(self):
         rng = np.random.default_rng(4)
         for _ in range(50):
             x = int(rng.integers(1 << 20, 1 << 33))
-            y = int(rng.uniform(0, 0.99999) * x)
-            r, dirs, m, skip, _ = qrd.hyp_vec(x, y)
-            rx, ry = qrd.hyp_rot(x, y, dirs, m, skip)
+            y = int(rng.uniform(-0.99999, 0.99999) * x)
+            r, dirs, m, skip, _, n = qrd.hyp_vec(x, y)
+            rx, ry = qrd.hyp_rot(x, y, dirs, m, skip, n)
             self.assertEqual(rx, r)
             self.assertLess(abs(ry), 64 + 2.0 ** -21 * r)
 
     def test_rotation_applies_the_downdate(self):
         rng = np.random.default_rng(6)
         x = 1 << 32
-        y = int(0.999 * x)
-        r, dirs, m, skip, _ = qrd.hyp_vec(x, y)
-        cosh = x / math.sqrt(x * x - y * y)
-        sinh = y / math.sqrt(x * x - y * y)
-        columns_x = rng.integers(-(1 << 26), 1 << 26, 40)
-        columns_y = rng.integers(-(1 << 26), 1 << 26, 40)
-        rx, ry = qrd.hyp_rot(columns_x, columns_y, dirs, m, skip)
-        ex = cosh * columns_x - sinh * columns_y
-        ey = -sinh * columns_x + cosh * columns_y
-        scale = np.abs(ex).max() + np.abs(ey).max()
-        self.assertLess(np.abs(rx - ex).max(), 1e-5 * scale)
-        self.assertLess(np.abs(ry - ey).max(), 1e-5 * scale)
+        for ratio in (0.999, -0.999):
+            y = int(ratio * x)
+            r, dirs, m, skip, _, n = qrd.hyp_vec(x, y)
+            cosh = x / math.sqrt(x * x - y * y)
+            sinh = y / math.sqrt(x * x - y * y)
+            columns_x = rng.integers(-(1 << 26), 1 << 26, 40)
+            columns_y = rng.integers(-(1 << 26), 1 << 26, 40)
+            rx, ry = qrd.hyp_rot(columns_x, columns_y, dirs, m, skip, n)
+            ex = cosh * columns_x - sinh * columns_y
+            ey = -sinh * columns_x + cosh * columns_y
+            scale = np.abs(ex).max() + np.abs(ey).max()
+            self.assertLess(np.abs(rx - ex).max(), 1e-5 * scale, ratio)
+            self.assertLess(np.abs(ry - ey).max(), 1e-5 * scale, ratio)
+            scalar = [qrd.hyp_rot(int(a), int(b), dirs, m, skip, n) for a, b in zip(columns_x, columns_y)]
+            self.assertEqual([(int(a), int(b)) for a, b in zip(rx, ry)], scalar)
+
+
+class Wrap(unittest.TestCase):
+    # Out-of-range operands overflow in the first iteration. The value is registered, and wraps, only after
+    # iteration 1, and d_1 reads the 37-bit value in between.
+
+    def test_wraps_after_the_second_iteration(self):
+        # x_1 = 2^36 - 2 and y_1 = 0 unwrapped, so y_2 = -(2^35 - 1) and d_2 = 0
+        # (wrapping x_1 to -2 would give y_2 = 1 and d_2 = 1)
+        _, dirs = qrd.circ_vec(qrd.LANE_MAX, qrd.LANE_MAX)
+        self.assertEqual(dirs & 0b111, 0b011)
+
+    def test_direction_from_the_unwrapped_value(self):
+        # y_1 = 2^36 - 1 is positive before the register, -1 after it
+        _, dirs = qrd.circ_vec(qrd.LANE_MIN, qrd.LANE_MAX)
+        self.assertEqual(dirs & 0b111, 0b111)
+
+    @staticmethod
+    def iterate(x, y, shifts, hyperbolic, wrapped):
+        # the iteration table as written, with the wrap placed by wrapped(n)
+        dirs = 0
+        for n, s in enumerate(shifts):
+            d = y >= 0
+            dirs |= d << n
+            sign = 1 if d else -1
+            x, y = x + (-sign if hyperbolic else sign) * (y >> s), y - sign * (x >> s)
+            if wrapped(n):
+                x = ((x + (1 << 35)) % (1 << 36)) - (1 << 35)
+                y = ((y + (1 << 35)) % (1 << 36)) - (1 << 35)
+        return x, dirs
+
+    def test_vectoring_against_the_iteration_table(self):
+        rng = np.random.default_rng(10)
+        rules = dict(odd=lambda n: n & 1, every=lambda n: True, never=lambda n: False)
+        differs = dict(every=0, never=0)
+        for _ in range(300):
+            x = int(rng.integers(qrd.LANE_MIN, qrd.LANE_MAX))
+            y = int(rng.integers(qrd.LANE_MIN, qrd.LANE_MAX))
+            results = {name: self.iterate(x, y, qrd.CIRCULAR_SHIFTS, False, rule) for name, rule in rules.items()}
+            self.assertEqual(qrd.circ_vec(x, y), (qrd.compensate(results["odd"][0], qrd.GAIN_CIRCULAR),
+                                                  results["odd"][1]))
+            for name in differs:
+                differs[name] += results[name] != results["odd"]
+        self.assertGreater(min(differs.values()), 30, differs)
+
+    def test_rotation_follows_vectoring_and_the_array_path(self):
+        rng = np.random.default_rng(9)
+        xs = rng.integers(qrd.LANE_MIN, qrd.LANE_MAX, 200)
+        ys = rng.integers(qrd.LANE_MIN, qrd.LANE_MAX, 200)
+        qrd.track()
+        try:
+            for x, y in zip(xs[:40], ys[:40]):
+                r, dirs = qrd.circ_vec(int(x), int(y))
+                self.assertEqual(qrd.circ_rot(int(x), int(y), dirs)[0], r)
+            _, dirs = qrd.circ_vec(qrd.LANE_MIN, qrd.LANE_MAX)
+            for rotate, payload in ((qrd.circ_rot, (dirs,)), (qrd.hyp_rot, (dirs, 3, 0, 1))):
+                array = rotate(xs, ys, *payload)
+                scalar = [rotate(int(x), int(y), *payload) for x, y in zip(xs, ys)]
+                self.assertEqual([(int(a), int(b)) for a, b in zip(*array)], scalar)
+            wraps = qrd.counters["wrap36"]
+        finally:
+            qrd.track(False)
+        self.assertGreater(wraps, 0)
 
 
 class Reciprocal(unittest.TestCase):

@@ -52,11 +52,11 @@ def scalar_pixel(block, bands):
         updated[0], circ_dirs = qrd.circ_vec(row[0], x[k])
         for j in range(k + 1, n):
             updated[j - k], x[j] = qrd.circ_rot(row[j - k], x[j], circ_dirs)
-        diagonal, hyp_dirs, m, skip, row_fault = qrd.hyp_vec(updated[0], y[k], warm)
+        diagonal, hyp_dirs, m, skip, row_fault, hyp_n = qrd.hyp_vec(updated[0], y[k], warm)
         fault |= row_fault
         downdated = [diagonal]
         for j in range(k + 1, n):
-            value, y[j] = qrd.hyp_rot(updated[j - k], y[j], hyp_dirs, m, skip)
+            value, y[j] = qrd.hyp_rot(updated[j - k], y[j], hyp_dirs, m, skip, hyp_n)
             downdated.append(value)
         entries = [qrd.to_entry(v) for v in downdated]
         block.factor[k, k:] = entries
@@ -199,6 +199,7 @@ class Control(unittest.TestCase):
         self.assertEqual(qrd.decode_beat(result["beat"])["fault"], 1)
         faulted = [row for row in result["rows"] if (row["hyp_payload"] >> 30) & 1]
         self.assertEqual(faulted[0]["row"], 5)
+        self.assertEqual(faulted[0]["hyp_payload"], (1 << 29) | (1 << 30))
         self.assertEqual(faulted[0]["entries"], [qrd.to_entry(v) for v in faulted[0]["updated"]])
 
         following = block.pixel([0] * self.bands)
