@@ -171,6 +171,35 @@ class FullRange(unittest.TestCase):
         self.check(block, results, events, pixels)
 
 
+class NegativeDowndate(unittest.TestCase):
+    def test_leaving_outlier_turns_the_prerotation(self):
+        # band 1 is 0 in one pixel and 1000 in all others, so when that pixel leaves y[1] is close to -R'[1][1]
+        bands = 40
+        block = qrd.Block(bands)
+        block.commit(0, 1 << 12, [1] * bands)
+        outlier = np.full(bands, 1000)
+        outlier[1] = 0
+        block.pixel(outlier)
+        for _ in range(255):
+            block.pixel([1000] * bands)
+
+        before = factor(block)
+        x = np.full(bands, 1000 / 64)
+        y = outlier / 64
+        exact = np.linalg.cholesky(before.T @ before + np.outer(x, x) - np.outer(y, y)).T
+        reference = copy.deepcopy(block)
+        result = block.pixel([1000] * bands, trace=True)
+        self.assertEqual(result["beat"], scalar_pixel(reference, [1000] * bands))
+        self.assertTrue(np.array_equal(block.factor, reference.factor))
+
+        payload = result["rows"][1]["hyp_payload"]
+        self.assertEqual(payload >> 29, 0b100)
+        self.assertGreater((payload >> 24) & 31, 0)
+        self.assertFalse(result["fault"])
+        # R''[1][1] is about 0.35 after cancelling against R'[1][1] of 15.6, which magnifies the lane error 45 times
+        self.assertLess(np.abs(factor(block) - exact).max(), 2.0 ** -10)
+
+
 class Control(unittest.TestCase):
     bands = 40
 
