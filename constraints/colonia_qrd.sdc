@@ -14,8 +14,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-set_input_transition 20 [get_ports {clk apb_clk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -44,8 +43,12 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # scan chains
 # Chains 0 to 17 shift on clk and chain 18 on apb_clk. The tester gets 40% of the period on either side.
-set core_chains [get_ports -regexp {scan_in\[([0-9]|1[0-7])\]}]
-set core_chain_outputs [get_ports -regexp {scan_out\[([0-9]|1[0-7])\]}]
+set core_chains {}
+set core_chain_outputs {}
+for {set chain 0} {$chain < 18} {incr chain} {
+  lappend core_chains [get_ports "scan_in\[$chain\]"]
+  lappend core_chain_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $core_chains
 set_input_delay {*}$core_outside -min 0 $core_chains
 set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $core_chain_outputs

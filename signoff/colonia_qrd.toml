@@ -52,3 +52,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_out[16]", "scan_out[17]", "scan_out[18]"]
 stage = "layout"
 reason = "plain flops of the top are swapped for scan flops after the floorplan and stitched by location after placement"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 39.0]
+output_pct = [0.0, 39.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.39]
+output_ns = [0.0, 0.39]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
