@@ -320,12 +320,12 @@ module qrd_tile #(
   assign mult_out_slot = mult_out_tag[8:6];
 
   // register files
-  logic [CONTEXTS-1:0][SLOTS-1:0][35:0] read_lane_x;
-  logic [CONTEXTS-1:0][SLOTS-1:0][35:0] read_lane_y;
-  logic [CONTEXTS-1:0][35:0]            read_lane_diagonal;
-  logic [CONTEXTS-1:0][SLOTS-1:0][35:0] read_mult_a;
-  logic [CONTEXTS-1:0][SLOTS-1:0][35:0] read_mult_acc;
-  logic [CONTEXTS-1:0][31:0]            read_mult_recip;
+  wire  [CONTEXTS-1:0][SLOTS-1:0][35:0] read_lane_x;
+  wire  [CONTEXTS-1:0][SLOTS-1:0][35:0] read_lane_y;
+  wire  [CONTEXTS-1:0][35:0]            read_lane_diagonal;
+  wire  [CONTEXTS-1:0][SLOTS-1:0][35:0] read_mult_a;
+  wire  [CONTEXTS-1:0][SLOTS-1:0][35:0] read_mult_acc;
+  wire  [CONTEXTS-1:0][31:0]            read_mult_recip;
 
   logic        row_return_valid;
   logic [1:0]  row_return_ctx;
@@ -564,6 +564,7 @@ module qrd_tile #(
   logic [35:0]       mult_acc;
   logic [35:0]       mult_z;
   logic [35:0]       mult_w;
+  logic [31:0]       mult_recip_word;
   logic [29:0]       mult_recip;
   logic              mult_clk;
   logic              mult_enable;
@@ -571,7 +572,8 @@ module qrd_tile #(
 
   assign mult_z     = queue_mult_z;
   assign mult_w     = queue_mult_w;
-  assign mult_recip = read_mult_recip[mult_ctx][29:0];
+  assign mult_recip_word = read_mult_recip[mult_ctx];
+  assign mult_recip      = mult_recip_word[29:0];
 
   always_comb begin
     mult_acc = '0;
@@ -791,6 +793,7 @@ module qrd_tile #(
       assert (!(bco_vector && bco_forward));
       assert (!bco_vector || lane_dir_tag[8:6] == lane_dir_tag[5:3]);
       assert (!(init_valid && !(opi_valid_q && opi_sel_q == 2'd3)));
+      assert (!(fixed_mult_valid && mult_recip_word[31:30] != 2'b00));
     end
   end
 

@@ -26,7 +26,7 @@ module qrd_tile_accum #(
   output logic        red_fault
 );
 
-  logic [CONTEXTS-1:0][2:0][63:0] sum;
+  wire  [CONTEXTS*3*64-1:0]       sum;
   logic [CONTEXTS-1:0]            fault;
 
   assign clock_enable = clear_valid || fault_valid;
@@ -46,7 +46,7 @@ module qrd_tile_accum #(
     for (int c = 0; c < CONTEXTS; c++)
       for (int k = 0; k < 3; k++)
         if (int'(add_ctx) == c && int'(add_sel) == k)
-          addend = sum[c][k];
+          addend = sum[(3 * c + k) * 64 +: 64];
   end
 
   always_ff @(posedge clk) begin
@@ -85,12 +85,15 @@ module qrd_tile_accum #(
     assign next  = clear ? '0 : total;
 
     for (genvar k = 0; k < 3; k++) begin : g_sum
+      logic        sum_write;
       logic        sum_clk;
       logic [63:0] stored;
 
+      assign sum_write = clear || (operand_valid && int'(operand_ctx) == c && int'(operand_sel) == k);
+
       qrd_clock_gate u_sum_gate (
         .clk          (clk),
-        .enable       (clear || (operand_valid && int'(operand_ctx) == c && int'(operand_sel) == k)),
+        .enable       (sum_write),
         .reset_active (!reset_n),
         .scan_en      (scan_en),
         .gated_clk    (sum_clk)
@@ -98,7 +101,7 @@ module qrd_tile_accum #(
 
       always_ff @(posedge sum_clk) stored <= next;
 
-      assign sum[c][k] = stored;
+      assign sum[(3 * c + k) * 64 +: 64] = stored;
     end
   end
 
@@ -160,7 +163,7 @@ module qrd_tile_accum #(
   end
 
   always_ff @(posedge clk) begin
-    red_data <= beat_valid ? sum[beat_ctx][beat_sel] : '0;
+    red_data <= beat_valid ? sum[(3 * int'(beat_ctx) + int'(beat_sel)) * 64 +: 64] : '0;
   end
 
   always_ff @(posedge clk) begin

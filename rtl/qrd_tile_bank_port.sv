@@ -275,23 +275,31 @@ module qrd_tile_bank_port #(
     end
   end
 
-  assign row_return_valid   = read_tag[3].row;
-  assign row_return_ctx     = read_tag[3].ctx;
-  assign row_return_slot    = read_tag[3].slot;
-  assign row_return_parity  = read_tag[3].parity;
+  read_tag_t read_tag_out;
+
+  assign read_tag_out       = read_tag[3];
+  assign row_return_valid   = read_tag_out.row;
+  assign row_return_ctx     = read_tag_out.ctx;
+  assign row_return_slot    = read_tag_out.slot;
+  assign row_return_parity  = read_tag_out.parity;
   assign row_return_data    = read_data;
-  assign recip_return_valid = read_tag[3].recip;
-  assign recip_return_ctx   = read_tag[3].ctx;
+  assign recip_return_valid = read_tag_out.recip;
+  assign recip_return_ctx   = read_tag_out.ctx;
   assign recip_return_data  = read_data;
 
   // gate open while any request waits or any read is in flight
   logic reads_in_flight;
 
-  always_comb begin
-    reads_in_flight = 1'b0;
-    for (int n = 0; n < 4; n++)
-      reads_in_flight = reads_in_flight || read_tag[n].row || read_tag[n].recip;
+  logic [3:0] read_busy;
+
+  always_ff @(posedge bank_clk) begin
+    if (!reset_n)
+      read_busy <= '0;
+    else
+      read_busy <= {read_busy[2:0], grant_row_read || grant_recip_read};
   end
+
+  assign reads_in_flight = |read_busy;
 
   assign clock_enable = init_valid || init_active || recip_valid || recip_read_pending || writeback_valid
                      || !writeback_empty || row_request_valid || !row_request_empty || row_active

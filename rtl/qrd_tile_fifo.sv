@@ -14,22 +14,25 @@ module qrd_tile_fifo #(
 
   localparam int PW = $clog2(DEPTH);
 
-  logic [DEPTH-1:0][WIDTH-1:0] storage;
+  wire  [DEPTH*WIDTH-1:0]      storage;
   logic [PW-1:0]               read_ptr;
   logic [PW-1:0]               write_ptr;
   logic [PW:0]                 count;
 
-  assign head  = storage[read_ptr];
+  assign head  = storage[read_ptr*WIDTH +: WIDTH];
   assign empty = count == '0;
 
   // one clock gate an entry
   for (genvar n = 0; n < DEPTH; n++) begin : g_entry
+    logic             entry_write;
     logic             entry_clk;
     logic [WIDTH-1:0] stored;
 
+    assign entry_write = push && int'(write_ptr) == n;
+
     qrd_clock_gate u_entry_gate (
       .clk          (clk),
-      .enable       (push && int'(write_ptr) == n),
+      .enable       (entry_write),
       .reset_active (!reset_n),
       .scan_en      (scan_en),
       .gated_clk    (entry_clk)
@@ -37,7 +40,7 @@ module qrd_tile_fifo #(
 
     always_ff @(posedge entry_clk) stored <= push_data;
 
-    assign storage[n] = stored;
+    assign storage[n*WIDTH +: WIDTH] = stored;
   end
 
   always_ff @(posedge clk) begin

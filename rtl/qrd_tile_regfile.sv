@@ -42,8 +42,8 @@ module qrd_tile_regfile #(
   input  logic [2:0]         lane_read_op,
   input  logic [2:0]         lane_read_slot,
   input  logic               lane_read_parity,
-  output logic [SLOTS-1:0][35:0] lane_x,
-  output logic [SLOTS-1:0][35:0] lane_y,
+  output wire  [SLOTS-1:0][35:0] lane_x,
+  output wire  [SLOTS-1:0][35:0] lane_y,
   output logic [35:0]        lane_diagonal,
 
   // multiplier operands
@@ -51,8 +51,8 @@ module qrd_tile_regfile #(
   input  logic [2:0]         mult_read_op,
   input  logic [2:0]         mult_read_slot,
   input  logic               mult_read_parity,
-  output logic [SLOTS-1:0][35:0] mult_a,
-  output logic [SLOTS-1:0][35:0] mult_acc,
+  output wire  [SLOTS-1:0][35:0] mult_a,
+  output wire  [SLOTS-1:0][35:0] mult_acc,
   output logic [31:0]        mult_recip
 );
 
@@ -84,13 +84,13 @@ module qrd_tile_regfile #(
   );
 
   // storage
-  logic [SLOTS-1:0][35:0]      x_word;
-  logic [SLOTS-1:0][35:0]      y_word;
-  logic [SLOTS-1:0][35:0]      b_word;
-  logic [SLOTS-1:0][35:0]      c_word;
-  logic [SLOTS-1:0][1:0][31:0] row_entry;
-  logic [SLOTS-1:0][1:0][35:0] updated;
-  logic [SLOTS-1:0][1:0][31:0] downdated;
+  wire  [SLOTS-1:0][35:0]      x_word;
+  wire  [SLOTS-1:0][35:0]      y_word;
+  wire  [SLOTS-1:0][35:0]      b_word;
+  wire  [SLOTS-1:0][35:0]      c_word;
+  wire  [SLOTS-1:0][1:0][31:0] row_entry;
+  wire  [SLOTS-1:0][1:0][35:0] updated;
+  wire  [SLOTS-1:0][1:0][31:0] downdated;
   logic [35:0]                 diagonal;
   logic [31:0]                 recip;
 
@@ -301,19 +301,19 @@ module qrd_tile_regfile #(
 
   // operands of every slot, chosen by parity and operation; the tile selects the slot last because the slot
   // of a broadcast's first column is the latest select to settle
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (read_circular) begin
-        lane_x[i] = {{2{row_entry[i][lane_read_parity][31]}}, row_entry[i][lane_read_parity], 2'b00};
-        lane_y[i] = x_word[i];
-      end else begin
-        lane_x[i] = updated[i][lane_read_parity];
-        lane_y[i] = y_word[i];
-      end
-      mult_acc[i] = read_b ? b_word[i] : c_word[i];
-      mult_a[i]   = read_fwd ? {{4{downdated[i][mult_read_parity][31]}}, downdated[i][mult_read_parity]}
-                  : mult_acc[i];
-    end
+  for (genvar i = 0; i < SLOTS; i++) begin : g_read
+    logic [31:0] row_word;
+    logic [35:0] updated_word;
+    logic [31:0] downdated_word;
+
+    assign row_word       = lane_read_parity ? row_entry[i][1] : row_entry[i][0];
+    assign updated_word   = lane_read_parity ? updated[i][1] : updated[i][0];
+    assign downdated_word = mult_read_parity ? downdated[i][1] : downdated[i][0];
+
+    assign lane_x[i]   = read_circular ? {{2{row_word[31]}}, row_word, 2'b00} : updated_word;
+    assign lane_y[i]   = read_circular ? x_word[i] : y_word[i];
+    assign mult_acc[i] = read_b ? b_word[i] : c_word[i];
+    assign mult_a[i]   = read_fwd ? {{4{downdated_word[31]}}, downdated_word} : mult_acc[i];
   end
 
   assign lane_diagonal = diagonal;
