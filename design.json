@@ -60,13 +60,36 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "colonia_qrd_tb",
+    "files": [
+      "tb/colonia_qrd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=stalls",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_resets",
+      "+test=commit",
+      "+test=restart",
+      "+test=framing",
+      "+test=fault",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/qrd_model.py",
   "macros": [
     "qrd_tile",
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

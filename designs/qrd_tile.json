@@ -33,7 +33,35 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "colonia_qrd_tb",
+    "files": [
+      "rtl/qrd_apb_word.sv",
+      "rtl/qrd_sync_bit.sv",
+      "rtl/qrd_apb_regs.sv",
+      "rtl/qrd_broadcast.sv",
+      "rtl/qrd_factor_ram.sv",
+      "rtl/qrd_feeder.sv",
+      "rtl/qrd_operand_rotator.sv",
+      "rtl/qrd_reduction_tree.sv",
+      "rtl/qrd_reset_sync.sv",
+      "rtl/qrd_result_queue.sv",
+      "rtl/qrd_scheduler.sv",
+      "rtl/qrd_score_unit.sv",
+      "rtl/qrd_set_transfer.sv",
+      "rtl/qrd_window_ram.sv",
+      "rtl/colonia_qrd.sv",
+      "tb/colonia_qrd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.g_tile[0].u_tile",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/qrd_model.py",
   "macros": [],
