@@ -375,29 +375,35 @@ def framing():
 
 
 def fault():
-    # A lone pixel far from a constant background leaves the window at result 256, where the downdate of its
-    # large band cancels to nothing and rounding makes R' too small.  The candidates are tried in order and the
-    # first that faults on exactly that result is kept.
+    # A pixel with one band at 0 and a lone pixel far from a constant background leave the window at results 256 and
+    # 257. The first downdate cancels to a small negative y and turns the pre-rotation (n = 1, m > 0); in the second
+    # the large band cancels to nothing and rounding makes R' too small. The candidates are tried in order and the
+    # first that does both, with no other fault, is kept.
     case = Case("fault", watchdog_us=400)
-    count = 258
+    count = 259
     rng = np.random.default_rng(110)
-    candidates = [(200, 5, 5000, 1), (200, 0, 5000, 1), (300, 5, 8000, 1), (150, 11, 4000, 1)]
-    for level, band, value, d0 in candidates:
+    candidates = [(1, 200, 5, 5000, 1 << 12), (1, 1000, 5, 5000, 1 << 12), (1, 200, 11, 5000, 1 << 12)]
+    for low_band, level, band, value, d0 in candidates:
         registers = RegisterSet(tau=0x0800, d0=d0, sig=[(37 * i) % 500 + 100 for i in range(BANDS)])
+        low = np.full(BANDS, level, dtype=np.int64)
+        low[low_band] = 0
         lone = np.full(BANDS, level, dtype=np.int64)
         lone[band] = value
         background = np.full(BANDS, level, dtype=np.int64)
-        pixels = [lone] + [background] * (count - 1)
+        pixels = [low, lone] + [background] * (count - 2)
         block = qrd.Block(BANDS)
         registers.commit(block)
-        results = run_model(block, pixels)
+        results = [block.pixel(p, trace=i == 256) for i, p in enumerate(pixels)]
         faults = [i for i, r in enumerate(results) if r["fault"]]
-        if faults == [256]:
+        turned = [row["row"] for row in results[256]["rows"]
+                  if (row["hyp_payload"] >> 31) & 1 and (row["hyp_payload"] >> 24) & 31]
+        if faults == [257] and turned:
             break
     else:
-        raise RuntimeError("no candidate faults on exactly result 256")
-    case.notes.append("background %d in every band, lone pixel with band %d at %d, d0 = %d: fault on result %d"
-                      % (level, band, value, d0, faults[0]))
+        raise RuntimeError("no candidate turns the pre-rotation on result 256 and faults on exactly result 257")
+    case.notes.append("background %d in every band, d0 = %d; a pixel with band %d at 0 turns the pre-rotation of row %d "
+                      "on result 256; a lone pixel with band %d at %d faults on result %d"
+                      % (level, d0, low_band, turned[0], band, value, faults[0]))
     case.add_set(registers)
     after = scene(rng, 2)
     dropped = scene(rng, 3)
