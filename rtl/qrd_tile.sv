@@ -644,9 +644,17 @@ module qrd_tile #(
     .out_tag   (mult_out_tag)
   );
 
-  // z waits one cycle for w
+  // z and w wait in a result register, z one cycle longer, and leave together the cycle after w
   logic [35:0] z_hold;
+  logic [35:0] w_hold;
   logic        z_clk;
+  logic        w_clk;
+  logic        w_done;
+  logic [1:0]  w_ctx;
+  logic [5:0]  w_row;
+  logic        w_result;
+
+  assign w_result = mult_out_valid && mult_out_op == MULT_SCALE_W;
 
   qrd_clock_gate u_z_gate (
     .clk          (clk),
@@ -656,14 +664,35 @@ module qrd_tile #(
     .gated_clk    (z_clk)
   );
 
+  qrd_clock_gate u_w_gate (
+    .clk          (clk),
+    .enable       (w_result),
+    .reset_active (reset_active),
+    .scan_en      (scan_en),
+    .gated_clk    (w_clk)
+  );
+
   always_ff @(posedge z_clk) z_hold <= mult_out_data[35:0];
+
+  always_ff @(posedge w_clk) begin
+    w_hold <= mult_out_data[35:0];
+    w_ctx  <= mult_out_ctx;
+    w_row  <= mult_out_tag[5:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      w_done <= 1'b0;
+    else
+      w_done <= w_result;
+  end
 
   // broadcast output register
   logic bco_vector;
   logic bco_forward;
 
   assign bco_vector  = lane_dir_valid && (lane_dir_tag[13:11] == LANE_CVEC || lane_dir_tag[13:11] == LANE_HVEC);
-  assign bco_forward = mult_out_valid && mult_out_op == MULT_SCALE_W;
+  assign bco_forward = w_done;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -679,8 +708,8 @@ module qrd_tile #(
         bco_row  <= lane_dir_tag[5:0];
       end else if (bco_forward) begin
         bco_kind <= 2'd2;
-        bco_ctx  <= mult_out_ctx;
-        bco_row  <= mult_out_tag[5:0];
+        bco_ctx  <= w_ctx;
+        bco_row  <= w_row;
       end
     end
   end
@@ -689,7 +718,7 @@ module qrd_tile #(
     if (bco_vector)
       bco_data <= {41'd0, lane_dir_fault, lane_dir_skip, lane_dir_m, lane_dir_bits};
     else if (bco_forward)
-      bco_data <= {mult_out_data[35:0], z_hold};
+      bco_data <= {w_hold, z_hold};
   end
 
   // bank port

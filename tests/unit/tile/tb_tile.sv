@@ -225,7 +225,7 @@ module tb_tile;
   end
 
   // broadcast timing: vectoring at offset 0 is in the output register at 15, the downdate one cycle later,
-  // and z and w at offset 9 of the step after next
+  // and z and w at offset 10 of the step after next
   always @(posedge clk) begin
     for (int t = 0; t < 8; t++)
       if (bco_valid[t] && cycle >= RESTART) begin
@@ -240,7 +240,7 @@ module tb_tile;
         case (bco_kind[t])
           2'd0: begin expected = pixel_start(q) + (int'(bco_row[t]) + 1) * STEP + 15; vectors_seen++; end
           2'd1: begin expected = pixel_start(q) + (int'(bco_row[t]) + 2) * STEP + 16; hyperbolics_seen++; end
-          default: begin expected = pixel_start(q) + (int'(bco_row[t]) + 3) * STEP + 9; forwards_seen++; end
+          default: begin expected = pixel_start(q) + (int'(bco_row[t]) + 3) * STEP + 10; forwards_seen++; end
         endcase
         if (trace)
           $display("%0d tile %0d broadcast kind %0d ctx %0d row %0d data %h", cycle, t, bco_kind[t], bco_ctx[t],
