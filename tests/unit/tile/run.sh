@@ -14,5 +14,11 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_tile -Mdir "$out/obj" -o tb_tile \
   "$root/tests/unit/tile/tb_tile.sv" "$root"/rtl/qrd_tile*.sv "$root/rtl/qrd_clock_gate.sv" \
   "$root/tb/models/ICGx1_ASAP7_75t_R.sv" $lane_rtl >"$out/build.log"
-"$out/obj/tb_tile" | tee "$out/run.log"
+"$out/obj/tb_tile" +issues | tee "$out/run.log"
 grep -q '^PASS' "$out/run.log"
+
+# without a reset the issue cycles must be those of the schedule replay
+if [ "${RESET_AT:-0}" = 0 ]; then
+  starts=$(cat "$out/case/starts.txt")
+  python3 "$root/tests/unit/tile/compare_schedule.py" --log "$out/case/issues.txt" --bands "$bands" --starts $starts
+fi

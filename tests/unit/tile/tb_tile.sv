@@ -38,6 +38,21 @@ module tb_tile;
     $readmemh({CASE, "/bank.hex"}, bank_expected);
   end
 
+  // operations are logged a line each, in the cycle they enter the lane or multiplier operand register
+  bit issues = $test$plusargs("issues");
+  int issue_log;
+
+  initial begin
+    int starts;
+    if (issues) begin
+      issue_log = $fopen({CASE, "/issues.txt"}, "w");
+      starts    = $fopen({CASE, "/starts.txt"}, "w");
+      for (int q = 0; q < PIXELS; q++)
+        $fdisplay(starts, "%0d", RESTART + 300 + q * SLOT);
+      $fclose(starts);
+    end
+  end
+
   // tile ports
   logic        cmd_valid;
   logic [1:0]  cmd_kind;
@@ -86,6 +101,16 @@ module tb_tile;
       .fault (red_fault[t]),
       .scan_en (1'b0), .test_mode (1'b0), .scan_in (2'b00), .scan_out (scan_out[t])
     );
+
+    // issue log for the comparison with the schedule replay
+    always @(posedge clk) begin
+      if (issues && u_tile.lane_issue)
+        $fdisplay(issue_log, "lane %0d %0d %0d %0d %0d %0d", t, cycle + 1, u_tile.lane_op, u_tile.lane_ctx,
+                  u_tile.lane_row, u_tile.lane_slot);
+      if (issues && u_tile.mult_issue)
+        $fdisplay(issue_log, "mult %0d %0d %0d %0d %0d %0d", t, cycle + 1, u_tile.mult_op, u_tile.mult_ctx,
+                  u_tile.mult_row, u_tile.mult_slot);
+    end
 
     // factor bank and the top's read register
     logic [31:0] memory [256];
