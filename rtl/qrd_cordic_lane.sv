@@ -11,10 +11,12 @@ module qrd_cordic_lane #(
   input  logic signed [35:0] in_y,
   input  logic [23:0]        in_dirs,
   input  logic [4:0]         in_m,
+  input  logic               in_m_neg,
   input  logic [TAG_W-1:0]   in_tag,
   output logic               dir_valid,
   output logic [23:0]        dir_bits,
   output logic [4:0]         dir_m,
+  output logic               dir_m_neg,
   output logic               dir_skip,
   output logic               dir_fault,
   output logic [TAG_W-1:0]   dir_tag,
@@ -44,6 +46,7 @@ module qrd_cordic_lane #(
   logic signed [35:0] op_y;
   logic [23:0]        op_dirs;
   logic [4:0]         op_m;
+  logic               op_m_neg;
   logic [TAG_W-1:0]   op_tag;
 
   logic               stage_valid [STAGES+1];
@@ -88,6 +91,7 @@ module qrd_cordic_lane #(
     op_y <= in_y;
     op_dirs <= in_dirs;
     op_m <= in_m;
+    op_m_neg <= in_m_neg;
     op_tag <= in_tag;
   end
 
@@ -102,6 +106,7 @@ module qrd_cordic_lane #(
     .op_y            (op_y),
     .op_dirs         (op_dirs),
     .op_m            (op_m),
+    .op_m_neg        (op_m_neg),
     .op_tag          (op_tag),
     .start_valid     (stage_valid[0]),
     .start_mode      (stage_mode[0]),
@@ -167,8 +172,10 @@ module qrd_cordic_lane #(
     end
   end
 
+  // a hyperbolic operation carries n in bit 5 of its shift field
   always_ff @(posedge clk) begin
     dir_m <= (stage_mode[STAGES-1] == MODE_HYPERBOLIC) ? stage_shift[STAGES-1][4:0] : 5'd0;
+    dir_m_neg <= (stage_mode[STAGES-1] == MODE_HYPERBOLIC) && stage_shift[STAGES-1][5];
   end
 
   assign dir_bits = last_dirs;

@@ -12,6 +12,7 @@ module qrd_cordic_prerot #(
   input  logic signed [35:0] op_y,
   input  logic [23:0]        op_dirs,
   input  logic [4:0]         op_m,
+  input  logic               op_m_neg,
   input  logic [TAG_W-1:0]   op_tag,
 
   output logic               start_valid,
@@ -38,9 +39,12 @@ module qrd_cordic_prerot #(
   logic signed [36:0] difference;
   logic [5:0]         sum_length;
   logic [5:0]         difference_length;
-  logic [6:0]         length_gap;
+  logic [5:0]         length_gap;
+  logic [5:0]         length_gap_turned;
   logic [4:0]         measured_shift;
   logic [4:0]         prerotation;
+  logic               turn;
+  logic               swap;
   logic               use_measured;
   logic               use_broadcast;
   logic               nonpositive;
@@ -56,22 +60,25 @@ module qrd_cordic_prerot #(
   logic               measure_fault;
   logic               measure_saturate;
   logic [4:0]         measure_prerotation;
+  logic               measure_turn;
+  logic               measure_swap;
   logic [5:0]         measure_lead;
   logic [5:0]         measure_normalize;
   logic [23:0]        measure_dirs;
   logic [TAG_W-1:0]   measure_tag;
-  logic signed [36:0] measure_u;
-  logic signed [36:0] measure_v;
+  logic signed [36:0] measure_right;
+  logic signed [36:0] measure_left;
 
   logic               measure_linear;
-  logic [5:0]         measure_left;
-  logic signed [36:0] u_shifted;
-  logic signed [36:0] v_shifted;
-  logic [35:0]        v_leaving;
-  logic               v_overflow;
-  logic signed [36:0] v_prerotated;
+  logic [5:0]         left_shift;
+  logic signed [36:0] right_shifted;
+  logic signed [36:0] left_shifted;
+  logic [35:0]        left_leaving;
+  logic               left_overflow;
+  logic signed [36:0] left_prerotated;
   logic signed [37:0] start_sum;
-  logic signed [37:0] start_difference;
+  logic signed [37:0] start_turned;
+  logic signed [36:0] left_subtrahend;
 
   // stage 1: u, v and their bit lengths
   assign hyperbolic = op_mode == MODE_HYPERBOLIC;
@@ -89,8 +96,10 @@ module qrd_cordic_prerot #(
     .length (difference_length)
   );
 
-  assign length_gap = {1'b0, sum_length} - {1'b0, difference_length};
-  assign measured_shift = length_gap[6] ? 5'd0 : length_gap[5:1];
+  // u < v exactly when y < 0, so the sign of y picks the gap that is not negative
+  assign length_gap = sum_length - difference_length;
+  assign length_gap_turned = difference_length - sum_length;
+  assign measured_shift = op_y[35] ? length_gap_turned[5:1] : length_gap[5:1];
 
   // hyperbolic fault and skip
   assign nonpositive = sum[36] | (sum == '0) | difference[36] | (difference == '0);
@@ -101,6 +110,11 @@ module qrd_cordic_prerot #(
   assign use_measured = hyperbolic & op_vectoring & ~skip;
   assign use_broadcast = hyperbolic & ~op_vectoring & ~op_skip;
   assign prerotation = (measured_shift & {5{use_measured}}) | (op_m & {5{use_broadcast}});
+  assign turn = (op_y[35] & use_measured) | (op_m_neg & use_broadcast);
+
+  // operand order for the shifters, u right and v left unless turned; a faulting row may be swapped,
+  // which keeps the select off the fault path and still returns x and y exactly because m is 0 there
+  assign swap = hyperbolic & ~op_skip & (op_vectoring ? op_y[35] : op_m_neg);
 
   // reciprocal operand max(x, 1) and its leading one
   assign reciprocal_operand = (op_x[35] || op_x == '0) ? 36'd1 : op_x;
@@ -125,41 +139,48 @@ module qrd_cordic_prerot #(
     measure_fault <= fault;
     measure_saturate <= hyperbolic & ~skip;
     measure_prerotation <= prerotation;
+    measure_turn <= turn;
+    measure_swap <= swap;
     measure_lead <= reciprocal_length - 6'd1;
     measure_normalize <= 6'd35 - reciprocal_length;
     measure_dirs <= op_vectoring ? 24'd0 : op_dirs;
     measure_tag <= op_tag;
-    measure_u <= sum;
-    measure_v <= linear ? {1'b0, reciprocal_operand} : difference;
+    measure_right <= swap ? difference : sum;
+    measure_left <= linear ? {1'b0, reciprocal_operand} : (swap ? sum : difference);
   end
 
-  // stage 2: u >>> m, sat36(v << m), normalized reciprocal operand
+  // stage 2: one operand >>> m, the other sat36(<< m), normalized reciprocal operand
   assign measure_linear = measure_mode == MODE_LINEAR;
-  assign measure_left = measure_linear ? measure_normalize : {1'b0, measure_prerotation};
-  assign u_shifted = measure_u >>> measure_prerotation;
-  assign v_shifted = measure_v <<< measure_left;
+  assign left_shift = measure_linear ? measure_normalize : {1'b0, measure_prerotation};
+  assign right_shifted = measure_right >>> measure_prerotation;
+  assign left_shifted = measure_left <<< left_shift;
 
-  // v << m leaves the range when a bit that reaches position 35 or above differs from the sign;
+  // the left shift leaves the range when a bit that reaches position 35 or above differs from the sign;
   // the check runs beside the shifter rather than after it
   always_comb begin
     for (int position = 0; position < 36; position++) begin
-      v_leaving[position] = (measure_v[position] != measure_v[36]) && (position + 32'(measure_left) >= 35);
+      left_leaving[position] = (measure_left[position] != measure_left[36]) && (position + 32'(left_shift) >= 35);
     end
   end
 
-  assign v_overflow = |v_leaving;
+  assign left_overflow = |left_leaving;
 
+  // u' - v' is right - left, or left - right when swapped; the inverted operand of that subtraction
+  // is formed beside the saturation rather than behind it, so the swap adds no level ahead of the adder
   always_comb begin
-    if (measure_saturate && v_overflow) begin
-      v_prerotated = measure_v[36] ? LANE_MIN : LANE_MAX;
+    if (measure_saturate && left_overflow) begin
+      left_prerotated = measure_left[36] ? LANE_MIN : LANE_MAX;
+      left_subtrahend = measure_left[36] ? ~LANE_MIN ^ {37{measure_swap}} : ~LANE_MAX ^ {37{measure_swap}};
     end else begin
-      v_prerotated = v_shifted;
+      left_prerotated = left_shifted;
+      left_subtrahend = ~left_shifted ^ {37{measure_swap}};
     end
   end
 
-  // circular and skipped operands come back out exactly, as (u + v) / 2 and (u - v) / 2 with m = 0
-  assign start_sum = {u_shifted[36], u_shifted} + {v_prerotated[36], v_prerotated};
-  assign start_difference = {u_shifted[36], u_shifted} - {v_prerotated[36], v_prerotated};
+  // circular and skipped operands come back out exactly, with m = 0
+  assign start_sum = {right_shifted[36], right_shifted} + {left_prerotated[36], left_prerotated};
+  assign start_turned = ({right_shifted[36], right_shifted} ^ {38{measure_swap}})
+                        + {left_subtrahend[36], left_subtrahend} + 38'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,11 +195,11 @@ module qrd_cordic_prerot #(
     start_vectoring <= measure_vectoring;
     start_skip <= measure_skip;
     start_fault <= measure_fault;
-    start_shift <= measure_linear ? measure_lead : {1'b0, measure_prerotation};
+    start_shift <= measure_linear ? measure_lead : {measure_turn, measure_prerotation};
     start_dirs <= measure_dirs;
     start_tag <= measure_tag;
-    start_x <= measure_linear ? v_shifted[35:0] : start_sum[36:1];
-    start_y <= measure_linear ? RECIPROCAL_ONE : start_difference[36:1];
+    start_x <= measure_linear ? left_shifted[35:0] : start_sum[36:1];
+    start_y <= measure_linear ? RECIPROCAL_ONE : start_turned[36:1];
   end
 
 endmodule

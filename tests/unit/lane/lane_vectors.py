@@ -1,15 +1,11 @@
 #!/usr/bin/env python3
 """Writes the CORDIC lane unit vectors to tests/cases/unit_lane/vectors.txt.
 
-Each line holds the operation (mode, vectoring, skip, x, y, dirs, m) and the expected direction broadcast and
-results (dir_bits, dir_m, dir_skip, dir_fault, out_x, out_y, out_recip), all in hexadecimal, lane words as 36-bit
-two's complement. The expected values follow the colonia-qrd specification, section Arithmetic, and every vector is
-cross-checked against the reference model (model/qrd_model.py).
-
-The lane computes two iterations a stage and keeps the value between them exact, so a value out of the 36-bit
-range wraps at the stage register (after iterations 1, 3, ..., 23) only. The specification keeps every value in
-range, and the model wraps after every iteration; a disagreement with the model is accepted only where the same
-arithmetic wrapping after every iteration agrees with the model.
+Each line holds the operation (mode, vectoring, skip, x, y, dirs, m, n) and the expected direction broadcast and
+results (dir_bits, dir_m, dir_m_neg, dir_skip, dir_fault, out_x, out_y, out_recip), all in hexadecimal, lane words
+as 36-bit two's complement. The expected values come from the reference model (model/qrd_model.py), which follows
+the colonia-qrd specification, section Arithmetic. A rotation raises no direction broadcast, so its direction
+fields are written as 0.
 """
 
 import pathlib
@@ -25,106 +21,36 @@ LINEAR = 2
 
 LANE_MAX = (1 << 35) - 1
 LANE_MIN = -(1 << 35)
-CIRCULAR_SHIFTS = list(range(24))
-HYPERBOLIC_SHIFTS = [1, 2, 3, 4, 4] + list(range(5, 14)) + [13] + list(range(14, 23))
-GAIN_CIRCULAR = 20376027
-GAIN_HYPERBOLIC = 40516878
+LANE_MASK = (1 << 36) - 1
+
+sys.path.insert(0, str(ROOT / "model"))
+import qrd_model as model  # noqa: E402
 
 
-def sat36(v):
-    return min(max(v, LANE_MIN), LANE_MAX)
+def reciprocal_directions(word):
+    """Direction bits d_n in bit n behind a reciprocal word, from q = 2 D - (2^24 - 1)."""
+    q = word & 0xFFFFFF
+    quotient = (q + (1 << 24) - 1) >> 1
+    return sum(((quotient >> (23 - n)) & 1) << n for n in range(24))
 
 
-def wrap36(v):
-    return ((v + (1 << 35)) & ((1 << 36) - 1)) - (1 << 35)
-
-
-class Lane:
-    """Lane arithmetic with a count of values that leave the 36-bit range."""
-
-    def __init__(self, wrap_every_iteration=False):
-        self.wraps = 0
-        self.wrap_every_iteration = wrap_every_iteration
-
-    def wrap(self, v):
-        if v != wrap36(v):
-            self.wraps += 1
-        return wrap36(v)
-
-    def iterate(self, mode, x, y, dirs, vectoring):
-        shifts = HYPERBOLIC_SHIFTS if mode == HYPERBOLIC else CIRCULAR_SHIFTS
-        used = 0
-        for n, s in enumerate(shifts):
-            d = int(y >= 0) if vectoring else (dirs >> n) & 1
-            used |= d << n
-            if mode == CIRCULAR:
-                x, y = (x + (y >> s), y - (x >> s)) if d else (x - (y >> s), y + (x >> s))
-            elif mode == HYPERBOLIC:
-                x, y = (x - (y >> s), y - (x >> s)) if d else (x + (y >> s), y + (x >> s))
-            else:
-                y = y - (x >> s) if d else y + (x >> s)
-            if n % 2 == 1 or self.wrap_every_iteration:
-                x = self.wrap(x)
-                y = self.wrap(y)
-        return x, y, used
-
-    def prerotate(self, x, y, m):
-        u = x + y
-        v = x - y
-        u_shifted = u >> m
-        v_shifted = sat36(v << m)
-        return self.wrap((u_shifted + v_shifted) >> 1), self.wrap((u_shifted - v_shifted) >> 1)
-
-    def operate(self, mode, vectoring, skip, x, y, dirs, m):
-        """Returns (dir_bits, dir_m, dir_skip, dir_fault, out_x, out_y, out_recip)."""
-        if mode == CIRCULAR:
-            x24, y24, used = self.iterate(mode, x, y, dirs, vectoring)
-            out_x = sat36((x24 * GAIN_CIRCULAR) >> 25)
-            out_y = 0 if vectoring else sat36((y24 * GAIN_CIRCULAR) >> 25)
-            return used, 0, 0, 0, out_x, out_y, 0
-        if mode == HYPERBOLIC:
-            fault = int(vectoring and not skip and (x + y <= 0 or x - y <= 0))
-            if skip or fault:
-                return 0, 0, 1, fault, x, 0 if vectoring else y, 0
-            if vectoring:
-                m = max(0, ((x + y).bit_length() - (x - y).bit_length()) >> 1)
-            x0, y0 = self.prerotate(x, y, m)
-            x24, y24, used = self.iterate(mode, x0, y0, dirs, vectoring)
-            out_x = sat36((x24 * GAIN_HYPERBOLIC) >> 25)
-            out_y = 0 if vectoring else sat36((y24 * GAIN_HYPERBOLIC) >> 25)
-            return used, m, 0, 0, out_x, out_y, 0
-        operand = max(x, 1)
-        p = operand.bit_length() - 1
-        _, _, used = self.iterate(LINEAR, operand << (34 - p), 1 << 34, 0, True)
-        quotient = sum(((used >> n) & 1) << (23 - n) for n in range(24))
-        q = 2 * quotient - ((1 << 24) - 1)
-        assert 0 < q < (1 << 24)
-        return used, 0, 0, 0, 0, 0, (p << 24) | q
-
-
-def model_check(model, op, expected):
-    """Returns a description of a disagreement with the reference model, or None."""
-    mode, vectoring, skip, x, y, dirs, m = op
-    dir_bits, dir_m, dir_skip, dir_fault, out_x, out_y, out_recip = expected
+def expect(op):
+    """Returns (dir_bits, dir_m, dir_m_neg, dir_skip, dir_fault, out_x, out_y, out_recip) from the model."""
+    mode, vectoring, skip, x, y, dirs, m, n = op
     if mode == CIRCULAR and vectoring:
-        got = model.circ_vec(x, y)
-        want = (out_x, dir_bits)
-    elif mode == CIRCULAR:
-        got = model.circ_rot(x, y, dirs)
-        want = (out_x, out_y)
-    elif mode == HYPERBOLIC and vectoring:
-        got = model.hyp_vec(x, y, skip=bool(skip))
-        want = (out_x, dir_bits, dir_m, dir_skip, dir_fault)
-    elif mode == HYPERBOLIC:
-        got = model.hyp_rot(x, y, dirs, m, bool(skip))
-        want = (out_x, out_y)
-    else:
-        got = model.recip(x)
-        want = out_recip
-    got = tuple(int(v) for v in got) if isinstance(got, tuple) else int(got)
-    if got != want:
-        return "op %s: model %s, lane %s" % (op, got, want)
-    return None
+        out_x, used = model.circ_vec(x, y)
+        return used, 0, 0, 0, 0, out_x, 0, 0
+    if mode == CIRCULAR:
+        out_x, out_y = model.circ_rot(x, y, dirs)
+        return 0, 0, 0, 0, 0, out_x, out_y, 0
+    if mode == HYPERBOLIC and vectoring:
+        out_x, used, shift, skipped, fault, turn = model.hyp_vec(x, y, skip=bool(skip))
+        return used, shift, turn, skipped, fault, out_x, 0, 0
+    if mode == HYPERBOLIC:
+        out_x, out_y = model.hyp_rot(x, y, dirs, m, bool(skip), n)
+        return 0, 0, 0, 0, 0, out_x, out_y, 0
+    word = model.recip(x)
+    return reciprocal_directions(word), 0, 0, 0, 0, 0, 0, word
 
 
 def random_magnitude(rng, low_bits, high_bits):
@@ -147,17 +73,38 @@ def hyperbolic_pair(rng):
     return x, y
 
 
-def operations(rng, lane):
+def turned_pair(rng, shift):
+    """A diagonal pair with y < 0 whose pre-rotation is n = 1 and m = shift."""
+    v_length = rng.randint(2 * shift + 1, 36)
+    u_length = max(1, v_length - 2 * shift - rng.randint(0, 1))
+    while True:
+        u = random_magnitude(rng, u_length, u_length)
+        v = random_magnitude(rng, v_length, v_length)
+        v ^= (u ^ v) & 1
+        if u < v and (u + v) >> 1 <= LANE_MAX:
+            return (u + v) >> 1, (u - v) >> 1
+
+
+def broadcast(x, y):
+    """(dirs, m, n) that a hyperbolic vectoring of (x, y) broadcasts."""
+    _, dirs, shift, _, _, turn = model.hyp_vec(x, y)
+    return dirs, shift, turn
+
+
+def operations(rng):
     ops = []
     circular_limit = 3 << 32
+
+    def junk():
+        return rng.getrandbits(24), rng.getrandbits(5), rng.getrandbits(1)
 
     # circular vectoring
     for _ in range(700):
         x = rng.randrange(0, circular_limit)
         y = rng.randrange(-circular_limit, circular_limit)
-        ops.append((CIRCULAR, 1, rng.randint(0, 1), x, y, rng.getrandbits(24), rng.getrandbits(5)))
+        ops.append((CIRCULAR, 1, rng.randint(0, 1), x, y) + junk())
     for x, y in ((0, 0), (1, 0), (0, 1), (0, -1), (circular_limit - 1, 0), (circular_limit - 1, -circular_limit)):
-        ops.append((CIRCULAR, 1, 0, x, y, 0, 0))
+        ops.append((CIRCULAR, 1, 0, x, y, 0, 0, 0))
 
     # circular rotation, random and vectoring directions
     for _ in range(700):
@@ -166,57 +113,86 @@ def operations(rng, lane):
         if rng.random() < 0.5:
             dirs = rng.getrandbits(24)
         else:
-            dirs = lane.operate(CIRCULAR, 1, 0, rng.randrange(circular_limit), y, 0, 0)[0]
-        ops.append((CIRCULAR, 0, rng.randint(0, 1), x, y, dirs, rng.getrandbits(5)))
+            dirs = model.circ_vec(rng.randrange(circular_limit), y)[1]
+        ops.append((CIRCULAR, 0, rng.randint(0, 1), x, y, dirs, rng.getrandbits(5), rng.getrandbits(1)))
 
-    # hyperbolic vectoring over the ratio range
+    # hyperbolic vectoring over the ratio range, either sign of y
     for _ in range(800):
         x, y = hyperbolic_pair(rng)
-        ops.append((HYPERBOLIC, 1, 0, x, y, rng.getrandbits(24), rng.getrandbits(5)))
+        ops.append((HYPERBOLIC, 1, 0, x, y) + junk())
     for shift in range(0, 34):
         x = (1 << 33) - 1
         y = x - (1 << shift)
-        ops.append((HYPERBOLIC, 1, 0, x, y, 0, 0))
-        ops.append((HYPERBOLIC, 1, 0, x, -y, 0, 0))
+        ops.append((HYPERBOLIC, 1, 0, x, y, 0, 0, 0))
+        ops.append((HYPERBOLIC, 1, 0, x, -y, 0, 0, 1))
+
+    # hyperbolic vectoring with y/x from -0.8 to -0.99999
+    for _ in range(400):
+        x = random_magnitude(rng, 12, 35)
+        x = min(x, LANE_MAX)
+        ratio = 1.0 - 10.0 ** -rng.uniform(0.69897, 5.0)
+        ops.append((HYPERBOLIC, 1, 0, x, -int(ratio * x)) + junk())
 
     # hyperbolic vectoring faults (x <= |y|) and skipped rows
     for _ in range(150):
         x = rng.randrange(-(1 << 20), 1 << 33)
         y = rng.choice((1, -1)) * (max(x, 0) + rng.choice((0, 0, 1, rng.randrange(1 << 20))))
-        ops.append((HYPERBOLIC, 1, 0, x, y, rng.getrandbits(24), rng.getrandbits(5)))
+        ops.append((HYPERBOLIC, 1, 0, x, y) + junk())
     for x, y in ((0, 0), (1, 1), (1, -1), (5, 5), (-3, 0), (LANE_MAX, LANE_MAX), (LANE_MIN, 0)):
-        ops.append((HYPERBOLIC, 1, 0, x, y, 0, 0))
+        ops.append((HYPERBOLIC, 1, 0, x, y, 0, 0, 1))
     for _ in range(100):
         if rng.random() < 0.5:
             x, y = hyperbolic_pair(rng)
         else:
             x = rng.randrange(0, 1 << 33)
             y = rng.choice((1, -1)) * (x + rng.randrange(1 << 10))
-        ops.append((HYPERBOLIC, 1, 1, x, y, rng.getrandbits(24), rng.getrandbits(5)))
+        ops.append((HYPERBOLIC, 1, 1, x, y) + junk())
 
     # hyperbolic rotation with the broadcast of a diagonal vectoring
     for _ in range(800):
         x_diagonal, y_diagonal = hyperbolic_pair(rng)
-        dirs, m = lane.operate(HYPERBOLIC, 1, 0, x_diagonal, y_diagonal, 0, 0)[:2]
+        dirs, shift, turn = broadcast(x_diagonal, y_diagonal)
         scale = x_diagonal.bit_length()
         x = rng.randrange(-(1 << scale), 1 << scale)
         y = rng.randrange(-(1 << scale), 1 << scale)
         if rng.random() < 0.3:
             y = int(x * rng.uniform(-1.0, 1.0))
-        ops.append((HYPERBOLIC, 0, 0, x, y, dirs, m))
+        ops.append((HYPERBOLIC, 0, 0, x, y, dirs, shift, turn))
 
-    # hyperbolic rotation with any m and directions, v << m saturating
+    # turned pre-rotation, n = 1 for every m the diagonal can reach
+    for shift in range(18):
+        for _ in range(4):
+            x_diagonal, y_diagonal = turned_pair(rng, shift)
+            dirs, measured, turn = broadcast(x_diagonal, y_diagonal)
+            assert (measured, turn) == (shift, 1), (x_diagonal, y_diagonal, measured, turn)
+            ops.append((HYPERBOLIC, 1, 0, x_diagonal, y_diagonal) + junk())
+            scale = x_diagonal.bit_length()
+            for _ in range(3):
+                x = rng.randrange(-(1 << scale), 1 << scale)
+                y = rng.randrange(-(1 << scale), 1 << scale)
+                ops.append((HYPERBOLIC, 0, 0, x, y, dirs, shift, 1))
+        for _ in range(12):
+            bits = rng.randint(4, 35)
+            x = rng.randrange(-(1 << bits), 1 << bits)
+            y = rng.randrange(-(1 << bits), 1 << bits)
+            ops.append((HYPERBOLIC, 0, 0, x, y, rng.getrandbits(24), shift, 1))
+
+    # hyperbolic rotation with any m, n and directions, the left shift saturating
     for _ in range(200):
         bits = rng.randint(4, 34)
         x = rng.randrange(-(1 << bits), 1 << bits)
         y = rng.randrange(-(1 << bits), 1 << bits)
-        ops.append((HYPERBOLIC, 0, 0, x, y, rng.getrandbits(24), rng.getrandbits(5)))
+        ops.append((HYPERBOLIC, 0, 0, x, y) + junk())
+    for x, y in ((LANE_MAX, LANE_MIN), (LANE_MIN, LANE_MAX), (LANE_MAX, LANE_MAX), (LANE_MIN, LANE_MIN)):
+        for shift in (0, 1, 17, 31):
+            for turn in (0, 1):
+                ops.append((HYPERBOLIC, 0, 0, x, y, rng.getrandbits(24), shift, turn))
 
     # skipped hyperbolic rotation
     for _ in range(100):
         x = rng.randrange(LANE_MIN, LANE_MAX + 1)
         y = rng.randrange(LANE_MIN, LANE_MAX + 1)
-        ops.append((HYPERBOLIC, 0, 1, x, y, rng.getrandbits(24), rng.getrandbits(5)))
+        ops.append((HYPERBOLIC, 0, 1, x, y) + junk())
 
     # reciprocal over the whole range of x
     reciprocal_operands = list(range(-2, 70))
@@ -224,64 +200,47 @@ def operations(rng, lane):
     reciprocal_operands += [LANE_MIN, -1 << 20]
     reciprocal_operands += [random_magnitude(rng, 1, 35) for _ in range(700)]
     for x in reciprocal_operands:
-        ops.append((LINEAR, 1, rng.randint(0, 1), x, rng.randrange(LANE_MIN, LANE_MAX + 1),
-                    rng.getrandbits(24), rng.getrandbits(5)))
+        ops.append((LINEAR, 1, rng.randint(0, 1), x, rng.randrange(LANE_MIN, LANE_MAX + 1)) + junk())
 
     rng.shuffle(ops)
     return ops
 
 
-def load_model():
-    path = ROOT / "model" / "qrd_model.py"
-    if not path.exists():
-        return None
-    sys.path.insert(0, str(path.parent))
-    import qrd_model
-    return qrd_model
-
-
 def main():
     rng = random.Random(20261223)
-    lane = Lane()
-    ops = operations(rng, lane)
-    lane.wraps = 0
-    model = load_model()
-    every_iteration = Lane(wrap_every_iteration=True)
-    disagreements = []
-    explained = 0
+    ops = operations(rng)
+    counters = model.track()
     lines = []
+    counts = {}
+    turned = {}
     for op in ops:
-        mode, vectoring, skip, x, y, dirs, m = op
-        expected = lane.operate(*op)
-        if model is not None:
-            problem = model_check(model, op, expected)
-            if problem and model_check(model, op, every_iteration.operate(*op)) is None:
-                explained += 1
-            elif problem:
-                disagreements.append(problem)
-        dir_bits, dir_m, dir_skip, dir_fault, out_x, out_y, out_recip = expected
-        lines.append("%x %x %x %09x %09x %06x %02x %06x %02x %x %x %09x %09x %08x" % (
-            mode, vectoring, skip, x & 0xFFFFFFFFF, y & 0xFFFFFFFFF, dirs, m,
-            dir_bits, dir_m, dir_skip, dir_fault, out_x & 0xFFFFFFFFF, out_y & 0xFFFFFFFFF, out_recip))
+        mode, vectoring, skip, x, y, dirs, m, n = op
+        expected = expect(op)
+        dir_bits, dir_m, dir_m_neg, dir_skip, dir_fault, out_x, out_y, out_recip = expected
+        lines.append("%x %x %x %09x %09x %06x %02x %x %06x %02x %x %x %x %09x %09x %08x" % (
+            mode, vectoring, skip, x & LANE_MASK, y & LANE_MASK, dirs, m, n,
+            dir_bits, dir_m, dir_m_neg, dir_skip, dir_fault, out_x & LANE_MASK, out_y & LANE_MASK, out_recip))
+        key = ("circular", "hyperbolic", "linear")[mode] + (" vectoring" if vectoring else " rotation")
+        counts[key] = counts.get(key, 0) + 1
+        if mode == HYPERBOLIC and not skip and (dir_m_neg if vectoring else n):
+            shift = dir_m if vectoring else m
+            turned[key] = turned.get(key, set()) | {shift}
+            counts[key + ", n = 1"] = counts.get(key + ", n = 1", 0) + 1
     OUTPUT.parent.mkdir(parents=True, exist_ok=True)
     header = "# written by tests/unit/lane/lane_vectors.py, one vector a line\n"
     OUTPUT.write_text(header + "".join(line + "\n" for line in lines))
-    counts = {}
-    for op in ops:
-        key = ("circular", "hyperbolic", "linear")[op[0]] + (" vectoring" if op[1] else " rotation")
-        counts[key] = counts.get(key, 0) + 1
     print("wrote %d vectors to %s" % (len(ops), OUTPUT.relative_to(ROOT)))
     for key in sorted(counts):
-        print("  %-22s %d" % (key, counts[key]))
-    print("  values wrapped at a stage register: %d" % lane.wraps)
-    if model is None:
-        print("reference model not found, no cross-check")
+        print("  %-32s %d" % (key, counts[key]))
+    for key in sorted(turned):
+        print("  %-32s m = %s" % (key + ", n = 1", ",".join(str(v) for v in sorted(turned[key]))))
+    print("  model range events: %s" % ", ".join("%s %d" % item for item in sorted(counters.items())))
+    missing = [v for v in range(18) if v not in turned.get("hyperbolic rotation", set())]
+    missing += [v for v in range(18) if v not in turned.get("hyperbolic vectoring", set())]
+    if missing:
+        print("FAIL: no n = 1 vector for m = %s" % missing)
         return 1
-    for problem in disagreements[:20]:
-        print("DISAGREE " + problem)
-    print("model cross-check: %d vectors, %d disagreements, %d more from wrapping between the iterations of a stage" % (
-        len(ops), len(disagreements), explained))
-    return 1 if disagreements else 0
+    return 0
 
 
 if __name__ == "__main__":

@@ -19,10 +19,12 @@ module tb_qrd_cordic_lane;
   logic signed [35:0] in_y;
   logic [23:0]        in_dirs;
   logic [4:0]         in_m;
+  logic               in_m_neg;
   logic [TAG_W-1:0]   in_tag;
   logic               dir_valid;
   logic [23:0]        dir_bits;
   logic [4:0]         dir_m;
+  logic               dir_m_neg;
   logic               dir_skip;
   logic               dir_fault;
   logic [TAG_W-1:0]   dir_tag;
@@ -42,8 +44,10 @@ module tb_qrd_cordic_lane;
   logic [35:0] vector_y [MAX_VECTORS];
   logic [23:0] vector_dirs [MAX_VECTORS];
   logic [4:0]  vector_m [MAX_VECTORS];
+  logic        vector_m_neg [MAX_VECTORS];
   logic [23:0] expect_dir_bits [MAX_VECTORS];
   logic [4:0]  expect_dir_m [MAX_VECTORS];
+  logic        expect_dir_m_neg [MAX_VECTORS];
   logic        expect_dir_skip [MAX_VECTORS];
   logic        expect_dir_fault [MAX_VECTORS];
   logic [35:0] expect_x [MAX_VECTORS];
@@ -90,7 +94,7 @@ module tb_qrd_cordic_lane;
     int    file;
     int    fields;
     string line;
-    logic [35:0] mode, vectoring, skip, x, y, dirs, m, bits, dm, ds, df, ox, oy, recip;
+    logic [35:0] mode, vectoring, skip, x, y, dirs, m, n, bits, dm, dn, ds, df, ox, oy, recip;
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "tests/cases/unit_lane/vectors.txt";
     end
@@ -104,8 +108,9 @@ module tb_qrd_cordic_lane;
       if ($fgets(line, file) == 0 || line.len() == 0 || line[0] == "#") begin
         continue;
       end
-      fields = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h", mode, vectoring, skip, x, y, dirs, m, bits, dm, ds, df, ox, oy, recip);
-      if (fields != 14) begin
+      fields = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", mode, vectoring, skip, x, y, dirs, m, n,
+                       bits, dm, dn, ds, df, ox, oy, recip);
+      if (fields != 16) begin
         $display("FAIL lane: unreadable vector line: %s", line);
         $finish;
       end
@@ -120,8 +125,10 @@ module tb_qrd_cordic_lane;
       vector_y[vector_count] = y;
       vector_dirs[vector_count] = dirs[23:0];
       vector_m[vector_count] = m[4:0];
+      vector_m_neg[vector_count] = n[0];
       expect_dir_bits[vector_count] = bits[23:0];
       expect_dir_m[vector_count] = dm[4:0];
+      expect_dir_m_neg[vector_count] = dn[0];
       expect_dir_skip[vector_count] = ds[0];
       expect_dir_fault[vector_count] = df[0];
       expect_x[vector_count] = ox;
@@ -145,6 +152,7 @@ module tb_qrd_cordic_lane;
     in_y = {4'($urandom), 32'($urandom)};
     in_dirs = 24'($urandom);
     in_m = 5'($urandom);
+    in_m_neg = 1'($urandom);
     in_tag = TAG_W'($urandom);
   endtask
 
@@ -161,6 +169,7 @@ module tb_qrd_cordic_lane;
     in_y = vector_y[index];
     in_dirs = vector_dirs[index];
     in_m = vector_m[index];
+    in_m_neg = vector_m_neg[index];
     in_tag = TAG_W'(serial);
   endtask
 
@@ -209,11 +218,12 @@ module tb_qrd_cordic_lane;
           fail($sformatf("direction of op %0d in cycle %0d, issued in %0d", serial, cycle, issue_cycle[serial]));
         end
         if (dir_bits !== expect_dir_bits[index] || dir_m !== expect_dir_m[index] ||
-            dir_skip !== expect_dir_skip[index] || dir_fault !== expect_dir_fault[index]) begin
-          fail($sformatf("vector %0d mode %0d direction %h m %0d skip %b fault %b, expected %h %0d %b %b",
-                         index, vector_mode[index], dir_bits, dir_m, dir_skip, dir_fault,
-                         expect_dir_bits[index], expect_dir_m[index], expect_dir_skip[index],
-                         expect_dir_fault[index]));
+            dir_m_neg !== expect_dir_m_neg[index] || dir_skip !== expect_dir_skip[index] ||
+            dir_fault !== expect_dir_fault[index]) begin
+          fail($sformatf("vector %0d mode %0d direction %h m %0d n %b skip %b fault %b, expected %h %0d %b %b %b",
+                         index, vector_mode[index], dir_bits, dir_m, dir_m_neg, dir_skip, dir_fault,
+                         expect_dir_bits[index], expect_dir_m[index], expect_dir_m_neg[index],
+                         expect_dir_skip[index], expect_dir_fault[index]));
         end
         issue_dir_seen[serial] = 1'b1;
         dir_checks++;
