@@ -522,38 +522,39 @@ module qrd_tile #(
   );
 
   // write-back rounding, half away from zero: the word shifted right by two gains one where bit 1 is set
-  // and, for a negative word, bit 0 as well. The increment is split at bit 17 across the result register,
-  // so that neither the lane output nor the register-file write carries a 34-bit carry path.
+  // and, for a negative word, bit 0 as well. The increment is a carry select at bit 17, so the rounded
+  // entry is ready in the result register and the register-file write carries no adder.
   logic [33:0] round_upper;
   logic        round_up;
   logic [17:0] round_low;
-  logic [34:0] round_split;
+  logic [17:0] round_keep;
+  logic [17:0] round_next;
+  logic [34:0] rounded;
+  logic [31:0] lane_entry;
   logic        lane_out_downdate;
 
   assign round_upper = lane_out_x[35:2];
   assign round_up    = lane_out_x[1] && (lane_out_x[0] || !lane_out_x[35]);
   assign round_low   = {1'b0, round_upper[16:0]} + {17'd0, round_up};
-  assign round_split = {round_upper[33:17], round_low};
+  assign round_keep  = {round_upper[33], round_upper[33:17]};
+  assign round_next  = round_keep + 18'd1;
+  assign rounded     = {round_low[17] ? round_next : round_keep, round_low[16:0]};
+  assign lane_entry  = (rounded[34:31] == 4'b0000 || rounded[34:31] == 4'b1111) ? rounded[31:0]
+                     : {rounded[34], {31{!rounded[34]}}};
 
   assign lane_out_downdate = lane_out_tag[13:11] == LANE_HVEC || lane_out_tag[13:11] == LANE_HROT;
 
-  // a downdate keeps its split rounding in place of the lane word, a reciprocal its word in place of y
+  // a downdate keeps its bank entry in place of the lane word, a reciprocal its word in place of y
   always_ff @(posedge result_clk) begin
     result_op   <= lane_out_tag[13:11];
     result_ctx  <= lane_out_tag[10:9];
     result_slot <= lane_out_tag[8:6];
     result_row  <= lane_out_tag[5:0];
-    result_x    <= lane_out_downdate ? {1'b0, round_split} : lane_out_x;
+    result_x    <= lane_out_downdate ? {{4{lane_entry[31]}}, lane_entry} : lane_out_x;
     result_y    <= lane_out_tag[13:11] == LANE_RECIP ? {4'd0, lane_out_recip} : lane_out_y;
   end
 
-  logic [17:0] round_high;
-  logic [34:0] rounded;
-
-  assign round_high   = {result_x[34], result_x[34:18]} + {17'd0, result_x[17]};
-  assign rounded      = {round_high, result_x[16:0]};
-  assign result_entry = (rounded[34:31] == 4'b0000 || rounded[34:31] == 4'b1111) ? rounded[31:0]
-                      : {rounded[34], {31{!rounded[34]}}};
+  assign result_entry = result_x[31:0];
   assign result_recip = result_y[31:0];
 
   // multiplier
