@@ -44,106 +44,84 @@ module qrd_feeder #(
   localparam logic [1:0] SEL_Y = 2'd1;
   localparam logic [1:0] SEL_S = 2'd2;
 
-  // input registers at the pins
-  logic [31:0] beat_data_q;
-  logic        beat_last_q;
-  logic        beat_valid_q;
-
-  always_ff @(posedge clk) begin
-    beat_data_q <= s_axis_pix_tdata;
-    beat_last_q <= s_axis_pix_tlast;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      beat_valid_q <= 1'b0;
-    else
-      beat_valid_q <= s_axis_pix_tvalid & s_axis_pix_tready;
-  end
-
-  // skid register
-  logic [31:0] hold_data;
-  logic        hold_last;
-  logic        hold_valid;
-  logic        hold_valid_next;
-  logic        staged_next;
-  logic        staged_q;
-
-  logic [31:0] beat_data;
-  logic        beat_last;
-  logic        beat_ready;
-  logic        consume;
-
-  assign beat_ready = hold_valid | beat_valid_q;
-  assign beat_data  = hold_valid ? hold_data : beat_data_q;
-  assign beat_last  = hold_valid ? hold_last : beat_last_q;
-  assign consume    = beat_ready & !staged_q;
-
-  assign hold_valid_next = staged_q & beat_ready;
-
-  always_ff @(posedge clk) begin
-    if (!hold_valid && beat_valid_q) begin
-      hold_data <= beat_data_q;
-      hold_last <= beat_last_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      hold_valid <= 1'b0;
-    else
-      hold_valid <= hold_valid_next;
-  end
-
-  // tready looks one beat ahead, so the skid register takes at most one beat
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      s_axis_pix_tready <= 1'b0;
-    else
-      s_axis_pix_tready <= accept_enable & !staged_next & !hold_valid_next;
-  end
-
-  // framing
+  // framing on the beat at the pins
+  // tvalid and tlast pass a few gates before their flops here, because tready must be low in the cycle after the
+  // last beat of a pixel and the interface manual forbids taking a beat of the next one while it waits.
+  logic                 accept;
   logic [BEAT_BITS-1:0] beat_count;
   logic                 dropping;
   logic                 final_beat;
   logic                 store_beat;
-  logic                 framing_event;
   logic                 pixel_complete;
-  logic                 load_done;
+  logic                 framing_event;
 
+  assign accept         = s_axis_pix_tvalid & s_axis_pix_tready;
   assign final_beat     = beat_count == BEAT_BITS'(BEATS - 1);
-  assign store_beat     = consume & !dropping;
-  assign pixel_complete = store_beat & final_beat & beat_last;
-  assign framing_event  = store_beat & (final_beat ^ beat_last);
+  assign store_beat     = accept & !dropping;
+  assign pixel_complete = store_beat & final_beat & s_axis_pix_tlast;
+  assign framing_event  = store_beat & (final_beat ^ s_axis_pix_tlast);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count <= '0;
       dropping   <= 1'b1;
-    end else if (consume) begin
+    end else if (accept) begin
       if (dropping) begin
-        if (beat_last)
+        if (s_axis_pix_tlast)
           dropping <= 1'b0;
-      end else if (final_beat || beat_last) begin
+      end else if (final_beat || s_axis_pix_tlast) begin
         beat_count <= '0;
-        dropping   <= final_beat & !beat_last;
+        dropping   <= final_beat & !s_axis_pix_tlast;
       end else begin
         beat_count <= beat_count + 1'b1;
       end
     end
   end
 
-  assign staged_next = pixel_complete | (staged_q & !load_done);
+  // staging occupied from the last beat until the pixel starts
+  // Beats of the next pixel may follow the start at once, because the load reads each slice at least a cycle
+  // before those beats reach it.
+  logic held;
+  logic held_next;
+
+  assign held_next = pixel_complete | (held & !pixel_start);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      staged_q <= 1'b0;
-    else
-      staged_q <= staged_next;
+    if (!rst_n) begin
+      held              <= 1'b0;
+      s_axis_pix_tready <= 1'b0;
+    end else begin
+      held              <= held_next;
+      s_axis_pix_tready <= accept_enable & !held_next;
+    end
   end
 
-  assign pixel_staged = staged_q;
+  // beat register
+  logic [31:0]          beat_data_q;
+  logic [BEAT_BITS-1:0] beat_position_q;
+  logic                 store_q;
+  logic                 complete_q;
+  logic                 framing_q;
+
+  always_ff @(posedge clk) begin
+    beat_data_q     <= s_axis_pix_tdata;
+    beat_position_q <= beat_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_q    <= 1'b0;
+      complete_q <= 1'b0;
+      framing_q  <= 1'b0;
+    end else begin
+      store_q    <= store_beat;
+      complete_q <= pixel_complete;
+      framing_q  <= framing_event;
+    end
+  end
+
+  // staged once the last beat is written
+  assign pixel_staged = held & !complete_q;
 
   // staging register, one gated group a beat
   logic [BANDS-1:0][15:0] staging;
@@ -154,14 +132,14 @@ module qrd_feeder #(
 
     qrd_clock_gate u_gate (
       .clk          (clk),
-      .enable       (store_beat && beat_count == BEAT_BITS'(beat)),
+      .enable       (store_q && beat_position_q == BEAT_BITS'(beat)),
       .reset_active (!rst_n),
       .scan_en      (scan_en),
       .gated_clk    (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      lower <= beat_data[15:0];
+      lower <= beat_data_q[15:0];
     end
 
     assign staging[2*beat] = lower;
@@ -171,7 +149,7 @@ module qrd_feeder #(
       logic [15:0] upper;
 
       always_ff @(posedge gated_clk) begin
-        upper <= beat_data[31:16];
+        upper <= beat_data_q[31:16];
       end
 
       assign staging[2*beat+1] = upper;
@@ -191,13 +169,13 @@ module qrd_feeder #(
       pending_q   <= 1'b0;
       pulse_count <= '0;
     end else if (!pulse_q && !gap_q) begin
-      if (framing_event || pending_q) begin
+      if (framing_q || pending_q) begin
         pulse_q     <= 1'b1;
         pending_q   <= 1'b0;
         pulse_count <= '0;
       end
     end else begin
-      pending_q   <= pending_q | framing_event;
+      pending_q   <= pending_q | framing_q;
       pulse_count <= pulse_count + 1'b1;
       if (&pulse_count) begin
         pulse_q <= 1'b0;
@@ -315,11 +293,23 @@ module qrd_feeder #(
   assign rotate_ctx = load_ctx;
 
   // checks
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(hold_valid && beat_valid_q));
-      assert (!pixel_start || (staged_q && !load_active));
+`ifndef SYNTHESIS
+  // flops start at any value, so checking waits for a reset of four cycles
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (reset_cycles < 4)
+      reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_cycles == 4) begin
+      assert (!pixel_start || (pixel_staged && !load_active));
+      assert (!(accept && held));
+      // a beat of the next pixel is written only behind the load's read of its slot
+      assert (!(store_q && load_active && 3'(beat_position_q / 4) > load_slot));
     end
   end
+`endif
 
 endmodule
