@@ -406,4 +406,76 @@ module colonia_qrd #(
     .m_axis_res_tready (m_axis_res_tready)
   );
 
+  // checks
+`ifndef SYNTHESIS
+  // flops start at any value, so checking waits for a reset of four cycles
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (reset_cycles < 4)
+      reset_cycles <= core_rst_n ? 0 : reset_cycles + 1;
+  end
+
+  // a broadcast is on the tiles' bci_ pins one cycle after the sending tile's output register, so it is in
+  // their input registers in the second cycle and in an operand register in the third
+  logic [TILES-1:0]       sent_valid;
+  logic [TILES-1:0][81:0] sent_word;
+  int unsigned            broadcast_checks = 0;
+
+  always @(posedge clk) begin
+    sent_valid <= bco_valid;
+    for (int t = 0; t < TILES; t++)
+      sent_word[t] <= {bco_kind[t], bco_ctx[t], bco_row[t], bco_data[t]};
+  end
+
+  always @(posedge clk) begin
+    if (core_rst_n && reset_cycles == 4) begin
+      assert (bci_valid == |sent_valid)
+        else $error("bci_valid %b one cycle after bco_valid %b", bci_valid, sent_valid);
+      for (int t = 0; t < TILES; t++)
+        if (sent_valid[t]) begin
+          assert ({bci_kind, bci_ctx, bci_row, bci_data} == sent_word[t])
+            else $error("broadcast of tile %0d not on the tiles' pins one cycle later", t);
+          broadcast_checks <= broadcast_checks + 1;
+        end
+    end
+  end
+
+  // a bank read from the tile's address register in cycle t is in the top's read register in t + 2, so in the
+  // tile's input register in t + 3 and in an operand register in t + 4
+  logic [31:0]                bank_copy [TILES][256];
+  bit   [TILES-1:0][255:0]    bank_copy_known = '0;
+  logic [TILES-1:0]           read_issued [2];
+  logic [TILES-1:0]           read_known [2];
+  logic [TILES-1:0][31:0]     read_expected [2];
+  int unsigned                bank_read_checks = 0;
+
+  always @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      read_issued[0][t]   <= bank_ce[t] & !bank_we[t];
+      read_known[0][t]    <= bank_copy_known[t][bank_addr[t]];
+      read_expected[0][t] <= bank_copy[t][bank_addr[t]];
+      if (bank_ce[t] && bank_we[t]) begin
+        bank_copy[t][bank_addr[t]]       <= bank_wdata[t];
+        bank_copy_known[t][bank_addr[t]] <= 1'b1;
+      end
+    end
+    read_issued[1]   <= read_issued[0];
+    read_known[1]    <= read_known[0];
+    read_expected[1] <= read_expected[0];
+  end
+
+  always @(posedge clk) begin
+    if (core_rst_n && reset_cycles == 4) begin
+      for (int t = 0; t < TILES; t++)
+        if (read_issued[1][t] && read_known[1][t]) begin
+          assert (bank_rdata[t] == read_expected[1][t])
+            else $error("bank %0d read register holds 0x%08x two cycles after the read, 0x%08x expected", t,
+                        bank_rdata[t], read_expected[1][t]);
+          bank_read_checks <= bank_read_checks + 1;
+        end
+    end
+  end
+`endif
+
 endmodule

@@ -53,9 +53,19 @@ module qrd_broadcast #(
   end
 
   // checks
-  always_ff @(posedge clk) begin
-    if (rst_n)
+`ifndef SYNTHESIS
+  // flops start at any value, so checking waits for a reset of four cycles
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (reset_cycles < 4)
+      reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_cycles == 4)
       assert ((bco_valid & (bco_valid - 1'b1)) == '0);
   end
+`endif
 
 endmodule

@@ -110,9 +110,19 @@ module qrd_operand_rotator #(
   end
 
   // checks
-  always_ff @(posedge clk) begin
-    if (rst_n)
+`ifndef SYNTHESIS
+  // flops start at any value, so checking waits for a reset of four cycles
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (reset_cycles < 4)
+      reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_cycles == 4)
       assert (!(init_operand && rotate_valid));
   end
+`endif
 
 endmodule

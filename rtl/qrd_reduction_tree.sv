@@ -57,14 +57,24 @@ module qrd_reduction_tree #(
   assign sum_sel   = sel_q[2];
   assign sum_fault = fault_q[2];
 
+`ifndef SYNTHESIS
+  // flops start at any value, so checking waits for a reset of four cycles
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (reset_cycles < 4)
+      reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+  end
+
   // every tile sends its partial sums of one context in the same cycles
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always @(posedge clk) begin
+    if (rst_n && reset_cycles == 4) begin
       for (int tile = 1; tile < TILES; tile++) begin
         assert (red_valid[tile] == red_valid[0]);
         assert (!red_valid[0] || (red_ctx[tile] == red_ctx[0] && red_sel[tile] == red_sel[0]));
       end
     end
   end
+`endif
 
 endmodule

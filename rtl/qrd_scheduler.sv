@@ -219,12 +219,22 @@ module qrd_scheduler #(
 
   assign sources = {init_issue, pixel_start, issue};
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+`ifndef SYNTHESIS
+  // flops start at any value, so checking waits for a reset of four cycles
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (reset_cycles < 4)
+      reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_cycles == 4) begin
       assert ((sources & (sources - 1'b1)) == '0);
       assert (!(slot_boundary && pixel_staged && factor_ready && !start_pending && room && active[slot_ctx]));
       assert (4'(in_flight) + 4'(queue_occupancy) <= 4'(QUEUE_DEPTH));
     end
   end
+`endif
 
 endmodule

@@ -98,6 +98,10 @@ module tb_real_tile;
       #1 s_axis_pix_tvalid = 0;
     end
     wait (results == PIXELS);
+    if (dut.bank_read_checks == 0 || dut.broadcast_checks == 0) begin
+      errors++;
+      $display("latency assertions of the top not exercised");
+    end
     if (errors == 0)
       $display("1 passed, 0 failed");
     else

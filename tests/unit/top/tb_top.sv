@@ -214,8 +214,16 @@ module tb_top;
     m_axis_res_tready = $urandom_range(0, 99) < ready_percent;
   end
 
+  // the pins mean nothing until a reset has acted, because flops start at any value
+  int reset_cycles = 0;
+
   always @(posedge clk) begin
-    if (m_axis_res_tvalid && m_axis_res_tready) begin
+    if (reset_cycles < 4)
+      reset_cycles <= dut.core_rst_n ? 0 : reset_cycles + 1;
+  end
+
+  always @(posedge clk) begin
+    if (m_axis_res_tvalid && m_axis_res_tready && reset_cycles == 4) begin
       pixel_t p;
       logic   warm;
       logic [63:0] want0, want1;
@@ -257,11 +265,49 @@ module tb_top;
     core_reset_last <= !dut.core_rst_n;
   end
 
+  // tready from the pins alone: low from the beat that completes a pixel until the pixel starts, and otherwise
+  // high one cycle after the core accepts pixels; sampled between edges
+  int   framing_position = 0;
+  bit   framing_drop = 1;
+  bit   pixel_waits = 0;
+  bit   tready_expected = 0;
+  int   waits_seen = 0;
+
+  always @(negedge clk) begin
+    if (!dut.core_rst_n) begin
+      framing_position = 0;
+      framing_drop = 1;
+      pixel_waits = 0;
+      tready_expected = 0;
+    end else begin
+      if (s_axis_pix_tready !== tready_expected)
+        fail($sformatf("s_axis_pix_tready %b, %b expected (pixel waiting %b)", s_axis_pix_tready, tready_expected,
+                       pixel_waits));
+      if (dut.pixel_start)
+        pixel_waits = 0;
+      if (s_axis_pix_tvalid && s_axis_pix_tready) begin
+        if (framing_drop) begin
+          framing_drop = !s_axis_pix_tlast;
+        end else if (framing_position == BEATS - 1 || s_axis_pix_tlast) begin
+          if (framing_position == BEATS - 1 && s_axis_pix_tlast) begin
+            pixel_waits = 1;
+            waits_seen++;
+          end
+          framing_drop = framing_position == BEATS - 1 && !s_axis_pix_tlast;
+          framing_position = 0;
+        end else begin
+          framing_position++;
+        end
+      end
+      tready_expected = dut.factor_ready && !pixel_waits;
+    end
+  end
+
   logic        held_valid = 0;
   logic [63:0] held_data;
 
   always @(posedge clk) begin
-    if (held_valid && (!m_axis_res_tvalid || m_axis_res_tdata != held_data))
+    if (held_valid && reset_cycles == 4 && (!m_axis_res_tvalid || m_axis_res_tdata != held_data))
       fail("result withdrawn before it was taken");
     held_valid <= m_axis_res_tvalid && !m_axis_res_tready;
     held_data  <= m_axis_res_tdata;
@@ -481,6 +527,10 @@ module tb_top;
             + dut.g_tile[6].u_tile.errors + dut.g_tile[7].u_tile.errors;
     if (dut.g_tile[5].u_tile.bank_checks < PIXELS || dut.g_tile[2].u_tile.broadcast_checks < PIXELS)
       fail("bank or broadcast path not exercised");
+    if (dut.bank_read_checks < PIXELS || dut.broadcast_checks < PIXELS)
+      fail("latency assertions of the top not exercised");
+    if (waits_seen < PIXELS)
+      fail("no complete pixel waited for its slot");
     $display("results %0d, set switch at %0d, degraded results %0d, bank checks %0d, broadcasts %0d",
              results, set_switch, degraded_seen, dut.g_tile[5].u_tile.bank_checks,
              dut.g_tile[2].u_tile.broadcast_checks);

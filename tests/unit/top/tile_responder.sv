@@ -129,9 +129,19 @@ module qrd_tile #(
     return total;
   endfunction
 
+  // flops start at any value, so checking waits for a reset of four cycles
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (reset_cycles < 4)
+      reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+  end
+
   task automatic fail(input string what);
-    errors++;
-    $display("tile %0d cycle %0d: %s", tile_id, cycle, what);
+    if (reset_cycles == 4) begin
+      errors++;
+      $display("tile %0d cycle %0d: %s", tile_id, cycle, what);
+    end
   endtask
 
   always_ff @(posedge clk) begin
