@@ -198,6 +198,7 @@ module qrd_tile #(
   logic [5:0]  queue_lane_row;
   logic [23:0] queue_lane_dirs;
   logic [4:0]  queue_lane_shift;
+  logic        queue_lane_turn;
   logic        queue_lane_skip;
   logic        queue_mult_valid;
   logic [2:0]  queue_mult_op;
@@ -231,6 +232,7 @@ module qrd_tile #(
     .lane_row   (queue_lane_row),
     .lane_dirs  (queue_lane_dirs),
     .lane_shift (queue_lane_shift),
+    .lane_turn  (queue_lane_turn),
     .lane_skip  (queue_lane_skip),
     .mult_valid (queue_mult_valid),
     .mult_op    (queue_mult_op),
@@ -251,11 +253,13 @@ module qrd_tile #(
   logic [5:0]  lane_row;
   logic [23:0] lane_dirs;
   logic [4:0]  lane_shift;
+  logic        lane_turn;
   logic        lane_skip;
 
   always_comb begin
     lane_dirs  = '0;
     lane_shift = '0;
+    lane_turn  = 1'b0;
     lane_skip  = 1'b0;
     if (vector_valid) begin
       lane_op  = LANE_CVEC;
@@ -272,6 +276,7 @@ module qrd_tile #(
       lane_row   = queue_lane_row;
       lane_dirs  = queue_lane_dirs;
       lane_shift = queue_lane_shift;
+      lane_turn  = queue_lane_turn;
       lane_skip  = queue_lane_skip;
     end
   end
@@ -450,6 +455,7 @@ module qrd_tile #(
   logic              lane_dir_valid;
   logic [23:0]       lane_dir_bits;
   logic [4:0]        lane_dir_m;
+  logic              lane_dir_turn;
   logic              lane_dir_skip;
   logic              lane_dir_fault;
   logic [TAG_W-1:0]  lane_dir_tag;
@@ -489,10 +495,12 @@ module qrd_tile #(
     .in_y         (lane_in_y),
     .in_dirs      (lane_dirs),
     .in_m         (lane_shift),
+    .in_m_neg     (lane_turn),
     .in_tag       (lane_tag),
     .dir_valid    (lane_dir_valid),
     .dir_bits     (lane_dir_bits),
     .dir_m        (lane_dir_m),
+    .dir_m_neg    (lane_dir_turn),
     .dir_skip     (lane_dir_skip),
     .dir_fault    (lane_dir_fault),
     .dir_tag      (lane_dir_tag),
@@ -717,7 +725,7 @@ module qrd_tile #(
 
   always_ff @(posedge clk) begin
     if (bco_vector)
-      bco_data <= {41'd0, lane_dir_fault, lane_dir_skip, lane_dir_m, lane_dir_bits};
+      bco_data <= {40'd0, lane_dir_turn, lane_dir_fault, lane_dir_skip, lane_dir_m, lane_dir_bits};
     else if (bco_forward)
       bco_data <= {w_hold, z_hold};
   end

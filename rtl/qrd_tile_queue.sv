@@ -24,6 +24,7 @@ module qrd_tile_queue #(
   output logic [5:0]           lane_row,
   output logic [23:0]          lane_dirs,
   output logic [4:0]           lane_shift,
+  output logic                 lane_turn,
   output logic                 lane_skip,
 
   output logic                 mult_valid,
@@ -79,6 +80,7 @@ module qrd_tile_queue #(
     logic [5:0]  row;
     logic [23:0] dirs;
     logic [4:0]  shift;
+    logic        turn;
     logic        skip;
     logic [2:0]  slot;
   } lane_work_t;
@@ -109,6 +111,7 @@ module qrd_tile_queue #(
   assign lane_first.row   = bci_row;
   assign lane_first.dirs  = bci_data[23:0];
   assign lane_first.shift = bci_data[28:24];
+  assign lane_first.turn  = bci_kind[0] && bci_data[31];
   assign lane_first.skip  = bci_kind[0] && bci_data[29];
   assign lane_first.slot  = first_slot;
 
@@ -209,6 +212,7 @@ module qrd_tile_queue #(
   assign lane_row   = lane_offer.row;
   assign lane_dirs  = lane_offer.dirs;
   assign lane_shift = lane_offer.shift;
+  assign lane_turn  = lane_offer.turn;
   assign lane_skip  = lane_offer.skip;
 
   // multiplier work: b and c of each column, then the three accumulations of the diagonal
