@@ -9,13 +9,13 @@ module qrd_cordic_gain (
   localparam logic [1:0] SELECT_HYPERBOLIC = 2'd2;
   localparam logic [1:0] SELECT_PASS = 2'd3;
 
-  // signed digits of Gc = 20376027 and Gh = 40516878, paired into ten slots;
+  // signed digits of Gc = 20376027 and Gh = 40516878, paired into ten slots listed from slot 9 down;
   // pass multiplies by 2^25 through the last slot alone
   localparam int SLOTS = 10;
-  localparam int CIRCULAR_POSITION [SLOTS] = '{0, 2, 5, 9, 11, 22, 24, 13, 16, 19};
-  localparam bit CIRCULAR_NEGATIVE [SLOTS] = '{1, 1, 1, 0, 0, 0, 0, 1, 1, 1};
-  localparam int HYPERBOLIC_POSITION [SLOTS] = '{1, 10, 21, 4, 8, 14, 17, 19, 23, 25};
-  localparam bit HYPERBOLIC_NEGATIVE [SLOTS] = '{1, 1, 1, 0, 0, 0, 0, 0, 0, 0};
+  localparam logic [SLOTS*5-1:0] CIRCULAR_POSITION = {5'd19, 5'd16, 5'd13, 5'd24, 5'd22, 5'd11, 5'd9, 5'd5, 5'd2, 5'd0};
+  localparam logic [SLOTS-1:0] CIRCULAR_NEGATIVE = 10'b1110000111;
+  localparam logic [SLOTS*5-1:0] HYPERBOLIC_POSITION = {5'd25, 5'd23, 5'd19, 5'd17, 5'd14, 5'd8, 5'd4, 5'd21, 5'd10, 5'd1};
+  localparam logic [SLOTS-1:0] HYPERBOLIC_NEGATIVE = 10'b0000000111;
   localparam logic signed [61:0] CIRCULAR_CORRECTION = 62'sd6;
   localparam logic signed [61:0] HYPERBOLIC_CORRECTION = 62'sd3;
   localparam logic signed [36:0] LANE_MAX = 37'sd34359738367;
@@ -37,8 +37,8 @@ module qrd_cordic_gain (
     logic signed [61:0] circular_term;
     logic signed [61:0] hyperbolic_term;
 
-    assign circular_term = CIRCULAR_NEGATIVE[slot] ? ~(wide <<< CIRCULAR_POSITION[slot]) : (wide <<< CIRCULAR_POSITION[slot]);
-    assign hyperbolic_term = HYPERBOLIC_NEGATIVE[slot] ? ~(wide <<< HYPERBOLIC_POSITION[slot]) : (wide <<< HYPERBOLIC_POSITION[slot]);
+    assign circular_term = CIRCULAR_NEGATIVE[slot] ? ~(wide <<< CIRCULAR_POSITION[5*slot +: 5]) : (wide <<< CIRCULAR_POSITION[5*slot +: 5]);
+    assign hyperbolic_term = HYPERBOLIC_NEGATIVE[slot] ? ~(wide <<< HYPERBOLIC_POSITION[5*slot +: 5]) : (wide <<< HYPERBOLIC_POSITION[5*slot +: 5]);
 
     always_comb begin
       if (select == SELECT_CIRCULAR) begin

@@ -28,8 +28,12 @@ module qrd_cordic_lane #(
 );
 
   localparam int STAGES = 12;
-  localparam int HYPERBOLIC_SHIFTS [24] = '{1, 2, 3, 4, 4, 5, 6, 7, 8, 9, 10, 11,
-                                             12, 13, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22};
+
+  // shift of hyperbolic iteration i, with 4 and 13 repeated
+  function automatic int hyperbolic_shift(int i);
+    return i + 1 - int'(i >= 4) - int'(i >= 14);
+  endfunction
+
   localparam logic [1:0] MODE_CIRCULAR = 2'd0;
   localparam logic [1:0] MODE_HYPERBOLIC = 2'd1;
   localparam logic [1:0] MODE_LINEAR = 2'd2;
@@ -127,8 +131,8 @@ module qrd_cordic_lane #(
       .FIRST                   (2 * k),
       .CIRCULAR_SHIFT_FIRST    (2 * k),
       .CIRCULAR_SHIFT_SECOND   (2 * k + 1),
-      .HYPERBOLIC_SHIFT_FIRST  (HYPERBOLIC_SHIFTS[2 * k]),
-      .HYPERBOLIC_SHIFT_SECOND (HYPERBOLIC_SHIFTS[2 * k + 1])
+      .HYPERBOLIC_SHIFT_FIRST  (hyperbolic_shift(2 * k)),
+      .HYPERBOLIC_SHIFT_SECOND (hyperbolic_shift(2 * k + 1))
     ) u_stage (
       .clk           (clk),
       .rst_n         (rst_n),
