@@ -822,9 +822,18 @@ module qrd_tile #(
     .red_fault    (fault)
   );
 
+`ifndef SYNTHESIS
+  // flops start at any value, so checking waits for a reset of four cycles
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (reset_cycles < 4)
+      reset_cycles <= reset_n ? 0 : reset_cycles + 1;
+  end
+
   // pipeline and broadcast checks
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
+  always @(posedge clk) begin
+    if (reset_n && reset_cycles == 4) begin
       assert (lane_out_valid == lane_shadow[16]);
       assert (mult_out_valid == mult_shadow[3]);
       assert (!mult_out_valid || mult_out_unit_op == (mult_out_op[2] ? 2'd2 : mult_out_op[1] ? 2'd0 : 2'd1));
@@ -834,5 +843,6 @@ module qrd_tile #(
       assert (!(fixed_mult_valid && mult_recip_word[31:30] != 2'b00));
     end
   end
+`endif
 
 endmodule

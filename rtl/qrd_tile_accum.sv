@@ -166,12 +166,22 @@ module qrd_tile_accum #(
     red_data <= beat_valid ? sum[(3 * int'(beat_ctx) + int'(beat_sel)) * 64 +: 64] : '0;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
+`ifndef SYNTHESIS
+  // flops start at any value, so checking waits for a reset of four cycles
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (reset_cycles < 4)
+      reset_cycles <= reset_n ? 0 : reset_cycles + 1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_n && reset_cycles == 4) begin
       assert (!(reduce_valid && reduce_busy));
       assert (!(add_valid && operand_valid && add_ctx == operand_ctx && add_sel == operand_sel));
       assert (!(clear_valid && operand_valid && clear_ctx == operand_ctx));
     end
   end
+`endif
 
 endmodule

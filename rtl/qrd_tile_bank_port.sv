@@ -305,11 +305,21 @@ module qrd_tile_bank_port #(
                      || !writeback_empty || row_request_valid || !row_request_empty || row_active
                      || reads_in_flight;
 
-  always_ff @(posedge bank_clk) begin
-    if (reset_n) begin
+`ifndef SYNTHESIS
+  // flops start at any value, so checking waits for a reset of four cycles
+  int reset_cycles = 0;
+
+  always @(posedge bank_clk) begin
+    if (reset_cycles < 4)
+      reset_cycles <= reset_n ? 0 : reset_cycles + 1;
+  end
+
+  always @(posedge bank_clk) begin
+    if (reset_n && reset_cycles == 4) begin
       assert (!(init_active && (recip_valid || writeback_valid || row_request_valid)));
       assert (!(recip_valid && recip_read_pending));
     end
   end
+`endif
 
 endmodule

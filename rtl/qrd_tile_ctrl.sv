@@ -190,13 +190,23 @@ module qrd_tile_ctrl #(
     fixed_mult_row    <= row_scale[next_scale_ctx];
   end
 
+`ifndef SYNTHESIS
+  // flops start at any value, so checking waits for a reset of four cycles
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (reset_cycles < 4)
+      reset_cycles <= reset_n ? 0 : reset_cycles + 1;
+  end
+
   // the three contexts' fixed offsets are distinct modulo the step length
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
+  always @(posedge clk) begin
+    if (reset_n && reset_cycles == 4) begin
       assert (!(hyp_due && next_recip_hit));
       assert ((recip_hits & (recip_hits - 1'b1)) == '0);
       assert ((scale_hits & (scale_hits - 1'b1)) == '0);
     end
   end
+`endif
 
 endmodule

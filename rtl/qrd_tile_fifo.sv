@@ -57,12 +57,22 @@ module qrd_tile_fifo #(
     end
   end
 
+`ifndef SYNTHESIS
+  // flops start at any value, so checking waits for a reset of four cycles
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (reset_cycles < 4)
+      reset_cycles <= reset_n ? 0 : reset_cycles + 1;
+  end
+
   // overrun and underrun
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
+  always @(posedge clk) begin
+    if (reset_n && reset_cycles == 4) begin
       assert (!(push && !pop && int'(count) == DEPTH));
       assert (!(pop && empty));
     end
   end
+`endif
 
 endmodule

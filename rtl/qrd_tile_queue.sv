@@ -385,14 +385,24 @@ module qrd_tile_queue #(
   assign mult_z     = mult_offer.z;
   assign mult_w     = mult_offer.w;
 
+`ifndef SYNTHESIS
+  // flops start at any value, so checking waits for a reset of four cycles
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (reset_cycles < 4)
+      reset_cycles <= reset_n ? 0 : reset_cycles + 1;
+  end
+
   // an idle head implies an empty fifo; a priority register never holds two rows
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
+  always @(posedge clk) begin
+    if (reset_n && reset_cycles == 4) begin
       assert (lane_head_valid || lane_fifo_empty);
       assert (mult_head_valid || mult_fifo_empty);
       assert (!(lane_priority_valid && !lane_fire && lane_arrival_priority));
       assert (!(mult_priority_valid && !(mult_fire && mult_priority.second) && mult_arrival_priority));
     end
   end
+`endif
 
 endmodule

@@ -319,9 +319,18 @@ module qrd_tile_regfile #(
   assign lane_diagonal = diagonal;
   assign mult_recip    = recip;
 
+`ifndef SYNTHESIS
+  // flops start at any value, so checking waits for a reset of four cycles
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (reset_cycles < 4)
+      reset_cycles <= reset_n ? 0 : reset_cycles + 1;
+  end
+
   // register-file use: no read of an empty entry, no overwrite of an unread one
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
+  always @(posedge clk) begin
+    if (reset_n && reset_cycles == 4) begin
       assert (!(operand_write && (lane_write || mult_write)));
       for (int i = 0; i < SLOTS; i++) begin
         assert (!(x_clear[i] && !x_valid[i]));
@@ -349,5 +358,6 @@ module qrd_tile_regfile #(
       assert (!(mult_read && mult_read_op == MULT_SCALE_Z && !recip_valid));
     end
   end
+`endif
 
 endmodule
