@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the vectors of the tile smoke test: operands, expected sums and final bank images."""
+"""Writes the vectors of the tile smoke test: operands, expected sums, downdate payloads and final bank images."""
 
 import argparse
 import os
@@ -25,7 +25,8 @@ def main():
     parser.add_argument("--pixels", type=int, default=5)
     parser.add_argument("--warm", type=int, default=2, help="pixels before the window is full")
     parser.add_argument("--seed", type=int, default=7)
-    parser.add_argument("--d0", type=int, default=20000, help="initial diagonal in scaled units")
+    parser.add_argument("--d0", type=int, default=3000,
+                        help="initial diagonal in scaled units, low enough for faults and turned downdates with m > 0")
     args = parser.parse_args()
 
     rng = np.random.default_rng(args.seed)
@@ -38,13 +39,14 @@ def main():
     block.window[:] = rng.integers(0, 1 << 16, (qm.WINDOW, n))
     block.count = qm.WINDOW - args.warm
 
-    xs, ys, warm, sums, faults = [], [], [], [], []
+    xs, ys, warm, sums, faults, payloads = [], [], [], [], [], []
     for _ in range(args.pixels):
         x = rng.integers(0, 1 << 16, n)
         ys.extend(block.window[block.count % qm.WINDOW])
         warm.append(int(block.warm))
         xs.extend(x)
-        result = block.pixel(x)
+        result = block.pixel(x, trace=True)
+        payloads.extend(row["hyp_payload"] for row in result["rows"])
         sums.extend([result["wz"], result["zz"], result["ww"]])
         faults.append(int(result["fault"]))
 
@@ -55,8 +57,12 @@ def main():
     write_hex(os.path.join(args.out, "warm.hex"), warm, 1)
     write_hex(os.path.join(args.out, "sums.hex"), sums, 64)
     write_hex(os.path.join(args.out, "fault.hex"), faults, 1)
+    write_hex(os.path.join(args.out, "hyp.hex"), payloads, 32)
     write_hex(os.path.join(args.out, "d0.hex"), [d0], 32)
-    print("pixels %d, warm %d, faults %d" % (args.pixels, sum(warm), sum(faults)))
+    turned = [p for p in payloads if p >> 31]
+    shifted = [p for p in turned if (p >> 24) & 31]
+    print("pixels %d, warm %d, faults %d, turned downdates %d (%d with m > 0)"
+          % (args.pixels, sum(warm), sum(faults), len(turned), len(shifted)))
     banks = []
     for tile in range(8):
         banks.extend(block.bank_image(tile))

@@ -24,6 +24,7 @@ module tb_tile;
   logic [0:0]  warm     [PIXELS];
   logic [63:0] sums     [PIXELS*3];
   logic [0:0]  faults   [PIXELS];
+  logic [31:0] hyp_payload [PIXELS*BANDS];
   logic [31:0] d0       [1];
   logic [31:0] bank_expected [8*256];
 
@@ -34,6 +35,7 @@ module tb_tile;
     $readmemh({CASE, "/warm.hex"}, warm);
     $readmemh({CASE, "/sums.hex"}, sums);
     $readmemh({CASE, "/fault.hex"}, faults);
+    $readmemh({CASE, "/hyp.hex"}, hyp_payload);
     $readmemh({CASE, "/d0.hex"}, d0);
     $readmemh({CASE, "/bank.hex"}, bank_expected);
   end
@@ -102,12 +104,12 @@ module tb_tile;
       .scan_en (1'b0), .test_mode (1'b0), .scan_in (2'b00), .scan_out (scan_out[t])
     );
 
-    // issue log for the comparison with the schedule replay
+    // issue log for the comparison with the schedule replay, from the end of the first reset
     always @(posedge clk) begin
-      if (issues && u_tile.lane_issue)
+      if (issues && rst_n && u_tile.lane_issue)
         $fdisplay(issue_log, "lane %0d %0d %0d %0d %0d %0d", t, cycle + 1, u_tile.lane_op, u_tile.lane_ctx,
                   u_tile.lane_row, u_tile.lane_slot);
-      if (issues && u_tile.mult_issue)
+      if (issues && rst_n && u_tile.mult_issue)
         $fdisplay(issue_log, "mult %0d %0d %0d %0d %0d %0d", t, cycle + 1, u_tile.mult_op, u_tile.mult_ctx,
                   u_tile.mult_row, u_tile.mult_slot);
     end
@@ -144,7 +146,7 @@ module tb_tile;
         bci_row   <= bco_row[t];
         bci_data  <= bco_data[t];
       end
-    if (count > 1)
+    if (count > 1 && rst_n)
       $fatal(1, "two broadcasts in one cycle");
   end
 
@@ -156,6 +158,8 @@ module tb_tile;
   int forwards_seen = 0;
   int reductions_seen = 0;
   int faults_seen = 0;
+  int turned_seen = 0;
+  int shifted_turned_seen = 0;
 
   function automatic int pixel_start(int q);
     return RESTART + 300 + q * SLOT;
@@ -278,8 +282,16 @@ module tb_tile;
         if (bco_kind[t] == 2'd1 && (bco_data[t][29] != (warm[q][0] || bco_data[t][30])
                                     || (warm[q][0] && bco_data[t][30])))
           $fatal(1, "downdate skip %0d fault %0d on pixel %0d", bco_data[t][29], bco_data[t][30], q);
+        if (bco_kind[t] == 2'd1 && bco_data[t] != {40'd0, hyp_payload[q*BANDS + int'(bco_row[t])]})
+          $fatal(1, "downdate payload of row %0d, pixel %0d is %h, model %h", bco_row[t], q, bco_data[t],
+                 hyp_payload[q*BANDS + int'(bco_row[t])]);
         if (bco_kind[t] == 2'd1 && bco_data[t][30])
           faults_seen++;
+        if (bco_kind[t] == 2'd1 && bco_data[t][31]) begin
+          turned_seen++;
+          if (bco_data[t][28:24] != 5'd0)
+            shifted_turned_seen++;
+        end
       end
   end
 
@@ -350,8 +362,9 @@ module tb_tile;
     if (vectors_seen != PIXELS * BANDS || hyperbolics_seen != PIXELS * BANDS || forwards_seen != PIXELS * BANDS)
       $fatal(1, "broadcasts %0d %0d %0d, expected %0d each", vectors_seen, hyperbolics_seen, forwards_seen,
              PIXELS * BANDS);
-    $display("PASS %0d pixels, %0d broadcasts, %0d faulting rows, bank images match", PIXELS, 3 * PIXELS * BANDS,
-             faults_seen);
+    $display("PASS %0d pixels, %0d broadcasts, %0d faulting rows, %0d turned downdates (%0d with m > 0), ",
+             PIXELS, 3 * PIXELS * BANDS, faults_seen, turned_seen, shifted_turned_seen,
+             "downdate payloads and bank images match");
     $finish;
   end
 
