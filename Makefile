@@ -18,17 +18,21 @@ SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NL
 SRAM_FAST_LIBS := $(TOP)/views/fakeram_256x128_fast.lib $(TOP)/views/fakeram7_256x32_fast.lib
 TILE_VIEWS := $(TILE)/qrd_tile.lef $(TILE)/qrd_tile_slow.lib $(TILE)/qrd_tile_fast.lib
 
-tile_env = LEVEL=qrd_tile ASAP7_USE_VT="$(VT)" STAGE_OUTPUT_DIR=$(TILE)
-top_env = LEVEL=colonia_qrd ASAP7_USE_VT="$(VT)" STAGE_OUTPUT_DIR=$(TOP) \
+# The tile routes up to M5 and the top up to M7, below its M8 and M9 grid.
+TILE_LAYER := M5
+TOP_LAYER := M7
+
+tile_env = LEVEL=qrd_tile ASAP7_USE_VT="$(VT)" ROUTING_LAYER=$(TILE_LAYER) STAGE_OUTPUT_DIR=$(TILE)
+top_env = LEVEL=colonia_qrd ASAP7_USE_VT="$(VT)" ROUTING_LAYER=$(TOP_LAYER) STAGE_OUTPUT_DIR=$(TOP) \
   MACRO_LEFS="$(SRAM_LEFS) $(TILE)/qrd_tile.lef" \
   MACRO_LIBS_SLOW="$(SRAM_LIBS) $(TILE)/qrd_tile_slow.lib" \
   MACRO_LIBS_FAST="$(SRAM_FAST_LIBS) $(TILE)/qrd_tile_fast.lib"
 
-# $(call stage,ENV,DIR,OUTPUT,INPUT,SCRIPT,MORE INPUTS,MORE ENV)
-stage = $(STAGE) $(2)/$(3) $(2)/$(4) $(5) $(COMMON_TCL) $(6) -- \
+# $(call stage,ENV,DIR,OUTPUT,INPUT,SCRIPT,MORE INPUTS,MORE ENV); every stage reads the level's SDC
+stage = $(STAGE) $(2)/$(3) $(2)/$(4) $(5) $(COMMON_TCL) $(wildcard constraints/$(notdir $(2)).*sdc) $(6) -- \
   env $(1) STAGE_INPUT=$(2)/$(4) STAGE_OUTPUT=$(2)/$(3) $(7) $(OPENROAD) $(5)
 
-.PHONY: synth-tile place-tile views-tile synth-top place-top ci-flow check-floorplan reserved-tracks early ci
+.PHONY: synth-tile place-tile views-tile synth-top place-top ci-flow check-floorplan reserved-tracks images early ci
 
 # tile
 synth-tile:
@@ -36,7 +40,7 @@ synth-tile:
 	  constraints/qrd_tile.func.sdc -- flow/synth.sh qrd_tile $(TILE)/1_synth.v
 
 place-tile: synth-tile
-	$(call stage,$(tile_env),$(TILE),2_floorplan.odb,1_synth.v,flow/qrd_tile/floorplan.tcl,constraints/qrd_tile.sdc constraints/qrd_tile.func.sdc)
+	$(call stage,$(tile_env),$(TILE),2_floorplan.odb,1_synth.v,flow/qrd_tile/floorplan.tcl)
 	$(call stage,$(tile_env),$(TILE),3_scan.odb,2_floorplan.odb,flow/common/scan_swap.tcl)
 	$(call stage,$(tile_env),$(TILE),4_pdn.odb,3_scan.odb,flow/qrd_tile/pdn.tcl)
 	$(call stage,$(tile_env),$(TILE),5_global_place.odb,4_pdn.odb,flow/common/global_place.tcl,flow/common/scan_stitch.tcl flow/common/scan_rules.tcl,PLACE_DENSITY=0.66 SCAN_CHAINS="0 clk 1 clk")
@@ -61,7 +65,7 @@ $(TOP)/views/%_fast.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	sed 's/^library *( *$* *)/library($*_fast)/' $< > $@
 
 place-top: synth-top views-tile $(SRAM_FAST_LIBS)
-	$(call stage,$(top_env),$(TOP),2_floorplan.odb,1_synth.v,flow/colonia_qrd/floorplan.tcl,$(TILE_VIEWS) constraints/colonia_qrd.sdc constraints/colonia_qrd.func.sdc)
+	$(call stage,$(top_env),$(TOP),2_floorplan.odb,1_synth.v,flow/colonia_qrd/floorplan.tcl,$(TILE_VIEWS))
 	$(call stage,$(top_env),$(TOP),3_scan.odb,2_floorplan.odb,flow/common/scan_swap.tcl,$(TILE_VIEWS))
 	$(call stage,$(top_env),$(TOP),4_pdn.odb,3_scan.odb,flow/colonia_qrd/pdn.tcl,$(TILE_VIEWS))
 	$(call stage,$(top_env),$(TOP),5_global_place.odb,4_pdn.odb,flow/common/global_place.tcl,$(TILE_VIEWS) flow/common/scan_stitch.tcl flow/common/scan_rules.tcl,PLACE_DENSITY=0.55 SCAN_CHAINS="16 clk 17 clk 18 apb_clk")
@@ -73,13 +77,20 @@ ci-flow: place-tile
 LEVELS ?= qrd_tile colonia_qrd
 check-floorplan:
 	@for level in $(LEVELS); do \
-	  env LEVEL=$$level ASAP7_USE_VT="$(VT)" STAGE_INPUT=$(BUILD)/$$level/6_place.odb START_INPUT=$(BUILD)/$$level/3_scan.odb CORNERS=slow \
-	    MACRO_LIBS_SLOW="$(SRAM_LIBS) $(TILE)/qrd_tile_slow.lib" \
+	  env LEVEL=$$level ASAP7_USE_VT="$(VT)" ROUTING_LAYER=$$( [ $$level = colonia_qrd ] && echo $(TOP_LAYER) || echo $(TILE_LAYER)) STAGE_INPUT=$(BUILD)/$$level/6_place.odb START_INPUT=$(BUILD)/$$level/3_scan.odb CORNERS=slow \
+	    MACRO_LIBS_SLOW="$$( [ $$level = colonia_qrd ] && echo $(SRAM_LIBS) $(TILE)/qrd_tile_slow.lib)" \
 	    $(OPENROAD) flow/check_floorplan.tcl || exit 1; \
 	done
 
 reserved-tracks:
 	env STAGE_INPUT=$(or $(ODB),$(TOP)/6_place.odb) $(OPENROAD) flow/colonia_qrd/count_reserved.tcl
+
+# pictures of the placed levels for the run records
+images:
+	env STAGE_INPUT=$(TILE)/6_place.odb STAGE_OUTPUT=runs/qrd_tile_placed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/common/image.tcl
+	env STAGE_INPUT=$(TOP)/6_place.odb STAGE_OUTPUT=runs/colonia_qrd_placed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/common/image.tcl
 
 early:
 	signoff run signoff/qrd_tile.toml --early $(TILE)/6_place.odb --out build/signoff/qrd_tile.early

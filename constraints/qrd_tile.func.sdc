@@ -4,3 +4,9 @@ create_clock -name clk -period 976 [get_ports clk]
 set_case_analysis 0 [get_ports scan_en]
 # test_mode forces the clock gates open, so it is held low to time the gated clocks as they run.
 set_case_analysis 0 [get_ports test_mode]
+
+# The chains carry data only while scan_en is high, which is the shift mode, so their ports have no
+# setup requirement here. Hold stays checked.
+set_false_path -setup -from [get_ports scan_in[*]]
+# As for the chain inputs.
+set_false_path -setup -to [get_ports scan_out[*]]

@@ -69,10 +69,17 @@ if {[catch {check_placement} message]} {
 }
 
 # routing layers
-set signal_layer [expr {$level eq "qrd_tile" ? "M5" : "M7"}]
-rule "signal layer setting" [expr {$top_layer eq $signal_layer}] "flow $signal_layer, limits $top_layer"
-set supply_layer [expr {$level eq "qrd_tile" ? "M5" : "M9"}]
-rule "supply layer setting" [expr {$top_supply_layer eq $supply_layer}] "flow $supply_layer, limits $top_supply_layer"
+rule "signal layer setting" [expr {$top_layer eq $::env(ROUTING_LAYER)}] "flow $::env(ROUTING_LAYER), limits $top_layer"
+set supply_level 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} { set supply_level [expr {max($supply_level, [[$sbox getTechLayer] getRoutingLevel])}] }
+    }
+  }
+}
+rule "highest supply layer" [expr {"M$supply_level" eq $top_supply_layer}] "M$supply_level drawn, limits $top_supply_layer"
 set top_number [string range $top_layer 1 end]
 set high_pins {}
 foreach bterm [$block getBTerms] {
@@ -92,7 +99,8 @@ foreach net [$block getNets] {
       set name [[$sbox getTechLayer] getName]
       set number [string range $name 1 end]
       if {$level eq "qrd_tile" && $number > 5} { lappend supply_wires "$name [box_text $sbox]" }
-      if {$level ne "qrd_tile" && $number in {6 7}} { lappend supply_wires "$name [box_text $sbox]" }
+      set pad [expr {[$sbox getDX] <= 2 * $dbu && [$sbox getDY] <= 2 * $dbu}]
+      if {$level ne "qrd_tile" && $number in {6 7} && !$pad} { lappend supply_wires "$name [box_text $sbox]" }
     }
   }
 }
@@ -211,7 +219,7 @@ if {$level eq "colonia_qrd"} {
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
-    if {[$box dx] >= [$spare getWidth] + round(12.0 * $dbu) && [$box dy] >= [$spare getHeight]
+    if {[$box getDX] >= [$spare getWidth] + round(12.0 * $dbu) && [$box getDY] >= [$spare getHeight]
         && [$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top} {
       set intruders 0
       foreach inst [$block getInsts] {

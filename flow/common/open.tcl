@@ -42,3 +42,6 @@ read_sdc constraints/$level.func.sdc
 read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
+  set_routing_layers -signal M2-$::env(ROUTING_LAYER)
+}

@@ -20,7 +20,8 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# figures
+# figures in the functional mode
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_units
 report_design_area
 report_worst_slack -max
