@@ -444,7 +444,7 @@ module colonia_qrd #(
   // a bank read from the tile's address register in cycle t is in the top's read register in t + 2, so in the
   // tile's input register in t + 3 and in an operand register in t + 4
   logic [31:0]                bank_copy [TILES][256];
-  bit   [TILES-1:0][255:0]    bank_copy_known = '0;
+  bit   [256*TILES-1:0]       bank_copy_known = '0;
   logic [TILES-1:0]           read_issued [2];
   logic [TILES-1:0]           read_known [2];
   logic [TILES-1:0][31:0]     read_expected [2];
@@ -453,11 +453,11 @@ module colonia_qrd #(
   always @(posedge clk) begin
     for (int t = 0; t < TILES; t++) begin
       read_issued[0][t]   <= bank_ce[t] & !bank_we[t];
-      read_known[0][t]    <= bank_copy_known[t][bank_addr[t]];
+      read_known[0][t]    <= bank_copy_known[256*t + int'(bank_addr[t])];
       read_expected[0][t] <= bank_copy[t][bank_addr[t]];
       if (bank_ce[t] && bank_we[t]) begin
-        bank_copy[t][bank_addr[t]]       <= bank_wdata[t];
-        bank_copy_known[t][bank_addr[t]] <= 1'b1;
+        bank_copy[t][bank_addr[t]]                  <= bank_wdata[t];
+        bank_copy_known[256*t + int'(bank_addr[t])] <= 1'b1;
       end
     end
     read_issued[1]   <= read_issued[0];

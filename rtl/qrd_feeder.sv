@@ -213,6 +213,7 @@ module qrd_feeder #(
   logic       phase_write;
   logic       phase_capture;
   logic       phase_leaving;
+  logic       load_done;
 
   always_ff @(posedge clk) begin
     if (pixel_start) begin
@@ -251,13 +252,13 @@ module qrd_feeder #(
   assign load_done     = load_active && load_slot == 3'(SLOTS) && load_phase == 2'd0;
 
   // pixel slice for the window and the rotator, held three cycles
-  logic [8*SLOTS-1:0][15:0] padded;
+  logic [128*SLOTS-1:0] padded;
 
-  assign padded = (8*SLOTS*16)'(staging);
+  assign padded = (128*SLOTS)'(staging);
 
   always_ff @(posedge clk) begin
     if (phase_read)
-      window_data <= padded[8*load_slot +: 8];
+      window_data <= padded[128*load_slot +: 128];
   end
 
   // the leaving pixel is read in the first cycle, the new one written in the next

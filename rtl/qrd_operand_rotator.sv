@@ -37,15 +37,15 @@ module qrd_operand_rotator #(
   // leaving pixel and signature slices
   logic [7:0][15:0]         leaving;
   logic [7:0][15:0]         signature_part;
-  logic [8*SLOTS-1:0][15:0] signature_padded;
+  logic [128*SLOTS-1:0]     signature_padded;
 
-  assign signature_padded = (8*SLOTS*16)'(signature);
+  assign signature_padded = (128*SLOTS)'(signature);
 
   always_ff @(posedge clk) begin
     if (read_capture)
       leaving <= read_zero ? '0 : window_read_data[read_slot];
     if (signature_capture)
-      signature_part <= signature_padded[8*signature_slot +: 8];
+      signature_part <= signature_padded[128*signature_slot +: 128];
   end
 
   // operand selection
