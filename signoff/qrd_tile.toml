@@ -30,3 +30,16 @@ load_ff = 3
 [[timing.port]]
 name = "bci_*"
 input_pct = [0.0, 70.0]
+
+# the tile is tested where it stands, so the top's SRAMs come with the bench
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
