@@ -45,6 +45,8 @@ place-tile: synth-tile
 	$(call stage,$(tile_env),$(TILE),4_pdn.odb,3_scan.odb,flow/qrd_tile/pdn.tcl)
 	$(call stage,$(tile_env),$(TILE),5_global_place.odb,4_pdn.odb,flow/common/global_place.tcl,flow/common/scan_stitch.tcl flow/common/scan_rules.tcl,PLACE_DENSITY=0.66 SCAN_CHAINS="0 clk 1 clk")
 	$(call stage,$(tile_env),$(TILE),6_place.odb,5_global_place.odb,flow/common/place.tcl)
+	$(call stage,$(tile_env),$(TILE),6_place.slow.rpt,6_place.odb,flow/common/report.tcl,,CORNERS=slow)
+	$(call stage,$(tile_env),$(TILE),6_place.fast.rpt,6_place.odb,flow/common/report.tcl,,CORNERS=fast)
 
 # The top is placed against views of the placed tile: an abstract LEF and timing models whose
 # clock has no tree yet. Figures at the top rest on them until the routed tile's views replace them.
@@ -70,6 +72,8 @@ place-top: synth-top views-tile $(SRAM_FAST_LIBS)
 	$(call stage,$(top_env),$(TOP),4_pdn.odb,3_scan.odb,flow/colonia_qrd/pdn.tcl,$(TILE_VIEWS))
 	$(call stage,$(top_env),$(TOP),5_global_place.odb,4_pdn.odb,flow/common/global_place.tcl,$(TILE_VIEWS) flow/common/scan_stitch.tcl flow/common/scan_rules.tcl,PLACE_DENSITY=0.55 SCAN_CHAINS="16 clk 17 clk 18 apb_clk")
 	$(call stage,$(top_env),$(TOP),6_place.odb,5_global_place.odb,flow/common/place.tcl,$(TILE_VIEWS))
+	$(call stage,$(top_env),$(TOP),6_place.slow.rpt,6_place.odb,flow/common/report.tcl,$(TILE_VIEWS),CORNERS=slow)
+	$(call stage,$(top_env),$(TOP),6_place.fast.rpt,6_place.odb,flow/common/report.tcl,$(TILE_VIEWS),CORNERS=fast)
 
 # checks
 ci-flow: place-tile

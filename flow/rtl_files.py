@@ -12,7 +12,7 @@ for path in sorted(glob.glob("rtl/*.sv")):
 
 def instantiated(path):
     text = re.sub(r"//.*", "", open(path).read())
-    pattern = r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s+\w+\s*\("
+    pattern = r"^\s*(\w+)\s*(?:#|\w+\s*\()"
     return sorted({name for name in re.findall(pattern, text, re.M) if name in modules})
 
 
