@@ -32,6 +32,21 @@ factor entry                    32 bits, 16 fraction bits        signed, in the 
 lane word                       36 bits, 18 fraction bits        signed
 =============================== ================================ ===========================================
 
+Cell counts and band count
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first syntheses (runs/tile-synthesis.rst, runs/tile-placement.rst) gave about 89,700 cells a tile, of which
+11,368 are flip-flops and about 9,000 buffers and inverters, and about 29,000 cells for the top's own logic. The
+lane and the multiplier take about 62,000 cells of a tile: 24 iterations of a 36-bit CORDIC at two iterations a
+stage need both outcomes of a stage's second iteration to meet 976 ps at the slow corner. The register files take
+6,580 flip-flops.
+
+The band count changes only the register file's column slots (C = 6 at N = 41 to 48, 5 at N = 40), about 2,000
+cells a tile for a slot, so no band count in the accepted range brings a tile near its estimate of 25,000 cells.
+N = 48 is kept: it is the planned count, and it gives the 14 SRAMs of the requirements, where N = 40 would drop a
+window SRAM and 8 bands to save under 3% of a tile. The tile's count stays above the limit of its sign-off
+configuration, and the README lists it as open.
+
 Arithmetic
 ----------
 
