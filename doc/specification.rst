@@ -167,14 +167,16 @@ register in that cycle. In step s:
 - downdate of row s - 1 (1 <= s <= N): the diagonal tile (s - 1) mod 8 issues the hyperbolic vectoring at offset 1,
   and its reciprocal at offset 19, as soon as R''[s-1][s-1] is in its register file;
 - forward step of row s - 2 (2 <= s <= N + 1): the diagonal tile (s - 2) mod 8 issues z at offset 4 and w at
-  offset 5 on the multiplier, and broadcasts them together when both are done;
+  offset 5 on the multiplier, and broadcasts them together from its broadcast register at offset 10;
 - every tile reads the factor row s + 1 it holds (entries R[s+1][j], j >= s + 1) into its register file.
 
 A broadcast that reaches a tile queues that tile's work for the row: circular rotations of its columns j > k,
 hyperbolic rotations of its columns j > k, or forward steps of its columns j > k and, on the diagonal tile, the three
-accumulations. Queued work issues in arrival order, the next column (j = k + 1) of a row first, one lane operation
-and one multiplier operation a cycle, and gives way to the fixed-offset operations above. Bank accesses go in the
-order: reciprocal write, reciprocal read, write-backs, row reads.
+accumulations. Queued work issues in arrival order, one lane operation and one multiplier operation a cycle, and
+gives way to the fixed-offset operations above. Two exceptions keep the recurrences short: the next column
+(j = k + 1) of a broadcast row goes ahead of all older queued work, and on the diagonal tile the three accumulations
+follow the forward steps of their row. Bank accesses go in the order: reciprocal write, reciprocal read,
+write-backs, row reads.
 
 Because contexts start P = 21 S + 15 cycles apart, the fixed-offset operations of the three contexts fall on
 distinct cycles modulo S (offsets 0, 1, 4, 5, 19 and those plus 15 and 30), so they never meet in a lane, on the
