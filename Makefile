@@ -16,7 +16,7 @@ COMMON_TCL := flow/common/open.tcl flow/outline.tcl
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 SRAM_FAST_LIBS := $(TOP)/views/fakeram_256x128_fast.lib $(TOP)/views/fakeram7_256x32_fast.lib
-TILE_VIEWS := $(TILE)/qrd_tile.lef $(TILE)/qrd_tile_slow.lib $(TILE)/qrd_tile_fast.lib
+TILE_VIEWS := $(TILE)/qrd_tile.lef $(TILE)/qrd_tile_slow.lib $(TILE)/qrd_tile_fast.lib $(TILE)/qrd_tile_typical.lib
 
 # The tile routes up to M5 and the top up to M7, below its M8 and M9 grid.
 TILE_LAYER := M5
@@ -54,6 +54,7 @@ views-tile: place-tile
 	$(call stage,$(tile_env),$(TILE),qrd_tile.lef,6_place.odb,flow/qrd_tile/abstract.tcl,,VIEW=lef)
 	$(call stage,$(tile_env),$(TILE),qrd_tile_slow.lib,6_place.odb,flow/qrd_tile/abstract.tcl,,VIEW=lib CORNERS=slow)
 	$(call stage,$(tile_env),$(TILE),qrd_tile_fast.lib,6_place.odb,flow/qrd_tile/abstract.tcl,,VIEW=lib CORNERS=fast)
+	$(call stage,$(tile_env),$(TILE),qrd_tile_typical.lib,6_place.odb,flow/qrd_tile/abstract.tcl,,VIEW=lib CORNERS=typical)
 
 # top
 synth-top:

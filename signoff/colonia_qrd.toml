@@ -21,7 +21,7 @@ gds = "build/flow/colonia_qrd/6_final.gds"
 name = "qrd_tile"
 lef = "$tile_views/qrd_tile.lef"
 gds = "$tile_views/6_final.gds"
-lib = { slow = "$tile_views/qrd_tile_slow.lib", fast = "$tile_views/qrd_tile_fast.lib" }
+lib = { slow = "$tile_views/qrd_tile_slow.lib", typical = "$tile_views/qrd_tile_typical.lib", fast = "$tile_views/qrd_tile_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -22,5 +22,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 
-# ABC aims below the period because it sees no wire, scan mux, uncertainty or derate.
-export ABC_CLOCK_PERIOD_IN_PS = 800
+# The speed script is replaced by flow/abc_delay.script, which sizes for this target. The stock
+# one ignores it and maps long adders as ripple chains. ABC aims below the period because it sees
+# no wire, scan mux, uncertainty or derate.
+export ABC_CLOCK_PERIOD_IN_PS = 700

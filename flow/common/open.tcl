@@ -7,6 +7,7 @@ set vt_list $::env(ASAP7_USE_VT)
 set macro_lefs [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : ""}]
 set macro_libs_slow [expr {[info exists ::env(MACRO_LIBS_SLOW)] ? $::env(MACRO_LIBS_SLOW) : ""}]
 set macro_libs_fast [expr {[info exists ::env(MACRO_LIBS_FAST)] ? $::env(MACRO_LIBS_FAST) : ""}]
+set macro_libs_typical [expr {[info exists ::env(MACRO_LIBS_TYPICAL)] ? $::env(MACRO_LIBS_TYPICAL) : ""}]
 
 # physical views
 if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
@@ -23,7 +24,7 @@ if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
 define_corners {*}$corners
 foreach corner $corners {
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS fast FF typical TT} $corner]
   foreach vt $vt_list {
     foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_{211120,220122,220123}.lib*]] {
       read_liberty -corner $corner $lib
