@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL of the working tree at the time of its synthesis. Slack
+is setup at the slow corner and hold at the fast corner, both after placement and repair from
+estimated parasitics with ideal clocks. No run reached routing, so overflow is global placement's
+final density overflow and no DRC count exists yet.
+
+========================= ================= ========== ========== ========= ======== ===== ===============
+run                       stage reached     WNS        TNS        hold      overflow DRC   area (um2)
+========================= ================= ========== ========== ========= ======== ===== ===============
+tile, first               global placement  -591 ps    -618.6 ns  not timed 0.10     none  12,837
+tile, second              placed, repaired  -433 ps    -477.3 ns  +1.8 ps   0.10     none  13,624
+tile, third               placed, repaired  -459 ps    -537.8 ns  +1.8 ps   0.098    none  13,826
+top, trial                placed, repaired  -38.6 ps   -187.5 ps  -10.8 ps  0.10     none  views of the tile's floorplan
+top, first                placed, repaired  -921 ps    -118.2 ns  -628 ps   0.0999   none  190,940 with macros
+top, second               placed, repaired  -67.7 ps   -293.7 ps  -10.1 ps  0.099    none  190,940 with macros
+========================= ================= ========== ========== ========= ======== ===== ===============
+
+Records:
+
+- tile-synthesis.rst: the first synthesis and the outline that follows from it
+- scan-swap.rst: the scan swap that odb refused, and its fix
+- tile-grid.rst: strap width and offset between the reserved M7 tracks
+- top-floorplan.rst: bring-up of the top's stages on trial views
+- reserved-tracks.rst: the count of shapes on reserved tracks, failing on a bad grid
+- check-floorplan.rst: the floorplan and scan check, failing on a bad input
+- tile-placement.rst: the tile's three placements and the RTL paths that miss
+- top-placement.rst: the top's placements and their views
+
+qrd_tile_placed.png and colonia_qrd_placed.png show the placed tile of the third run and the
+placed top of the second, written by `make images`.
