@@ -303,6 +303,7 @@ module colonia_qrd_tb;
   logic [63:0] previous_data;
   bit fault_run;
   int fault_position;
+  int fault_count;
   int ready_mode;
   int ready_left;
   int unsigned draw;
@@ -323,6 +324,7 @@ module colonia_qrd_tb;
     previous_data = '0;
     fault_run = 1'b0;
     fault_position = -1;
+    fault_count = 0;
     ready_mode = 0;
     ready_left = 0;
     res_tready = 1'b1;
@@ -332,9 +334,14 @@ module colonia_qrd_tb;
   task automatic check_flags(input logic [63:0] beat);
     if (!fault_run || sb_kind != SB_SEQUENCE)
       return;
-    if (beat[62] != (sb_position == fault_position) || beat[61] != (sb_position >= fault_position))
-      fail($sformatf("result %0d: fault %0d degraded %0d, the fault belongs to result %0d only and degraded to every later one",
-                     sb_position, beat[62], beat[61], fault_position));
+    if (fault_count == 0) begin
+      if (beat[62] || beat[61])
+        fail($sformatf("result %0d: fault %0d degraded %0d, no fault expected", sb_position, beat[62], beat[61]));
+    end else if (beat[62] != (sb_position >= fault_position && sb_position < fault_position + fault_count) ||
+                 beat[61] != (sb_position >= fault_position)) begin
+      fail($sformatf("result %0d: fault %0d degraded %0d, the fault belongs to results %0d to %0d only and degraded to every later one",
+                     sb_position, beat[62], beat[61], fault_position, fault_position + fault_count - 1));
+    end
   endtask
 
   task automatic score(input logic [63:0] beat);
@@ -1108,6 +1115,7 @@ module colonia_qrd_tb;
     automatic logic [31:0] status;
     fault_run = 1'b1;
     fault_position = parameter_word(0);
+    fault_count = parameter_word(2);
     bring_up(0);
     feed_limit = resume;
     wait_results(fault_position - 8, 400.0, "fault");
@@ -1126,7 +1134,7 @@ module colonia_qrd_tb;
     commit(1'b1);
     wait_transfer("restart after the fault");
     wait_status(STATUS_DEGRADED, 1'b0, 100, "STATUS.degraded after the restart", reads);
-    fault_position = 1 << 30;
+    fault_count = 0;
     expect_sequence(1);
     feed_limit = int'(plan[PLAN_BEATS]);
     wait_results(table_length(1), 20.0, "after the restart");

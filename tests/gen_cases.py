@@ -375,37 +375,46 @@ def framing():
 
 
 def fault():
-    # A pixel with one band at 0 and a lone pixel far from a constant background leave the window at results 256 and
-    # 257. The first downdate cancels to a small negative y and turns the pre-rotation (n = 1, m > 0); in the second
-    # the large band cancels to nothing and rounding makes R' too small. The candidates are tried in order and the
-    # first that does both, with no other fault, is kept.
+    # A pixel with one band at 0 and three lone pixels far from a constant background leave the window at results
+    # 256 to 259. The first downdate cancels to a small negative y and turns the pre-rotation (n = 1, m > 0); in each
+    # of the others the large band cancels to nothing and rounding makes R' too small. The three faults fall in three
+    # consecutive slots, so every context faults once, and a clean pixel in every context follows before the restart.
+    # The candidates are tried in order and the first that does all this, with no other fault, is kept.
     case = Case("fault", watchdog_us=400)
-    count = 259
+    lone_bands_count = 3
+    clean_after = 3
+    count = 257 + lone_bands_count + clean_after
     rng = np.random.default_rng(110)
-    candidates = [(1, 200, 5, 5000, 1 << 12), (1, 1000, 5, 5000, 1 << 12), (1, 200, 11, 5000, 1 << 12)]
-    for low_band, level, band, value, d0 in candidates:
+    candidates = [(1, 200, (5, 11, 17), 5000, 1 << 12), (1, 1000, (5, 11, 17), 5000, 1 << 12),
+                  (1, 200, (11, 19, 29), 5000, 1 << 12)]
+    for low_band, level, bands, value, d0 in candidates:
         registers = RegisterSet(tau=0x0800, d0=d0, sig=[(37 * i) % 500 + 100 for i in range(BANDS)])
         low = np.full(BANDS, level, dtype=np.int64)
         low[low_band] = 0
-        lone = np.full(BANDS, level, dtype=np.int64)
-        lone[band] = value
+        lones = []
+        for band in bands:
+            lone = np.full(BANDS, level, dtype=np.int64)
+            lone[band] = value
+            lones.append(lone)
         background = np.full(BANDS, level, dtype=np.int64)
-        pixels = [low, lone] + [background] * (count - 2)
+        pixels = [low] + lones + [background] * (count - 1 - len(lones))
         block = qrd.Block(BANDS)
         registers.commit(block)
         results = [block.pixel(p, trace=i == 256) for i, p in enumerate(pixels)]
         faults = [i for i, r in enumerate(results) if r["fault"]]
         turned = [row["row"] for row in results[256]["rows"]
                   if (row["hyp_payload"] >> 31) & 1 and (row["hyp_payload"] >> 24) & 31]
-        if faults == [257] and turned:
+        if faults == list(range(257, 257 + lone_bands_count)) and turned:
             break
     else:
-        raise RuntimeError("no candidate turns the pre-rotation on result 256 and faults on exactly result 257")
+        raise RuntimeError("no candidate turns the pre-rotation on result 256 and faults on exactly results 257 to %d"
+                           % (256 + lone_bands_count))
     case.notes.append("background %d in every band, d0 = %d; a pixel with band %d at 0 turns the pre-rotation of row %d "
-                      "on result 256; a lone pixel with band %d at %d faults on result %d"
-                      % (level, d0, low_band, turned[0], band, value, faults[0]))
+                      "on result 256; lone pixels with bands %s at %d fault on results %d to %d"
+                      % (level, d0, low_band, turned[0], ", ".join(str(b) for b in bands), value, faults[0],
+                         faults[-1]))
     case.add_set(registers)
-    after = scene(rng, 2)
+    after = scene(rng, 3)
     dropped = scene(rng, 3)
     case.add_pixel(scene(rng, 1)[0], counted=False)
 
@@ -426,7 +435,9 @@ def fault():
     case.plan["min_compared"] = count + len(after)
     case.plan["p0"] = faults[0]
     case.plan["p1"] = resume
-    case.notes.append("p0: result with the fault flag; p1: beats sent before the restart")
+    case.plan["p2"] = len(faults)
+    case.notes.append("p0: first result with the fault flag; p1: beats sent before the restart; "
+                      "p2: consecutive results with the fault flag")
     case.notes.append("a pixel with tlast at beat 7 comes before the faulting pixel, one without tlast and the pixel "
                       "that ends its drop before the next")
     return case
