@@ -444,18 +444,29 @@ def fault():
 
 
 def registers():
+    # The scene leaves a few bands dark and the signature lies in those bands alone, with d0 = 1/16. Their diagonal
+    # entries stay at d0, so w.w (about 6) moves by a unit of its field for a change of one lane LSB in b or c there.
     rng = np.random.default_rng(111)
     case = Case("registers", watchdog_us=100)
-    registers = RegisterSet(tau=0x0A00, d0=56 << 16, sig=signature(rng))
+    dark = [2, 11, 20, 29, 38, 47]
+    sig = np.zeros(BANDS, dtype=np.int64)
+    sig[dark] = 4
+    registers = RegisterSet(tau=0x0A00, d0=1 << 12, sig=sig)
     case.add_set(registers)
     pixels = scene(rng, 7)
+    pixels[:, dark] = 0
     case.add_pixel(pixels[0], counted=False)
     for p in pixels[1:]:
         case.add_pixel(p)
     block = qrd.Block(BANDS)
     registers.commit(block)
-    case.add_table(0, beats_of(run_model(block, pixels[1:])))
+    results = run_model(block, pixels[1:])
+    if not all(0x5000 <= r["ww"] >> 8 < 0x7000 for r in results):
+        raise RuntimeError("w.w of the dark bands outside its expected range")
+    case.add_table(0, beats_of(results))
     case.plan["min_compared"] = len(pixels) - 1
+    case.notes.append("bands %s are 0 in every pixel and hold the whole signature (4 each), d0 = 1/16"
+                      % ", ".join(str(b) for b in dark))
     return case
 
 
