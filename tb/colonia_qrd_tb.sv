@@ -759,6 +759,11 @@ module colonia_qrd_tb;
     automatic int measured = parameter_word(0);
     automatic int total = table_length(0);
     automatic longint unsigned span;
+
+    // the core reset pin starts high for a few cycles, as when the clock runs before the reset is applied
+    rst_n <= 1'b1;
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b0;
     bring_up(0);
     wait_results(total, 2.0 * total, "workload");
     close_table("workload", total);
