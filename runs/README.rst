@@ -15,6 +15,8 @@ tile, third               placed, repaired  -459 ps    -537.8 ns  +1.8 ps   0.09
 top, trial                placed, repaired  -38.6 ps   -187.5 ps  -10.8 ps  0.10     none  views of the tile's floorplan
 top, first                placed, repaired  -921 ps    -118.2 ns  -628 ps   0.0999   none  190,940 with macros
 top, second               placed, repaired  -67.7 ps   -293.7 ps  -10.1 ps  0.099    none  190,940 with macros
+tile, fourth (clean)      placed, repaired  -18.6 ps   -50.2 ps   +1.9 ps   0.099    none  13,309
+top, third (clean)        placed, repaired  -26.0 ps   -764.6 ps  -11.4 ps  0.0998   none  189,788 with macros
 ========================= ================= ========== ========== ========= ======== ===== ===============
 
 Records:
@@ -28,5 +30,5 @@ Records:
 - tile-placement.rst: the tile's three placements and the RTL paths that miss
 - top-placement.rst: the top's placements and their views
 
-qrd_tile_placed.png and colonia_qrd_placed.png show the placed tile of the third run and the
-placed top of the second, written by `make images`.
+The last two rows are one `make place-top` from a clean build folder. qrd_tile_placed.png and
+colonia_qrd_placed.png show those placed databases, written by `make images`.

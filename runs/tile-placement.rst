@@ -1,7 +1,7 @@
 Tile placement
 ==============
 
-The tile went through `make place-tile` three times, each on the RTL of the working tree at the
+The tile went through `make place-tile` four times, each on the RTL of the working tree at the
 time of its synthesis. The RTL changed under every run, so each row belongs to its own snapshot.
 
 ========= ============ ========== ===================== ============ ============ =========
@@ -10,6 +10,7 @@ run       synthesized  flops      stage reached         WNS (SS)     TNS (SS)   
 first     98,306       11,511     global placement      -591 ps      -618.6 ns    not timed
 second    88,240       11,187     placed and repaired   -433 ps      -477.3 ns    +1.8 ps
 third     89,716       11,368     placed and repaired   -459 ps      -537.8 ns    +1.8 ps
+fourth    88,790       11,374     placed and repaired   -18.6 ps     -50.2 ps     +1.9 ps
 ========= ============ ========== ===================== ============ ============ =========
 
 Setup is at the slow corner after repair, with 5% derates, 30 ps of uncertainty, scan flops and
@@ -18,7 +19,7 @@ session (build/flow/qrd_tile/6_place.slow.rpt and .fast.rpt). The second run's f
 with scan_en free, before the flow set the functional mode for its figures. The first run was
 stopped in repair because its RTL had been replaced, so its slack is the one repair started from.
 
-Every run misses the target of -49 ps by the RTL's logic depth, not by placement. The second
+The first three runs miss the target of -49 ps by the RTL's logic depth, not by placement. The second
 run's netlist, timed before placement with no wire at all, was already 431 ps short in the lane:
 
 .. code-block:: text
@@ -53,5 +54,11 @@ capacitance or fanout violation, check-floorplan held every rule (58.0% starting
 64.4% after placement, chains of 5,684 and 5,684 flops), and the early sign-off run passed on the
 placed database. Hold was met at both corners without hold repair (+17.4 ps slow, +1.8 ps fast),
 with ideal clocks.
+
+The fourth run, on RTL whose lane, gain and multiplier had been re-pipelined, meets the target
+at placement: 15 endpoints fail, the worst by 18.6 ps (u_lane.op_y[11] to
+u_lane.u_prerot.measure_prerotation[4]), then u_lane.u_prerot.start_x (-5.6 ps) and u_lane.op_x,
+op_y (-2.9 ps). Its die is 171.072 x 126.630 um, with 100,447 cells after placement and 13,309 um2
+(62.3% of the core), and check-floorplan held every rule.
 
 Not checked: routing, clock tree, and timing at the routed corners.

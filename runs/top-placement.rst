@@ -1,7 +1,7 @@
 Top placement
 =============
 
-The top was placed twice against views of the placed tile. The figures rest on those views and on
+The top was placed three times against views of the placed tile. The figures rest on those views and on
 the SRAMs' typical-only models, so they are estimates: the tile's timing model comes from its placed
 database with a trial clock tree built in the view's own session, and the top's clocks are ideal.
 
@@ -52,5 +52,13 @@ register on red_data before the adder, or a faster adder). Hold fails by up to 1
 corner on the window SRAMs' address, write enable and chip enable, since the flow has no hold repair
 before the clock tree. The reserved M7 tracks carry 0 top-level shapes of 3,725 tracks, the early
 sign-off run passed on the placed database, and check-floorplan held every rule.
+
+The third run, from a clean build folder on the fourth tile run's views and the RTL of that time
+(29,563 synthesized cells, block 713.664 x 358.020 um), gave -26.0 ps and -764.6 ps of setup at
+SS. The failing groups are u_rotator.leaving (-26.0 ps), the bank clock gates' enables (-25.2 ps),
+u_feeder.window_data (-18.1 ps), u_results.occupancy (-17.2 ps) and u_results.m_axis_res_tdata
+(-12.8 ps). Hold at FF fails by up to 11.4 ps on 40 pins of the window SRAMs (we_in, addr_in,
+ce_in), which needs the hold repair of a later stage. The reserved M7 tracks carry 0 top-level
+shapes on 3,717 tracks, and check-floorplan held every rule.
 
 Not checked: clock tree, routing, flat timing across both levels, IR drop.
