@@ -36,7 +36,7 @@ stage = $(STAGE) $(2)/$(3) $(2)/$(4) $(5) $(COMMON_TCL) $(wildcard constraints/$
 
 # tile
 synth-tile:
-	$(STAGE) $(TILE)/1_synth.v $(TILE_RTL) flow/rtl_files.py flow/synth.sh flow/qrd_tile/config.mk \
+	$(STAGE) $(TILE)/1_synth.v $(TILE_RTL) flow/rtl_files.py flow/synth.sh flow/abc_delay.script flow/qrd_tile/config.mk \
 	  constraints/qrd_tile.func.sdc -- flow/synth.sh qrd_tile $(TILE)/1_synth.v
 
 place-tile: synth-tile
@@ -58,7 +58,7 @@ views-tile: place-tile
 
 # top
 synth-top:
-	$(STAGE) $(TOP)/1_synth.v $(TOP_RTL) flow/rtl_files.py flow/synth.sh flow/colonia_qrd/config.mk \
+	$(STAGE) $(TOP)/1_synth.v $(TOP_RTL) flow/rtl_files.py flow/synth.sh flow/abc_delay.script flow/colonia_qrd/config.mk \
 	  constraints/colonia_qrd.func.sdc -- flow/synth.sh colonia_qrd $(TOP)/1_synth.v
 
 # The SRAMs have one typical view. OpenSTA takes a library name once, so the fast corner reads a

@@ -27,7 +27,8 @@ Records:
 - top-floorplan.rst: bring-up of the top's stages on trial views
 - reserved-tracks.rst: the count of shapes on reserved tracks, failing on a bad grid
 - check-floorplan.rst: the floorplan and scan check, failing on a bad input
-- tile-placement.rst: the tile's three placements and the RTL paths that miss
+- tile-placement.rst: the tile's four placements and the paths that miss
+- tile-synthesis-timing.rst: ABC mapped for delay, which closed the tile at placement
 - top-placement.rst: the top's placements and their views
 
 The last two rows are one `make place-top` from a clean build folder. qrd_tile_placed.png and

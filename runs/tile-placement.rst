@@ -19,7 +19,7 @@ session (build/flow/qrd_tile/6_place.slow.rpt and .fast.rpt). The second run's f
 with scan_en free, before the flow set the functional mode for its figures. The first run was
 stopped in repair because its RTL had been replaced, so its slack is the one repair started from.
 
-The first three runs miss the target of -49 ps by the RTL's logic depth, not by placement. The second
+The first three runs miss the target of -49 ps by the netlist's logic depth, not by placement. The second
 run's netlist, timed before placement with no wire at all, was already 431 ps short in the lane:
 
 .. code-block:: text
@@ -48,15 +48,15 @@ u_queue.mult_head                               88        -159 ps
 
 Repair changed 3,103 cells and added 187 buffers, and gained about 2 ps: each of these is one long
 adder or compressor between two registers, and 100 ps of each miss is wire and load that
-placement added to the bare logic. The cure is more pipeline stages or a faster adder structure in
-the RTL. Placement itself is healthy: global placement ended at 9.8% overflow, repair left no slew,
+placement added to the bare logic. The fourth run shows that most of it came from ABC's stock speed script, which ignores the
+delay target and maps long adders as ripple chains. Placement itself is healthy: global placement ended at 9.8% overflow, repair left no slew,
 capacitance or fanout violation, check-floorplan held every rule (58.0% starting utilization,
 64.4% after placement, chains of 5,684 and 5,684 flops), and the early sign-off run passed on the
 placed database. Hold was met at both corners without hold repair (+17.4 ps slow, +1.8 ps fast),
 with ideal clocks.
 
-The fourth run, on RTL whose lane, gain and multiplier had been re-pipelined, meets the target
-at placement: 15 endpoints fail, the worst by 18.6 ps (u_lane.op_y[11] to
+The fourth run, mapped by the delay-driven ABC script at 700 ps (tile-synthesis-timing.rst), meets
+the target at placement: 15 endpoints fail, the worst by 18.6 ps (u_lane.op_y[11] to
 u_lane.u_prerot.measure_prerotation[4]), then u_lane.u_prerot.start_x (-5.6 ps) and u_lane.op_x,
 op_y (-2.9 ps). Its die is 171.072 x 126.630 um, with 100,447 cells after placement and 13,309 um2
 (62.3% of the core), and check-floorplan held every rule.
