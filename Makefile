@@ -32,7 +32,7 @@ top_env = LEVEL=colonia_qrd ASAP7_USE_VT="$(VT)" ROUTING_LAYER=$(TOP_LAYER) STAG
 stage = $(STAGE) $(2)/$(3) $(2)/$(4) $(5) $(COMMON_TCL) $(wildcard constraints/$(notdir $(2)).*sdc) $(6) -- \
   env $(1) STAGE_INPUT=$(2)/$(4) STAGE_OUTPUT=$(2)/$(3) $(7) $(OPENROAD) $(5)
 
-.PHONY: synth-tile place-tile views-tile synth-top place-top ci-flow check-floorplan reserved-tracks images early ci
+.PHONY: synth-tile place-tile views-tile synth-top place-top ci-flow check-floorplan reserved-tracks images early ci ci-model ci-signoff-tile ci-signoff-top ci-layout model
 
 # tile
 synth-tile:
@@ -102,10 +102,25 @@ early:
 	signoff run signoff/colonia_qrd.toml --early $(if $(wildcard $(TOP)/6_place.odb),$(TOP)/6_place.odb,$(TOP)/1_synth.v) \
 	  --out build/signoff/colonia_qrd.early
 
+# sign-off's function checks of both levels run beside the layout steps
 ci:
-	signoff run signoff/qrd_tile.toml --only lock,design,bench --out build/signoff/qrd_tile.design
-	signoff run signoff/colonia_qrd.toml --only lock,design,bench --out build/signoff/colonia_qrd.design
+	$(MAKE) -j4 ci-model ci-signoff-tile ci-signoff-top ci-layout
+
+ci-model: model
+
+ci-signoff-tile:
+	signoff run signoff/qrd_tile.toml --only lock,design,bench,mutants --out build/signoff/qrd_tile.design
+
+ci-signoff-top:
+	signoff run signoff/colonia_qrd.toml --only lock,design,bench,mutants --out build/signoff/colonia_qrd.design
+
+ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) synth-top
 	$(MAKE) early
 	$(MAKE) check-floorplan LEVELS=qrd_tile
+
+# reference model tests and the schedule replay over the accepted band counts
+model:
+	cd model && python3 -m unittest discover -s tests
+	python3 model/schedule.py --bands 40 41 42 43 44 45 46 47 48 49 50 51 52
