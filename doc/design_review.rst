@@ -19,7 +19,8 @@ the first review of the plan, rows R12 to R17 from a second one. No requirement 
        sums mixes two pixels and a fault lands on the wrong result.
      - serious
      - Accumulators and a fault bit for each of the three contexts, with the context on `red_ctx`.
-     - Bench run workload (every beat compared with the model); run fault (flag on exactly the failing beat).
+     - Bench run workload (every beat compared with the model); run fault (one fault in each context on three
+       consecutive beats, flags checked on exactly those beats and clean ones around them).
    * - R2
      - A threshold or a 24-write signature update that straddles a slot boundary reaches a pixel already in flight,
        or reaches it half written.
@@ -55,13 +56,15 @@ the first review of the plan, rows R12 to R17 from a second one. No requirement 
      - serious
      - `qrd_clock_gate` holds its gate open while the domain's reset is asserted, and the minimum reset length
        counts the latch cycle.
-     - Bench run both_resets from a random start; gate-level runs of sign-off from random starts.
+     - tests/xcheck/run.sh (four-state run from unknown flip-flops and SRAMs); tile and top unit tests from zero,
+       all-ones and random starts. Sign-off's gate-level runs from random starts are not yet run.
    * - R8
      - At N = 52 a pixel is 832 bits and does not fit six 256 x 128 macros.
      - serious
      - A seventh macro (256 x 64, bands 48 to 51) above N = 48, with its place kept free in the spine, and 7
        column slots a tile.
-     - Schedule simulation at N = 40 to 52; model comparison of the RTL at N = 52.
+     - Schedule simulation at N = 40 to 52; tile unit test at N = 40, 48 and 52, bit-exact against the model
+       over overlapping pixels in all three contexts. The top at N = 52 is only linted.
    * - R9
      - The pixel latency rested on a lane latency that was never derived.
      - serious
@@ -111,7 +114,7 @@ the first review of the plan, rows R12 to R17 from a second one. No requirement 
      - serious
      - The whole pixel is staged; only an accepted pixel reaches the window, and the leaving pixel is read before
        the new one is written.
-     - Bench run framing with the window full.
+     - Bench run fault, which drops a short pixel and a pixel without `tlast` while the window is full.
    * - R17
      - The top's IR analysis sees the SRAMs but no power for the eight tiles.
      - serious
