@@ -59,7 +59,10 @@
     ],
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=fault",
+      "+test=registers",
+      "+test=both_resets"
     ]
   },
   "spec": "doc/specification.rst",
