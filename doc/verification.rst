@@ -1,0 +1,83 @@
+colonia-qrd verification
+========================
+
+The design is checked against the bit-exact reference model (model/qrd_model.py) by the self-checking top-level
+testbench tb/colonia_qrd_tb.sv. tests/gen_cases.py writes each run's stimulus and expected result beats into
+tests/cases/ from the model. The tile is tested where it stands, inside the top, by the same bench.
+
+Testbench runs
+--------------
+
+============== ==============================================================================================
+run            what it checks
+============== ==============================================================================================
+workload       262 pixels at full rate, every beat against the model, `FIGURE cycles_per_pixel` (960)
+backpressure   long and short stalls of `m_axis_res_tready`, the queue filling and stalling the input
+stalls         random `tvalid` gaps inside and between pixels
+core_reset     a core reset alone at 8 cycles in the middle of a pixel, a beat in the first cycle after it
+apb_reset      an APB reset alone at 4 cycles in mid-traffic, an access in the first cycle after it
+both_resets    both resets together at their minimum lengths, started at 16 points of a commit transfer
+commit         tau and the whole signature rewritten and committed mid-stream, one switch under whole sets
+restart        COMMIT with start mid-stream, index and warm state restarting
+framing        misplaced and missing `tlast`, STATUS.framing read and cleared
+fault          faults on three consecutive pixels (one a context), degraded after them, a turned
+               pre-rotation (n = 1), dropped pixels with the window full, a restart clearing the flags
+registers      reset values and access types of every register, unmapped addresses; a scene whose w.w
+               field moves by one unit for a low bit of the forward substitution
+============== ==============================================================================================
+
+The RTL holds its own assertions (register-file overrun and empty reads, the broadcast hop of 3 cycles, the bank
+read of 5 cycles, command and broadcast collisions), which run in every bench run. They wait until the reset has
+acted, so they hold from any start state.
+
+Other checks
+------------
+
+- model/tests: the arithmetic against double precision (downdate ratios from -0.99999 to 0.99999, reciprocal
+  precision, full-scale pixels, factor against the window covariance).
+- model/schedule.py: the schedule replay for N = 40 to 52.
+- tests/unit/lane, mult, tile, top: unit benches of the lane and multiplier (every operation against the
+  model), the tile at N = 40, 48 and 52 (bank images, sums and issue cycles against the model and the replay),
+  and the top with a simplified tile.
+- tests/xcheck/run.sh: a four-state Icarus run in which no control output is unknown after reset.
+
+Mutants
+-------
+
+Sign-off's mutant draw passes its bars at both levels. The survivors, and why none of them shows at the ports:
+
+============ ======================================================== =============================================
+level, no.   mutant                                                   reason
+============ ======================================================== =============================================
+top 30       window macro 0 writes on every access                    the read cycle writes the address and data
+                                                                      that the next cycle's write writes again
+top 90       multiplier queue order in tile 7                         older work is always done 4 cycles before a
+                                                                      next-column row arrives (schedule replay)
+top 96       framing pulse 30 cycles instead of 32                    still longer than two APB cycles; the manual
+                                                                      gives no latency for STATUS.framing
+top 100      every command decoded as a step in tile 6                only INIT is affected, which adds a read of a
+                                                                      row that is read again before use
+top 101      one register-file word's gate ignores the reset          the word has no reset and is written at every
+                                                                      LOAD before it is read
+top 107      next-column priority in tile 1                           the replay without the priority passes with
+                                                                      5 cycles of slack
+top 108      downdated row written to both parities                   the other parity's word has been used 21 or
+                                                                      more cycles earlier
+tile 16      the multiplier FIFO's first entry never written          the multiplier FIFO is never occupied at N = 48
+tile 23      one bit of the lane priority inverted                    issue order only, absorbed by schedule slack
+tile 106     downdated row written on every lane write                as top 108
+============ ======================================================== =============================================
+
+Coverage
+--------
+
+Sign-off measured 99.3% of lines and 98.2% of branches at the top, and 98.6% and 97.1% in the tile. Not reached:
+the gain saturation (unreachable for operands in range), the multiplier's default operation, queue branches that
+the fixed schedule never takes at N = 48, the test-mode bypass of the reset synchronizer, and the bank port's
+reset counter, which runs on a gated clock.
+
+Not run yet
+-----------
+
+Gate-level simulation, equivalence, the scan shift simulation, flat timing and the model comparison of the whole
+block at N = 52.

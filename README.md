@@ -35,8 +35,8 @@ The design is **not signed off**. The layout figures below come from the clean p
 
 Closed: the specification, interface manual and review table; the bit-exact reference model with its
 schedule replay (N = 40 to 52); the full RTL at N = 48; the self-checking testbench (11 runs) passing at both
-levels; mutants at the top (29 of 30 and 14 of 20 caught; the survivors are explained in the bench's commit
-history and none is visible at the ports); coverage of 99.3% of lines and 98.2% of branches at the top and 98.6%
+levels; sign-off's mutant bars met at both levels (doc/verification.rst explains each survivor; none shows at
+the ports); coverage of 99.3% of lines and 98.2% of branches at the top and 98.6%
 and 97.1% in the tile; the four-state reset check; both levels synthesized, scanned (two chains a tile, three in
 the top), given their power grids and placed within the placement goal.
 
@@ -58,6 +58,7 @@ Open:
 - doc/interface.rst: ports, registers, result format, resets, ordering rules
 - doc/integration.rst: notes for the SoC integration
 - doc/design_review.rst: the cases that broke the plan and what covers each
+- doc/verification.rst: the testbench runs, own checks, mutant survivors and coverage
 - runs/README.rst: the table of flow runs and their records
 
 ## Tools
