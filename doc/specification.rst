@@ -255,3 +255,44 @@ synchronizers are on ungated clocks.
 In mode `func` both clocks run at their periods with `scan_en` = 0 and `test_mode` = 0. In mode `shift` both run at
 100 MHz with `scan_en` = 1. Full scan, with chains inside a partition and a clock domain: two a tile, two core chains
 and one APB chain in the top, 19 in all.
+
+Floorplan
+---------
+
+The tile's core is its synthesized cell area, with every flip-flop counted as its scan twin, over the starting
+utilization of 0.58. At 11,487 um2 of synthesized cells that gives a tile of 171.072 x 126.630 um
+(runs/tile-synthesis-timing.rst). All tile pins lie on the long edge that faces the spine, with the clock pin at
+its middle. The tile routes M1 to M5 and has its supply pins on M5, with its straps placed between the top's
+reserved M7 tracks.
+
+The block is a rectangle of 713.664 x 358.020 um (1.99 : 1):
+
+- four tiles in the south row (R0, pin edge north) and four in the north row (MX, pin edge south), 8.64 um apart,
+  so that the channels stay plain and below 10 um;
+- a spine of 100.44 um between the rows, which holds the 84 um window SRAMs with their halos;
+- each factor bank in the spine under its own tile, north banks in the north half, its pin edge facing its
+  tile's column;
+- the six window SRAMs in three back-to-back pairs, each pin edge on its own channel of 12 um kept free of cells
+  by soft blockages, and a free place with its channel for the seventh (N above 48);
+- the pixel stream, APB, clock, reset and scan ports on the spine's span of the west edge, and the result stream on
+  its east edge.
+
+The top routes signals up to M7. M8 and M9 carry a supply mesh that reaches the tiles' M5 straps and the spine's
+rails by via stacks. Every third M7 track is blocked by an obstruction built from the M7 track grid, and no via
+stack of the grid stands on one. `make reserved-tracks` counts the top's shapes on those tracks.
+
+The static drop of 3% is shared as 1% inside a tile and 2% in the top. For the analysis each 256 x 32 bank draws
+2 mW and each 256 x 128 macro 5 mW, and each tile its own power under the sustained workload.
+
+Clocking
+--------
+
+`clk` enters at the west edge and is to run as a buffered trunk along the spine's centre line, with one tap for
+each tile column that drives its two tiles' clock pins and the spine logic and banks of that column. The top's
+registers and SRAM clock pins are to be balanced against the tiles' insertion delay as their timing models give
+it, with the SRAM clock pins on the register tree. The trunk is not built yet; placement so far uses ideal clocks.
+`apb_clk` drives only the APB registers and the synchronizers on its side, at the west end.
+
+At SS a stage has 976 ps less 30 ps of uncertainty, the 5% derate, the flip-flop's own delay and setup and about
+18 ps for the scan multiplexer, which leaves about 750 ps of logic. The lane fits two iterations into that only by
+forming both outcomes of the second iteration and selecting one at the end.
