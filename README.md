@@ -49,7 +49,8 @@ Open:
 - The factor drifts from the window covariance about linearly (3.6e-6 a pixel in the whitened metric), so
   software must restart every 4,096 pixels; no drift bound is proved (review row R15).
 - The bench takes about 141 s under sign-off, beyond its 40 s aim, because the workload and fault runs must each
-  fill the 256-pixel window. CI takes well over 20 minutes for the same reason and for the tile's placement.
+  fill the 256-pixel window. CI (`make ci`) took 29 minutes in a fresh clone, mostly in the top's mutants and
+  the tile's placement, against an aim of about 20.
 - The model comparison of the whole block at N = 52 is open; the tile alone is compared at N = 40, 48 and 52.
 
 ## Documents
