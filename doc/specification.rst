@@ -296,6 +296,21 @@ a starting utilization of 0.58, and the block's 713.664 x 358.020 um, from four 
 8.64 um across and two tiles and the spine of 100.44 um down. A later change to the RTL needs a reason from a
 report, a review or a failing test.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - reason
+   * - reduction tree
+     - the first adder level sums the south and north tiles of one column (t and t + 4) in place of
+       neighbouring tiles of one row
+     - the top's global-route timing report: tile 4's partial sums reached the adder of tiles 4 and 5
+       over about 300 um in the same cycle, 319 ps short at SS; the sum is exact, so results are
+       unchanged
+
 Clocking
 --------
 

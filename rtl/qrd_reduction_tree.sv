@@ -19,6 +19,9 @@ module qrd_reduction_tree #(
 );
 
   // three adder levels, each registered; the width holds the exact sum of eight words
+  // The first level adds the south and north tiles of one column (t and t + TILES/2), whose pins
+  // face each other across the spine. Pairs of neighbouring tiles in one row put a 300 um wire
+  // and a 67-bit adder in one cycle, 319 ps short at SS after global route.
   logic [3:0][SUM_WIDTH-1:0] level1;
   logic [1:0][SUM_WIDTH-1:0] level2;
   logic [2:0]                valid_q;
@@ -28,7 +31,7 @@ module qrd_reduction_tree #(
 
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 4; pair++)
-      level1[pair] <= SUM_WIDTH'($signed(red_data[2*pair])) + SUM_WIDTH'($signed(red_data[2*pair+1]));
+      level1[pair] <= SUM_WIDTH'($signed(red_data[pair])) + SUM_WIDTH'($signed(red_data[pair+TILES/2]));
     for (int pair = 0; pair < 2; pair++)
       level2[pair] <= level1[2*pair] + level1[2*pair+1];
     sum_data <= level2[0] + level2[1];
