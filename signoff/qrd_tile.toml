@@ -1,6 +1,10 @@
 include = "signoff/qrd_tile.limits.toml"
 design = "designs/qrd_tile.json"
 
+# the ECO reads sign-off's parasitics of the routed database before it (stage = "9_route")
+[vars]
+stage = "final"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qrd_tile.func.sdc", "constraints/qrd_tile.sdc"]
@@ -11,8 +15,8 @@ sdc = ["constraints/qrd_tile.shift.sdc", "constraints/qrd_tile.sdc"]
 
 [files]
 synth = "build/flow/qrd_tile/1_synth.v"
-odb = "build/flow/qrd_tile/final.odb"
-gds = "build/flow/qrd_tile/final.gds"
+odb = "build/flow/qrd_tile/$stage.odb"
+gds = "build/flow/qrd_tile/$stage.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }
