@@ -42,9 +42,34 @@ for {set column 0} {$column < 4} {incr column} {
 }
 set spine_y [expr {[tcl::mathop::+ {*}$centre_y] / 4}]
 
-# Sinks of clk go to the column whose tap is nearest. The SRAMs' clock pins leave the net here and
-# join the register tree once it is built, because the tree builder would put them on its macro
-# tree, ahead of the registers.
+# Columns meet at the west face of the widest SRAM between two taps, so that no column's tree
+# reaches across a window pair. Split at the midpoint between the taps, a column 1 buffer east of
+# the pair drove registers 75 um away on its west side, 234 ps late after global route.
+set bounds {}
+for {set column 0} {$column < 3} {incr column} {
+  set west [lindex $tap_x $column]
+  set east [lindex $tap_x [expr {$column + 1}]]
+  set bound [expr {($west + $east) / 2}]
+  set widest 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "qrd_tile"} continue
+    set box [$inst getBBox]
+    set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {$centre < $west || $centre > $east} continue
+    set width [microns [$box getDX]]
+    if {$width > $widest + 0.1 || ($width > $widest - 0.1 && [microns [$box xMin]] < $bound)} {
+      set bound [microns [$box xMin]]
+      set widest $width
+    }
+  }
+  lappend bounds $bound
+}
+puts "column bounds: $bounds"
+
+# Sinks of clk go to their column. The SRAMs' clock pins leave the net here and join the register
+# tree once it is built, because the tree builder would put them on its macro tree, ahead of the
+# registers. A pin on a wall's west face belongs to the column west of it.
 set clock_net [[$block findBTerm clk] getNet]
 set column_sinks {{} {} {} {}}
 set sram_clocks {}
@@ -57,7 +82,7 @@ foreach iterm [$clock_net getITerms] {
   }
   lassign [pin_centre $iterm] x y
   set column 0
-  while {$column < 3 && $x > ([lindex $tap_x $column] + [lindex $tap_x [expr {$column + 1}]]) / 2} { incr column }
+  while {$column < 3 && $x > [lindex $bounds $column] + 1.0} { incr column }
   $iterm disconnect
   if {[$master isBlock]} {
     lappend sram_clocks [list $iterm $column]
@@ -146,21 +171,30 @@ proc after_tree {} {
   }
   estimate_parasitics -placement
 
-  # Each column's groups meet the tiles' registers: the tile pin's arrival plus the tile's insertion
-  # delay. Delay common to the column goes between the tap and the branch buffer.
+  # Every column's groups meet the tiles' registers: the tile pin's arrival plus the tile's
+  # insertion delay. All four columns take the latest column's target, because operand and
+  # broadcast nets cross the spine from one column to another, and columns balanced each to their
+  # own tiles lay up to 130 ps apart at SS. Delay common to a column goes between the tap and the
+  # branch buffer, and a column whose tiles are early delays them by a chain of their own.
   set corner [lindex $::corners 0]
   set insertion [tile_insertion $corner]
+  set targets {}
   for {set column 0} {$column < 4} {incr column} {
     set tile_arrival [mean [lmap tile [lindex $column_tiles $column] {clock_arrival [sta_pin [$tile findITerm clk]]}]]
+    set groups [clock_groups [$block findNet clock_branch_$column]]
+    set latest [tcl::mathfunc::max {*}[lmap group $groups {group_arrival [lindex $group 1]}]]
+    lappend targets [expr {max($tile_arrival + $insertion, $latest)}]
+  }
+  set block_target [tcl::mathfunc::max {*}$targets]
+  for {set column 0} {$column < 4} {incr column} {
+    set tile_arrival [mean [lmap tile [lindex $column_tiles $column] {clock_arrival [sta_pin [$tile findITerm clk]]}]]
+    if {$block_target - ($tile_arrival + $insertion) > 10} {
+      delay_tiles [lindex $column_tiles $column] [expr {$block_target - $tile_arrival - $insertion}] clock_tile_$column
+      set tile_arrival [mean [lmap tile [lindex $column_tiles $column] {clock_arrival [sta_pin [$tile findITerm clk]]}]]
+    }
     set target [expr {$tile_arrival + $insertion}]
     set groups [clock_groups [$block findNet clock_branch_$column]]
     set latest [tcl::mathfunc::max {*}[lmap group $groups {group_arrival [lindex $group 1]}]]
-    # Where the registers' trees are deeper than the tile's own, the tiles wait for them instead.
-    if {$latest - $target > 10} {
-      delay_tiles [lindex $column_tiles $column] [expr {$latest - $target}] clock_tile_$column
-      set tile_arrival [mean [lmap tile [lindex $column_tiles $column] {clock_arrival [sta_pin [$tile findITerm clk]]}]]
-      set target [expr {$tile_arrival + $insertion}]
-    }
     set common [delay_pin [[$block findInst clock_branch_$column] findITerm A] [expr {$target - $latest}] clock_delay_$column]
     foreach entry $sram_clocks {
       lassign $entry iterm sram_column

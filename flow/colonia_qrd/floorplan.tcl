@@ -75,16 +75,19 @@ foreach tile $tiles {
 }
 
 # Each factor bank stands under its own tile, north banks in the north half of the spine, after
-# a strip for the column's bank registers. The banks' pins face west into that strip.
+# a strip for the column's bank registers. The banks' pins face west into that strip. A column's
+# two banks stand bank_gap apart, because the north bank's lowest pin touched the south bank's
+# obstruction when they abutted, a spacing fault the router can't mend.
 lassign [size_of fakeram7_256x32] bank_width bank_height
 set bank_strip 24.0
+set bank_gap 1.08
 set pin_channel 12.0
 set banks [instances_of fakeram7_256x32]
 if {[llength $banks] != 8} { error "floorplan: [llength $banks] factor banks found, 8 expected" }
 foreach bank $banks {
   set index [index_of $bank]
   set x [expr {[column_left [expr {$index % 4}]] + $bank_strip}]
-  set y [expr {$index < 4 ? $spine_middle - $bank_height : $spine_middle}]
+  set y [expr {$index < 4 ? $spine_middle - $bank_gap / 2 - $bank_height : $spine_middle + $bank_gap / 2}]
   place $bank $x $y R0
 }
 

@@ -16,13 +16,19 @@ set unbalanced 0
 foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_routing_layers -signal M2-$::env(ROUTING_LAYER) -clock M2-$::env(ROUTING_LAYER)
+set_routing_layers -signal M2-$::env(ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 pin_access
-global_route -congestion_iterations 100 -allow_congestion
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file [file rootname $::env(STAGE_OUTPUT)].congestion.rpt -verbose
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# The placer's grid is set up here, because a buffer inserted before it exists stops the session
+# in the legalizer (SIGFPE in pointOffMacro).
+detailed_placement
 constrain_with_tree
 puts "after global route:"
+report_stage $block
 foreach corner $corners { clock_figures $block $corner }
 
 
@@ -66,18 +72,21 @@ if {![llength $stages]} { error "no delay chain to time a stage on" }
 set stage [median $stages]
 puts [format "delay stage %.1f ps" $stage]
 
-# the SRAMs' own clock buffers, by the column of the nearest tile
-set tile_x [lmap tiles [column_tiles $block] {lindex [pin_centre [[lindex $tiles 0] findITerm clk]] 0}]
+# the SRAMs' own clock buffers, by the column branch that feeds them
 set srams {{} {} {} {}}
 foreach inst [$block getInsts] {
   if {![string match clock_sram_* [$inst getName]]} continue
-  set x [lindex [pin_centre [$inst findITerm Y]] 0]
-  set column [lindex [lsort -real -index 1 [lmap x_tile $tile_x column {0 1 2 3} {list $column [expr {abs($x - $x_tile)}]}]] 0 0]
+  set net [[$inst findITerm A] getNet]
+  while {![regexp {^clock_branch_(\d)$} [$net getName] -> column]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "no column branch above [$inst getName]" }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
   lset srams $column end+1 $inst
 }
 
 set insertion [tile_insertion [lindex $corners 0]]
-foreach pass {1 2} {
+foreach pass [lrange {1 2} 0 [expr {$::env(GRT_BALANCE) ? 1 : -1}]] {
   set plan {}
   for {set column 0} {$column < 4} {incr column} {
     set tile_arrival [mean [lmap tile [lindex [column_tiles $block] $column] {clock_arrival [sta_pin [$tile findITerm clk]]}]]
@@ -140,7 +149,25 @@ foreach pass {1 2} {
   foreach corner $corners { clock_figures $block $corner }
 }
 
+estimate_parasitics -global_routing
 puts "after balance:"
 report_stage $block
+
+# Long spine nets came out slower than their placement estimates, so the electrical and setup
+# repairs run again against global-route parasitics. Hold follows with its margin, because the
+# balance has moved every column's clock.
+if {$::env(GRT_REPAIR)} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file [file rootname $::env(STAGE_OUTPUT)].congestion_repaired.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  puts "after repair:"
+  report_stage $block
+}
 write_guides [file rootname $::env(STAGE_OUTPUT)].guide
 write_db $::env(STAGE_OUTPUT)

@@ -42,8 +42,11 @@ add_pdn_connect -grid spine -layers {M2 M5}
 add_pdn_connect -grid spine -layers {M5 M8} -max_columns 1
 add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
-# The tiles' M5 straps are their supply pins and join the M8 mesh by stacks.
-define_pdn_grid -name tiles -macro -cells qrd_tile -voltage_domains CORE -grid_over_boundary
+# The tiles' M5 straps are their supply pins and join the M8 mesh by stacks. The spine's straps
+# and stacks keep 2 um off the tiles' pin edges: where they began at the edge, tile pins in line
+# with a strap could leave only downwards, into the tile's obstruction, and 620 router faults
+# there never cleared.
+define_pdn_grid -name tiles -macro -cells qrd_tile -voltage_domains CORE -grid_over_boundary -halo {0 2 0 2}
 add_pdn_connect -grid tiles -layers {M5 M8} -max_columns 1
 
 # The SRAMs' supply pins run on M4 across each macro: M5 straps over them reach the mesh.

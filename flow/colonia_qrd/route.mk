@@ -8,11 +8,14 @@
 # there. M7's reserved tracks are obstructions since the power grid.
 TOP_ROUTE_ENV = HOLD_MARGIN=10 GRT_ADJUSTMENT="M2 0.45 M3 0.45 M4 0.45 M5 0.45 M6 0 M7 0"
 
-# Repair against global-route parasitics took 28 minutes on the top, 25 of them for 2,732 hold
-# buffers, so global route only reports and the routed top is judged from its extraction. The
-# clock groups are balanced again against global-route parasitics (grt_balance.tcl), because the
-# routed trunk and trees drifted from the placement estimates the tree's stage balanced against.
-TOP_GRT_ENV = $(TOP_ROUTE_ENV) GRT_REPAIR=0
+# Global route, the clock groups balanced again against its parasitics, and repair
+# (grt_balance.tcl), because the routed trunk and trees drifted from the placement estimates that
+# the tree's stage balanced against, and long spine nets came out slower than estimated. Clock
+# nets stay on M4 and above, whose resistance is near the M5 figure that the tree's stage
+# estimates with; on M2 and M3 a 75 um leaf net of the tree came out 234 ps slow.
+# The balance itself is left off (GRT_BALANCE=0): it stopped with EST-0104 (inconsistent
+# parasitics state) once a delay stage had been taken out of a chain during incremental routing.
+TOP_GRT_ENV = $(TOP_ROUTE_ENV) GRT_REPAIR=1 GRT_BALANCE=0 CLOCK_LAYERS=M4-M7
 
 # The tile's GDS goes in with the top's; the SRAMs have no layout in the kit and stay empty cells.
 TOP_GDS = $(STAGE) $(TOP)/final.gds $(TOP)/final.odb $(TILE)/final.gds flow/common/gds.sh -- \
@@ -23,9 +26,8 @@ route-top: THREADS = $(TOP_THREADS)
 route-top: place-top
 	$(call stage,$(top_env),$(TOP),7_cts.odb,6_place.odb,flow/common/cts.tcl,$(TILE_VIEWS) flow/common/tree.tcl flow/common/split_gates.tcl flow/colonia_qrd/cts_hook.tcl flow/colonia_qrd/clock_tree.tcl,$(TOP_ROUTE_ENV))
 	$(call stage,$(top_env),$(TOP),7_repair.odb,7_cts.odb,flow/colonia_qrd/cts_repair.tcl,$(TILE_VIEWS) flow/common/tree.tcl,$(TOP_ROUTE_ENV))
-	$(call stage,$(top_env),$(TOP),8_grt.odb,7_repair.odb,flow/common/grt.tcl,$(TILE_VIEWS) flow/common/tree.tcl,$(TOP_GRT_ENV))
-	$(call stage,$(top_env),$(TOP),8_balance.odb,8_grt.odb,flow/colonia_qrd/grt_balance.tcl,$(TILE_VIEWS) flow/common/tree.tcl flow/colonia_qrd/clock_tree.tcl,$(TOP_GRT_ENV))
-	$(call stage,$(top_env),$(TOP),9_route.odb,8_balance.odb,flow/common/route.tcl,$(TILE_VIEWS))
+	$(call stage,$(top_env),$(TOP),8_grt.odb,7_repair.odb,flow/colonia_qrd/grt_balance.tcl,$(TILE_VIEWS) flow/common/tree.tcl flow/colonia_qrd/clock_tree.tcl,$(TOP_GRT_ENV))
+	$(call stage,$(top_env),$(TOP),9_route.odb,8_grt.odb,flow/common/route.tcl,$(TILE_VIEWS))
 	$(MAKE) --no-print-directory reserved-tracks ODB=$(TOP)/9_route.odb
 	$(call stage,$(top_env),$(TOP),final.odb,9_route.odb,flow/common/final.tcl,$(TILE_VIEWS))
 	$(if $(wildcard $(TILE)/final.gds),$(TOP_GDS),@echo "route-top: no $(TILE)/final.gds yet, so the top's GDS waits")
