@@ -274,14 +274,15 @@ The block is a rectangle of 713.664 x 358.020 um (1.99 : 1):
   so that the channels stay plain and below 10 um;
 - a spine of 100.44 um between the rows, which holds the 84 um window SRAMs with their halos;
 - each factor bank in the spine under its own tile, north banks in the north half, its pin edge facing its
-  tile's column;
+  tile's column, with 1.08 um between the two banks of a column so that no bank pin touches the other bank;
 - the six window SRAMs in three back-to-back pairs, each pin edge on its own channel of 12 um kept free of cells
   by soft blockages, and a free place with its channel for the seventh (N above 48);
 - the pixel stream, APB, clock, reset and scan ports on the spine's span of the west edge, and the result stream on
   its east edge.
 
 The top routes signals up to M7. M8 and M9 carry a supply mesh that reaches the tiles' M5 straps and the spine's
-rails by via stacks. Every third M7 track is blocked by an obstruction built from the M7 track grid, and no via
+rails by via stacks. The spine's M5 straps and their stacks stop 2 um short of the tiles' pin edges, so that
+every tile pin can leave on M5 or M6. Every third M7 track is blocked by an obstruction built from the M7 track grid, and no via
 stack of the grid stands on one. `make reserved-tracks` counts the top's shapes on those tracks.
 
 The static drop of 3% is shared as 1% inside a tile and 2% in the top. For the analysis each 256 x 32 bank draws
@@ -314,11 +315,21 @@ Changes after the freeze:
 Clocking
 --------
 
-`clk` enters at the west edge and is to run as a buffered trunk along the spine's centre line, with one tap for
-each tile column that drives its two tiles' clock pins and the spine logic and banks of that column. The top's
-registers and SRAM clock pins are to be balanced against the tiles' insertion delay as their timing models give
-it, with the SRAM clock pins on the register tree. The trunk is not built yet; placement so far uses ideal clocks.
-`apb_clk` drives only the APB registers and the synchronizers on its side, at the west end.
+`clk` enters at the west edge and runs as a buffered trunk of BUFx16f stages, at most 90 um apart, along the
+spine's centre line to the spine's centre. There it splits into a west and an east half, each ending in two taps,
+one for each tile column. A tap drives its two tiles' clock pins and a branch buffer, under which the tree builder
+builds the column's register tree and clock gates. A column holds the spine logic from the west face of the
+window SRAM pair on its west side to that of the next pair, so that no column's tree reaches across a pair.
+
+Every column is balanced to one block-wide target: the latest of the columns' tile registers (tile pin arrival
+plus the tile's insertion delay from its Liberty, midway between the min and max clock tree paths at SS) and
+their latest register groups. Chains of BUFx2 delay the tiles of an early column, the branch buffer of a column
+whose registers are early, and each group (a clock gate, the ungated register tree, an SRAM clock buffer) that
+is early within its column. Each SRAM's clock pin hangs on a buffer of its own, fed from one level above the
+nearest register leaf of its column. The core reset synchronizer's last stage is clocked 150 ps early from its
+own clock path, because the synchronized reset fans out across the block. Clock nets are routed on M4 to M7.
+`apb_clk` drives only the APB registers and the synchronizers on its side, at the west end, through a tree of
+its own.
 
 At SS a stage has 976 ps less 30 ps of uncertainty, the 5% derate, the flip-flop's own delay and setup and about
 18 ps for the scan multiplexer, which leaves about 750 ps of logic. The lane fits two iterations into that only by
