@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 # Thread counts are pinned per level: the placer's and router's results depend on them.
 TILE_THREADS := 8
-TOP_THREADS := 4
+TOP_THREADS := 8
 THREADS = 4
 VT ?= LVT RVT
 BUILD := build/flow
@@ -62,18 +62,21 @@ route-tile: place-tile
 	$(call stage,$(tile_env),$(TILE),7_repair.odb,7_cts.odb,flow/common/cts_repair.tcl,flow/common/tree.tcl,$(TILE_ROUTE_ENV))
 	$(call stage,$(tile_env),$(TILE),8_grt.odb,7_repair.odb,flow/common/grt.tcl,flow/common/tree.tcl,$(TILE_GRT_ENV))
 	$(call stage,$(tile_env),$(TILE),9_route.odb,8_grt.odb,flow/common/route.tcl)
-	$(call stage,$(tile_env),$(TILE),final.odb,9_route.odb,flow/common/final.tcl)
-	$(STAGE) $(TILE)/final.gds $(TILE)/final.odb flow/common/gds.sh -- env $(tile_env) LEVEL=qrd_tile flow/common/gds.sh $(TILE)/final.def $(TILE)/final.gds
-	$(call stage,$(tile_env),$(TILE),final.slow.rpt,final.odb,flow/common/final_report.tcl,flow/common/tree.tcl,CORNERS=slow)
-	$(call stage,$(tile_env),$(TILE),final.fast.rpt,final.odb,flow/common/final_report.tcl,flow/common/tree.tcl,CORNERS=fast)
+	$(tile_eco)
+	$(call stage,$(tile_eco_env),$(TILE),final.odb,11_eco_route.odb,flow/common/final.tcl)
+	$(STAGE) $(TILE)/final.gds $(TILE)/final.odb flow/common/gds.sh -- env $(tile_eco_env) LEVEL=qrd_tile flow/common/gds.sh $(TILE)/final.def $(TILE)/final.gds
+	$(call stage,$(tile_eco_env),$(TILE),final.slow.rpt,final.odb,flow/common/final_report.tcl,flow/common/tree.tcl,CORNERS=slow)
+	$(call stage,$(tile_eco_env),$(TILE),final.fast.rpt,final.odb,flow/common/final_report.tcl,flow/common/tree.tcl,CORNERS=fast)
 
 # The top is built against the routed tile's views: its abstract LEF and its timing models, one
 # corner a session, from the SDC without set_driving_cell.
 views-tile: route-tile
-	$(call stage,$(tile_env),$(TILE),qrd_tile.lef,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl,VIEW=lef)
-	$(call stage,$(tile_env),$(TILE),qrd_tile_slow.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl,VIEW=lib CORNERS=slow)
-	$(call stage,$(tile_env),$(TILE),qrd_tile_fast.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl,VIEW=lib CORNERS=fast)
-	$(call stage,$(tile_env),$(TILE),qrd_tile_typical.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl,VIEW=lib CORNERS=typical)
+	$(call stage,$(tile_eco_env),$(TILE),qrd_tile.lef,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl,VIEW=lef)
+	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_slow.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl,VIEW=lib CORNERS=slow)
+	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_fast.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl,VIEW=lib CORNERS=fast)
+	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_typical.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl,VIEW=lib CORNERS=typical)
+
+include flow/qrd_tile/eco.mk
 
 # top
 synth-top:
