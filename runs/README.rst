@@ -21,12 +21,17 @@ top, third (clean)        placed, repaired  -26.0 ps   -764.6 ps  -11.4 ps  0.09
 tile, stock gated tree    tree (stopped)    -271.5 ps  -18.4 ns   -44.6 ps  none     none  13,720
 tile, first route         routed, signoff   -84.7 ps   -28.9 ns   -46.4 ps  0        2     13,885
 top, first route          detailed route    -96.8 ps   -9.9 ns    +9.5 ps   0        591   routed tile's views
+tile, ECO                 ECO, global route +5.0 ps    0          +10.0 ps  0        open  14,217
 ========================= ================= ========== ========== ========= ======== ===== ===============
 
-The last row is the top against the routed tile's views, with its slack after the tree and repair
+The top's first route row is against the routed tile's views, with its slack after the tree and repair
 from placement estimates (global route then read -279.8 ps and -132.3 ps, colonia_qrd-route-1.rst), and the detailed router's marker count after its tenth iteration, when
 the run had stopped converging (15,601, 2,409, then 594 in the ninth and 591 in the tenth). It had
 written no routed database when this table was written.
+
+The tile's ECO row gives the ECO session's own slack, with sign-off's parasitics on the nets it left
+alone and placement estimates on the nets it changed, at a 5 ps setup and 10 ps hold margin. Its
+detailed route and sign-off were still to come when the row was written.
 
 Records:
 
@@ -43,6 +48,8 @@ Records:
   the global route's kept-back capacity
 - qrd_tile-route.rst: the tile's first route and sign-off run, and what is left for the ECO
 - colonia_qrd-route-1.rst: the top's clock trunk, its balance by hand, and its first route
+- qrd_tile-eco.rst: the tile's ECO from sign-off's parasitics, its clock gates, scan enables,
+  setup, hold and min-area markers
 
 The last two rows are one `make place-top` from a clean build folder. qrd_tile_placed.png and
 colonia_qrd_placed.png show those placed databases, written by `make images`.
