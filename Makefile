@@ -137,10 +137,10 @@ ci:
 ci-model: model
 
 ci-signoff-tile:
-	signoff run signoff/qrd_tile.toml --only lock,design,bench,mutants --out build/signoff/qrd_tile.design
+	signoff run signoff/qrd_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/qrd_tile.design
 
 ci-signoff-top:
-	signoff run signoff/colonia_qrd.toml --only lock,design,bench,mutants --out build/signoff/colonia_qrd.design
+	signoff run signoff/colonia_qrd.toml --only lock,design,bench,coverage,mutants --out build/signoff/colonia_qrd.design
 
 ci-layout:
 	$(MAKE) ci-flow
@@ -164,7 +164,7 @@ FLAT_FIXTURE := build/flat/negative/signoff
 
 .PHONY: flat-timing flat-timing-negative
 flat-timing:
-	env FLAT_SOURCE=$(FLAT_SOURCE) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_STRICT=$(FLAT_STRICT) ASAP7_USE_VT="$(VT)" \
+	env FLAT_SOURCE=$(FLAT_SOURCE) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_STRICT=$(FLAT_STRICT) ASAP7_USE_VT="$(TILE_ECO_VT)" \
 	  flow/flat/run.sh
 
 # The fixture is a sign-off layout made from the placed databases, with parasitics estimated at

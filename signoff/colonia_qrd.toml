@@ -35,6 +35,11 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is not decoded (interface manual, section Block ports)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]

@@ -25,6 +25,19 @@ while {$found} {
   }
 }
 puts "cells removed that drove nothing: $removed"
+
+# A net named like an instance is legal in the database but not in a Verilog module, where the
+# two share one name space, so such nets take a suffix (the top's clock buffers name their nets
+# after themselves).
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] eq "NULL"} continue
+  set name "[$net getName]_net"
+  while {[$block findNet $name] ne "NULL"} { append name _ }
+  $net rename $name
+  incr renamed
+}
+puts "nets renamed apart from instances: $renamed"
 set fillers {}
 foreach vt $vt_list {
   set tag [dict get {LVT L RVT R SLVT SL} $vt]

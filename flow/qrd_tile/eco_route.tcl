@@ -2,9 +2,8 @@
 source flow/common/open.tcl
 set block [ord::get_db_block]
 
-# At eight threads the router's first pass peaked at 31.5 GB on the tile, more than the machine can
-# give beside the top's own route, so it runs on four.
-set_thread_count 4
+# The router's first pass peaked at 31.5 GB on the tile at eight threads, so nothing else large
+# should run beside this stage.
 
 # A net that kept its wires can still stop the router with DRT-1231 (a pin without an access
 # point). Such nets lose their wires too and the route runs again.

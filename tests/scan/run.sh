@@ -24,15 +24,18 @@ for file in "$netlist" $tile ${EXPECT:-}; do
   [ -f "$file" ] || fail "missing $file"
 done
 
-# The kit's models are for RVT only, so the LVT cells are copies with the suffix changed.
+# The kit's models are for RVT only, so the LVT and SLVT cells are copies with the suffix changed.
 kit_files=()
 for file in "$kit"/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE}_RVT_*.v; do
   [ -f "$file" ] || fail "no kit model $file"
-  lvt=$cells/$(basename "$file" .v).lvt.v
-  if [ ! -f "$lvt" ] || [ "$file" -nt "$lvt" ]; then
-    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$file" > "$lvt.tmp" && mv "$lvt.tmp" "$lvt"
-  fi
-  kit_files+=("$file" "$lvt")
+  kit_files+=("$file")
+  for flavour in L SL; do
+    copy=$cells/$(basename "$file" .v).$flavour.v
+    if [ ! -f "$copy" ] || [ "$file" -nt "$copy" ]; then
+      sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$file" > "$copy.tmp" && mv "$copy.tmp" "$copy"
+    fi
+    kit_files+=("$copy")
+  done
 done
 
 # the bench's flop and clock gate models against the kit's
