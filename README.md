@@ -7,70 +7,70 @@ signature by forward substitution, and reports (w.z)^2 >= tau (w.w)(z.z) on a 64
 built in ASAP7 for a 976 ps clock as eight copies of the hardened rotation tile `qrd_tile` and the top
 `colonia_qrd` with 14 SRAMs, and takes one pixel every 960 cycles.
 
-![routed tile](runs/qrd_tile_routed.png)
+![routed top](runs/colonia_qrd_routed.png)
 
-The design is **not signed off**. The tile is routed and has had one whole sign-off run (SIGNOFF FAIL, 21
-checks passed, six items open and listed in signoff/pending). Its layout figures come from `make route-tile` and
-`signoff run signoff/qrd_tile.toml` on commit 58458b9 of the flow and fbb1dd2 of the RTL (runs/qrd_tile-route.rst,
-runs/qrd_tile-signoff.txt). The top has been taken through its clock tree and global route against the routed tile's views; its detailed
-route and layout sign-off are not finished at this commit. Its function checks (lock, design, bench, coverage,
-mutants) pass in a `signoff run --only` of this commit's RTL (runs/colonia_qrd-function.txt).
+The design is **not signed off**. Both levels are routed with no router marker, have a GDS and have had a
+whole `signoff run` (SIGNOFF FAIL at both, every miss listed in signoff/pending). The figures below come from
+`make route-tile`, `make route-top` and `signoff run` on both levels on commit d5a64b5 of the flow, with the RTL
+of commit f79aad7 (runs/qrd_tile-eco.rst, runs/colonia_qrd-route-2.rst, runs/signoff-excerpts.txt). The top was
+routed against the tile's views from before the tile's ECO and signed off with the views after it.
 
 ## Targets and results
 
 | target (specification) | measured | where |
 |---|---|---|
 | one pixel per 1,000 cycles, sustained | 960 cycles a pixel | bench run workload, figure bench_cycles_per_pixel |
-| results bit-exact against the model | all 11 bench runs pass, every result beat compared; the tile's gate-level runs (synthesized and routed netlists, four starts each) pass | sign-off bench and gatesim |
-| core clock 976 ps at SS, setup uncertainty 30 ps, 5% OCV | routed tile -84.7 ps (1,252 endpoints); top not yet timed from a routed layout | sign-off slack; open |
-| hold at FF, uncertainty 8 ps | routed tile -46.4 ps (491 endpoints, mostly scan paths) | sign-off slack; open |
-| SLVT at most 25% of cells | 0% at both levels (LVT and RVT only) | `make check-floorplan` |
-| tile starting utilization 58% | 58.0% (65.7% routed, with taps) | `make check-floorplan`, sign-off placement |
+| results bit-exact against the model | all bench runs pass at both levels, every result beat compared; gate-level runs of the synthesized and routed netlists: see Status | sign-off bench and gatesim |
+| core clock 976 ps at SS, setup uncertainty 30 ps, 5% OCV | tile -59.5 ps (231 endpoints, TNS -3.9 ns); top -45.8 ps (8 endpoints) | sign-off slack; open |
+| hold at FF, uncertainty 8 ps | tile -11.8 ps (3 endpoints); top -5.8 ps (4 endpoints) | sign-off slack; open |
+| SLVT at most 25% of cells | tile 1.22% (1,303 of 106,791 with fill and taps), top 0% | ECO stage log, `make check-floorplan` |
+| tile starting utilization 58% | 58.0% at floorplan | `make check-floorplan` |
 | channels between tiles at most 10 um | 8.64 um | `make check-floorplan` |
-| no top-level wire on reserved M7 tracks | 0 shapes on 3,717 tracks at placement; not yet counted on the routed top | `make reserved-tracks` |
-| broadcast at most 3 cycles, bank read at most 5 | 3 and 5 by construction, asserted in every bench run; flat timing not yet run on routed layouts | `make flat-timing` |
-| static IR drop 3% (1% tile, 2% top) | tile 0.09% over its M5 pins; top not analysed | sign-off ir |
-| port budgets 390 / 490 ps, APB 4.5 ns | in the SDC; sign-off's sdc check passes at the tile | sign-off sdc |
-| tile about 25,000 cells (limit 50,000) | 88,790 cells at synthesis, 83,451 without buffers and ties | sign-off size fails; see Status |
-| top about 18,000 cells and 14 SRAMs | 29,563 cells with the 22 macro instances, 14 SRAMs | synthesis |
+| no top-level wire on reserved M7 tracks | 0 shapes on 3,717 tracks of the routed top | `make reserved-tracks`, run by `make route-top` |
+| broadcast at most 3 cycles, bank read at most 5 | 3 and 5 by construction, asserted in every bench run; flat timing: see Status | `make flat-timing` |
+| static IR drop 3% (1% tile, 2% top) | see Status | sign-off ir |
+| port budgets 390 / 490 ps, APB 4.5 ns | in the SDC; sign-off's sdc check passes at both levels | sign-off sdc |
+| tile about 25,000 cells (limit 50,000) | 83,451 cells without buffers and ties | sign-off size fails; see Status |
+| top about 18,000 cells and 14 SRAMs | sign-off size passes (tile cells not counted), 14 SRAMs | sign-off size |
 | block about 2:1 | 713.7 x 358.0 um (1.99:1); tile 171.1 x 126.6 um | floorplan |
-
-## Status
 
 RTL freeze: the RTL is frozen at commit fbb1dd2, with the outline of a tile of 171.072 x 126.630 um (its cell
 area at 58%) and a block of 713.664 x 358.020 um (four tiles and three 8.64 um channels across, two tiles and the
-100.44 um spine down). A later RTL change needs a reason from a report, a review or a failing test.
+100.44 um spine down). A later RTL change needs a reason from a report, a review or a failing test. One change
+has been made since, with its reason in the specification, section RTL freeze: the reduction tree's first level
+now adds the two tiles of a column (commit f79aad7).
+
+## Status
 
 Closed: the specification, interface manual and review table; the bit-exact reference model with its schedule
-replay (N = 40 to 52); the full RTL at N = 48; the self-checking testbench (11 runs) passing at both levels;
-sign-off's mutant bars met at both levels; coverage of 99.3% of lines and 98.2% of branches at the top and 98.6%
-and 97.1% in the tile; the four-state reset check; the tile's clock tree, route (0 router violations), GDS and
-hand-off views; the tile's sign-off checks of equivalence, RTL match, structure, crossings, gate-level simulation,
-DRC, LVS, power (23.0 mW) and IR drop; the scan shift simulation of the tile's routed netlist (2 chains of 5,687
-flops).
+replay (N = 40 to 52); the full RTL at N = 48; the self-checking testbench passing at both levels; sign-off's
+coverage and mutant bars at both levels; the four-state reset check; both levels' clock trees, routes (0 router
+markers), GDS and the tile's hand-off views; the tile's post-route ECO as a scripted stage on sign-off's own
+parasitics; the scan shift simulation of the routed top with the tiles (19 chains); 0 top-level shapes on the
+reserved M7 tracks.
 
 Open:
 
-- The routed tile misses setup by 84.7 ps at SS and hold by 46.4 ps at FF, 242 clock-gate scan-enable pins are
-  over the slew limit, 128 register clock pins behind gate clones are over the clock slew limit, and the router
-  left 2 M1 minimum-area markers. No ECO has run on the routed tile yet (runs/qrd_tile-route.rst).
-- The flow's own extraction reads the routed tile 135 ps better in setup than sign-off does, so the flow's
-  figures are not a guide to sign-off's.
+- Timing is not closed at either level. The tile's ECO took setup at SS from -84.7 ps (1,252 endpoints) to
+  -59.5 ps (231) and hold at FF from -46.4 ps (491) to -11.8 ps (3); the ECO session itself read +5.0 ps,
+  because it estimates the nets it changes from placement. A second round on the new parasitics has not run.
+  The top has had no ECO.
+- Electrical: 17 to 27 clock-gate scan-enable pins in the tile are up to 338 ps against 320 ps, and 43 pins of
+  the top up to 437 ps. Clock-pin slew at TT is met in the tile and 77 ps against 60 ps on 273 pins of the top.
+- The top was routed against the tile's views from before its ECO. The tile's LEF changed only in its
+  obstruction's west edge and two SLVT implant layers, but sign-off's macros check fails on the difference until
+  `make route-top` runs again on the new views.
 - The tile is 1.7 times the cell limit of its sign-off configuration (size fails). The CORDIC lane and the
   multiplier take about 62,000 cells; see the specification, section Cell counts and band count.
 - The tile's `test_mode` input has no load: its clock gates open on `scan_en`. Its SDC comments still say that
   test_mode opens them.
-- runs/signoff.csv holds no recorded figures yet, so sign-off's record check fails.
-- The top is not routed. Its detailed route against the routed tile's views stopped converging at about 590
-  markers after ten iterations (runs/README.rst), so there is no routed top, GDS, layout sign-off, reserved-track
-  count on routed wires, flat timing or scan shift of its netlist yet. After the tree and repair it read -96.8 ps
-  of setup at SS and +9.5 ps of hold at FF from placement estimates, and -279.8 ps and -132.3 ps at global
-  route (runs/colonia_qrd-route-1.rst).
+- The flow's own extraction reads the routed tile 135 ps better in setup than sign-off does, so the flow's
+  figures are not a guide to sign-off's.
 - The factor drifts from the window covariance about linearly (3.6e-6 a pixel in the whitened metric), so
   software must restart every 4,096 pixels; no drift bound is proved (review row R15).
-- The bench takes about 126 s under sign-off, beyond its 40 s aim, because the workload and fault runs must each
-  fill the 256-pixel window; the tile's power run took 50 minutes of its 56-minute sign-off run. CI
-  (`make ci`) took 27 minutes in a fresh clone of commit f11dd20 with an empty HOME, against an aim of about 20.
+- The bench takes 135 to 170 s under sign-off, beyond its 40 s aim, because the workload and fault runs must
+  each fill the 256-pixel window. CI (`make ci`) took 29 minutes in a fresh clone of commit 6452df7 with an
+  empty HOME, beside other runs, against an aim of about 20.
 - The model comparison of the whole block at N = 52 is open; the tile alone is compared at N = 40, 48 and 52.
 
 ## Documents
@@ -93,7 +93,7 @@ installed with the flow.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks and mutants at both levels, the tile through global placement, the top's synthesis, sign-off's early checks on both levels, and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile through global placement, the top's synthesis, sign-off's early checks on both levels, and the floorplan check |
 | `make place-tile`, `make place-top` | synthesis, floorplan, scan, power grid and placement of a level, each stage saved as a database under build/flow/ |
 | `make route-tile`, `make views-tile`, `make route-top` | clock tree, repair, global and detailed route, fill, GDS and timing reports of a level; the tile's hand-off views |
 | `make signoff` | rebuilds every stage that is out of date from the committed files, then `signoff run` on the tile and then the top |
