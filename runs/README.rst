@@ -22,12 +22,19 @@ tile, stock gated tree    tree (stopped)    -271.5 ps  -18.4 ns   -44.6 ps  none
 tile, first route         routed, signoff   -84.7 ps   -28.9 ns   -46.4 ps  0        2     13,885
 top, first route          detailed route    -96.8 ps   -9.9 ns    +9.5 ps   0        591   routed tile's views
 tile, ECO                 ECO, global route +5.0 ps    0          +10.0 ps  0        open  14,217
+tile, ECO routed          routed, signoff   -59.5 ps   -3.9 ns    -11.8 ps  0        0     14,217
+top, second route         routed, signoff   -45.8 ps   -134.8 ps  -5.8 ps   0        0     tile views before ECO
 ========================= ================= ========== ========== ========= ======== ===== ===============
 
 The top's first route row is against the routed tile's views, with its slack after the tree and repair
 from placement estimates (global route then read -279.8 ps and -132.3 ps, colonia_qrd-route-1.rst), and the detailed router's marker count after its tenth iteration, when
 the run had stopped converging (15,601, 2,409, then 594 in the ninth and 591 in the tenth). It had
 written no routed database when this table was written.
+
+The tile's ECO routed row and the top's second route give sign-off's figures from the whole runs of
+both levels (signoff-excerpts.txt); the tile's DRC column is the detailed router's count, and sign-off's
+routing and DRC results are in the excerpts. The top's second route was built against the tile's views from
+before the ECO and signed off with the views after it (colonia_qrd-route-2.rst).
 
 The tile's ECO row gives the ECO session's own slack, with sign-off's parasitics on the nets it left
 alone and placement estimates on the nets it changed, at a 5 ps setup and 10 ps hold margin. Its
@@ -48,8 +55,9 @@ Records:
   the global route's kept-back capacity
 - qrd_tile-route.rst: the tile's first route and sign-off run, and what is left for the ECO
 - colonia_qrd-route-1.rst: the top's clock trunk, its balance by hand, and its first route
+- colonia_qrd-route-2.rst: the router markers at the tiles' pin edge, the columns' clocks, and the top's second route
 - qrd_tile-eco.rst: the tile's ECO from sign-off's parasitics, its clock gates, scan enables,
   setup, hold and min-area markers
 
-The last two rows are one `make place-top` from a clean build folder. qrd_tile_placed.png and
+The rows top, third (clean) and tile, fourth (clean) are one `make place-top` from a clean build folder. qrd_tile_placed.png and
 colonia_qrd_placed.png show those placed databases, written by `make images`.
