@@ -82,14 +82,16 @@ Gate level and layout
 Sign-off's whole run of the routed tile passed its gate-level simulation (every tile run on the synthesized
 and the routed netlist, from three random starts and from all ones), the equivalence of the routed netlist with
 the synthesized one and with the RTL (scan_en held at 0, scan outputs not compared), structure, crossings, DRC on
-the windows it drew, and LVS by tracing the GDS's metal to the cells' pins (runs/qrd_tile-signoff.txt).
+the windows it drew, and LVS by tracing the GDS's metal to the cells' pins (runs/qrd_tile-signoff.txt). The same checks passed again
+on the tile after its ECO, and at the top on its routed layout with the tiles' views (runs/signoff-excerpts.txt).
 
 `make scan-shift` simulates each level's final netlist in Verilator with the chains shifting, and compares every
 scan output with the pattern shifted in, delayed by the chain's length and inverted where the chain inverts. Its
 chain trace fails on a net with two drivers, and so it found the synthesis buffers that drove nets named after
 the scan outputs, which the flow now removes at hand-off. `make scan-shift-negative` cuts chains in copies of the
 netlists and passes only when each copy fails. On the routed tile both chains of 5,687 flops shift without a
-mismatch, and a four-state Icarus shift of the tile found no unknown output.
+mismatch, and a four-state Icarus shift of the tile found no unknown output. After the tile's ECO, both tile
+chains and all 19 chains of the routed top with the ECO'd tile's netlist shift without a mismatch.
 
 `make flat-timing` times the whole block flat in OpenSTA from sign-off's netlists and parasitics of both levels,
 at SS and FF in both modes, and reports the broadcast hop and the bank read to the lane apart, stage by stage in
