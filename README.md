@@ -55,7 +55,10 @@ Open:
 - Flat timing across the hierarchy at SS in mode func reads setup -182.0 ps (TNS -54.9 ns): the broadcast hop
   from tile 0 to the top's broadcast register, which the top's sign-off through the tile's Liberty view reads
   -45.8 ps. The tiles' own paths read -59.5 to -73.1 ps flat, hold is met, and mode shift meets setup and hold
-  at SS. The FF runs had not finished when this README was written (build/flat).
+  at SS. At FF in mode func setup is met and hold misses by up to -26.7 ps inside tiles 1 and 5 (-11.9 ps in
+  the other tiles, which matches the tile's own sign-off), so those two copies see a later clock at their
+  hold-critical registers than the tile alone. The FF shift run had not finished when this README was
+  written (build/flat).
 - Timing is not closed at either level. The tile's ECO took setup at SS from -84.7 ps (1,252 endpoints) to
   -59.5 ps (231) and hold at FF from -46.4 ps (491) to -11.8 ps (3); the ECO session itself read +5.0 ps,
   because it estimates the nets it changes from placement. A second round on the new parasitics has not run.
