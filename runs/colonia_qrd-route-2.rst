@@ -108,3 +108,16 @@ such nets with a suffix. The same pass read setup at SS -21.5 ps on 3 of 15,036 
 rotator), hold met at every corner, 43 pins over the slew limit at SS (scan inputs and a few long
 nets) and the clock slew at TT 77 ps against 60 on 273 register clock pins. No ECO has run on the
 top.
+
+The whole sign-off run on the renamed hand-off, with the ECO'd tile's views (build/signoff/colonia_qrd,
+runs/signoff-excerpts.txt), read setup at SS -45.8 ps on 8 endpoints (tile 0's broadcast output to the
+broadcast register), hold at FF -5.8 ps on 4 pixel-stream inputs, the same 43 slew pins and 273 clock pins,
+3 M1 min-area markers on _26626_ where the hand-off removed the stale scan_out tie buffers after routing,
+and a macros failure because the layout holds the tile's LEF from before its ECO. Structure, crossings,
+equivalence, RTL match, gate-level simulation, LVS, power and IR passed. Its DRC over about 520 windows was
+still running when this record was written, and its mutant run had not reported.
+
+Flat timing from the same sign-off netlists and parasitics (runs/flat-timing.txt) read the broadcast hop from
+tile 0 at -182.0 ps at SS, against the -45.8 ps that the top reads through the tile's Liberty view. Next: a
+top ECO stage on sign-off's parasitics, the stale buffers removed before routing, and the top routed again
+against the ECO'd tile's views.
