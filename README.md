@@ -28,7 +28,7 @@ routed against the tile's views from before the tile's ECO and signed off with t
 | tile starting utilization 58% | 58.0% at floorplan | `make check-floorplan` |
 | channels between tiles at most 10 um | 8.64 um | `make check-floorplan` |
 | no top-level wire on reserved M7 tracks | 0 shapes on 3,717 tracks of the routed top | `make reserved-tracks`, run by `make route-top` |
-| broadcast at most 3 cycles, bank read at most 5 | 3 and 5 by construction, asserted in every bench run; flat at SS func: broadcast hop into the top -182.0 ps (tile 0), out of the top +41.6 ps; every bank-read stage met (worst +348.1 ps setup, +19.3 ps hold) | `make flat-timing` (build/flat) |
+| broadcast at most 3 cycles, bank read at most 5 | 3 and 5 by construction, asserted in every bench run; flat at SS func: broadcast hop into the top -182.0 ps (tile 0), out of the top +41.6 ps, bank-read stages met in setup; flat at FF: bank-read hold -26.7 ps inside tiles 1 and 5 | `make flat-timing` (build/flat) |
 | static IR drop 3% (1% tile, 2% top) | sign-off ir passes at both levels (power and drop of the SRAMs and tiles at the top are estimates) | sign-off ir |
 | port budgets 390 / 490 ps, APB 4.5 ns | in the SDC; sign-off's sdc check passes at both levels | sign-off sdc |
 | tile about 25,000 cells (limit 50,000) | 83,451 cells without buffers and ties | sign-off size fails; see Status |
@@ -55,10 +55,10 @@ Open:
 - Flat timing across the hierarchy at SS in mode func reads setup -182.0 ps (TNS -54.9 ns): the broadcast hop
   from tile 0 to the top's broadcast register, which the top's sign-off through the tile's Liberty view reads
   -45.8 ps. The tiles' own paths read -59.5 to -73.1 ps flat, hold is met, and mode shift meets setup and hold
-  at SS. At FF in mode func setup is met and hold misses by up to -26.7 ps inside tiles 1 and 5 (-11.9 ps in
-  the other tiles, which matches the tile's own sign-off), so those two copies see a later clock at their
-  hold-critical registers than the tile alone. The FF shift run had not finished when this README was
-  written (build/flat).
+  at SS. At FF setup is met in both modes and hold misses by up to -26.7 ps inside tiles 1 and 5, on a
+  bank-read stage inside the tile (-11.9 ps in the other tiles, which matches the tile's own sign-off), so
+  those two copies see a later clock at their hold-critical registers than the tile alone. The table of all
+  four runs is in runs/flat-timing.txt.
 - Timing is not closed at either level. The tile's ECO took setup at SS from -84.7 ps (1,252 endpoints) to
   -59.5 ps (231) and hold at FF from -46.4 ps (491) to -11.8 ps (3); the ECO session itself read +5.0 ps,
   because it estimates the nets it changes from placement. A second round on the new parasitics has not run.
