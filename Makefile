@@ -69,12 +69,17 @@ route-tile: place-tile
 	$(call stage,$(tile_eco_env),$(TILE),final.fast.rpt,final.odb,flow/common/final_report.tcl,flow/common/tree.tcl,CORNERS=fast)
 
 # The top is built against the routed tile's views: its abstract LEF and its timing models, one
-# corner a session, from the SDC without set_driving_cell.
+# corner a session, from the SDC without set_driving_cell and sign-off's parasitics of the final
+# tile.
+TILE_VIEW_INPUT := build/signoff/qrd_tile-views-input
+TILE_VIEW_SPEFS := $(TILE_VIEW_INPUT)/parasitics/SS.spef $(TILE_VIEW_INPUT)/parasitics/FF.spef $(TILE_VIEW_INPUT)/parasitics/TT.spef
 views-tile: route-tile
+	$(STAGE) $(TILE_VIEW_INPUT).json $(TILE)/final.odb signoff/qrd_tile.toml -- sh -c \
+	  'signoff run signoff/qrd_tile.toml -j $(TILE_THREADS) --only parasitics -D stage=final --out $(TILE_VIEW_INPUT) && cp $(TILE_VIEW_INPUT)/report.json $(TILE_VIEW_INPUT).json'
 	$(call stage,$(tile_eco_env),$(TILE),qrd_tile.lef,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl,VIEW=lef)
-	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_slow.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl,VIEW=lib CORNERS=slow)
-	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_fast.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl,VIEW=lib CORNERS=fast)
-	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_typical.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl,VIEW=lib CORNERS=typical)
+	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_slow.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl $(TILE_VIEW_SPEFS),VIEW=lib CORNERS=slow VIEW_SPEF_DIR=$(TILE_VIEW_INPUT)/parasitics)
+	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_fast.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl $(TILE_VIEW_SPEFS),VIEW=lib CORNERS=fast VIEW_SPEF_DIR=$(TILE_VIEW_INPUT)/parasitics)
+	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_typical.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl $(TILE_VIEW_SPEFS),VIEW=lib CORNERS=typical VIEW_SPEF_DIR=$(TILE_VIEW_INPUT)/parasitics)
 
 include flow/qrd_tile/eco.mk
 

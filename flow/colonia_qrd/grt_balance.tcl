@@ -158,7 +158,8 @@ report_stage $block
 # balance has moved every column's clock.
 if {$::env(GRT_REPAIR)} {
   global_route -start_incremental
-  repair_design
+  # a fifth in hand against sign-off's extraction, as in the repair after the tree
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0 -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
   detailed_placement

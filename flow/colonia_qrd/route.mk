@@ -6,7 +6,9 @@
 # via stacks close M6 under each M8 strap. With 0.3 of M6 kept back, 2,960 gcells at the banks of
 # columns 1 and 2 overflowed; M6 and M7 carry no pins, so the detailed router needs no reserve
 # there. M7's reserved tracks are obstructions since the power grid.
-TOP_ROUTE_ENV = HOLD_MARGIN=10 GRT_ADJUSTMENT="M2 0.45 M3 0.45 M4 0.45 M5 0.45 M6 0 M7 0"
+# The APB registers' clock gates drove 16 registers each, whose clock pins read up to 77 ps at TT
+# after routing (sign-off allows 60), so the top's gates take at most 8.
+TOP_ROUTE_ENV = HOLD_MARGIN=10 MAX_GATE_SINKS=8 GRT_ADJUSTMENT="M2 0.45 M3 0.45 M4 0.45 M5 0.45 M6 0 M7 0"
 
 # Global route, the clock groups balanced again against its parasitics, and repair
 # (grt_balance.tcl), because the routed trunk and trees drifted from the placement estimates that

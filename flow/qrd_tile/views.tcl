@@ -16,7 +16,11 @@ if {$::env(VIEW) eq "lef"} {
 }
 
 # One model serves both modes, so scan_en and test_mode stay free.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The parasitics are sign-off's own extraction of the routed tile. extract_parasitics gave the
+# clock nets little more than their pin loads: the models then put the registers' clock 120 ps
+# early (a tree latency of 173 ps for 291 ps at SS), and the top's tree and repair were built
+# against that.
+read_spef $::env(VIEW_SPEF_DIR)/[dict get {slow SS fast FF typical TT} $::env(CORNERS)].spef
 constrain_with_tree
 report_clock_latency -clock clk
 write_timing_model -library_name qrd_tile_$::env(CORNERS) -cell_name qrd_tile $::env(STAGE_OUTPUT)
