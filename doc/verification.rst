@@ -98,7 +98,30 @@ at SS and FF in both modes, and reports the broadcast hop and the bank read to t
 every tile copy. `make flat-timing-negative` shows it failing without a tile's parasitics and with a path group
 that selects nothing.
 
-Not run yet
------------
+Band count 52
+-------------
 
-The model comparison of the whole block at N = 52.
+`make -C tb sim-bands` builds the bench with the whole block at N = 52 (the define `BENCH_BANDS` sets the bench's
+band count and the block's `BANDS`) and runs the workload on tests/cases/bands52, which tests/gen_bands_case.py
+writes from the reference model. The stream holds 264 pixels, so the last 8 results are the first with a downdate
+and read all seven window macros. Every result beat is compared with the model bit for bit, as at N = 48.
+`make -C tb sim-bands-negative` gives the model d0 + 1 and passes only when the run fails. The build takes about
+60 s on 3 threads, and a run through all 264 results 43 s.
+
+The frozen RTL fails this run from its first result. colonia_qrd instantiates qrd_tile without passing `BANDS`,
+so its tiles keep the default of 48 rows and six column slots. The 20 results that the bench reports are exactly
+the model's at N = 48 on bands 0 to 47. The tile is also hardened at its default, so a block at N = 52 needs the
+parameter on the tile instance and a tile built at 52. A copy of the RTL with `.BANDS(BANDS)` on that instance
+alone passes.
+
+=========================================== ======= ===============================================
+build and case                              result  detail
+=========================================== ======= ===============================================
+frozen RTL                                  fail    results 0 to 19 differ, the bench stops at 20
+copy with the tile's `BANDS`                pass    264 of 264 equal, 960 cycles a pixel
+copy, model given d0 + 1 (negative run)     fail    results 132 and 134 differ
+copy, last expected beat with one bit off   fail    result 263 differs
+=========================================== ======= ===============================================
+
+The same generator at N = 48 passes on the N = 48 bench (264 results), and the eleven runs at N = 48 print the
+same lines as before the define was added.

@@ -14,7 +14,7 @@ PERIOD_NS ?= 0.976
 THREADS ?= 4
 SEED ?= 1
 
-.PHONY: build sim sim-random all cases
+.PHONY: build sim sim-random all cases sim-bands sim-bands-negative
 
 build: $(BINARY)
 
@@ -47,3 +47,29 @@ all: $(BINARY)
 
 cases:
 	cd $(ROOT) && python3 tests/gen_cases.py
+	cd $(ROOT) && python3 tests/gen_bands_case.py --bands 52
+
+# The workload at another band count, with its own bench build and case (tests/gen_bands_case.py).
+# The negative run gives the model d0 + 1 and must fail.
+BANDS ?= 52
+BANDS_BUILD ?= $(ROOT)/build/n$(BANDS)
+BANDS_BINARY := $(BANDS_BUILD)/obj/colonia_qrd_tb
+BANDS_CASES := tests/cases/bands$(BANDS)/
+
+$(BANDS_BINARY): $(RTL) $(MODELS) $(BENCH)
+	mkdir -p $(BANDS_BUILD)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module colonia_qrd_tb \
+	  --x-initial unique --x-assign unique -Mdir $(BANDS_BUILD)/obj -o colonia_qrd_tb -j $(THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" +define+BENCH_BANDS=$(BANDS) $(RTL) $(MODELS) $(BENCH)
+
+sim-bands: $(BANDS_BINARY)
+	cd $(ROOT) && $(BANDS_BINARY) +test=workload +cases=$(BANDS_CASES) +period_ns=$(PERIOD_NS) > $(BANDS_BUILD)/workload.log 2>&1; \
+	  tail -n 30 $(BANDS_BUILD)/workload.log; \
+	  ! grep -q "BENCH FAIL" $(BANDS_BUILD)/workload.log && grep -qx "BENCH PASS" $(BANDS_BUILD)/workload.log
+
+sim-bands-negative: $(BANDS_BINARY)
+	cd $(ROOT) && python3 tests/gen_bands_case.py --bands $(BANDS) --d0-offset 1 --out $(BANDS_BUILD)/negative
+	cd $(ROOT) && $(BANDS_BINARY) +test=workload +cases=$(BANDS_BUILD)/negative/ +period_ns=$(PERIOD_NS) \
+	  > $(BANDS_BUILD)/negative.log 2>&1; \
+	  tail -n 30 $(BANDS_BUILD)/negative.log; \
+	  grep -q "BENCH FAIL" $(BANDS_BUILD)/negative.log && ! grep -qx "BENCH PASS" $(BANDS_BUILD)/negative.log

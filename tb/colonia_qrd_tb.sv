@@ -2,7 +2,12 @@
 
 module colonia_qrd_tb;
 
+  // netlists have no parameters, so the block's band count is set only in a build at another count
+`ifdef BENCH_BANDS
+  localparam int BANDS = `BENCH_BANDS;
+`else
   localparam int BANDS = 48;
+`endif
   localparam int BEATS = (BANDS + 1) / 2;
   localparam int SET_WORDS = BANDS + 2;
   localparam int SLOT_CYCLES = 960;
@@ -52,6 +57,7 @@ module colonia_qrd_tb;
 
   // run selection and case files
   string test_name;
+  string case_root;
   string case_dir;
   real period_ns;
   int unsigned seed;
@@ -109,7 +115,11 @@ module colonia_qrd_tb;
   logic        apb_pslverr;
   logic [18:0] scan_out;
 
+`ifdef BENCH_BANDS
+  colonia_qrd #(.BANDS(BANDS)) dut (
+`else
   colonia_qrd dut (
+`endif
     .clk               (clk),
     .rst_n             (rst_n),
     .s_axis_pix_tdata  (pix_tdata),
@@ -1236,7 +1246,9 @@ module colonia_qrd_tb;
       seed = 32'h1234_5678;
     feed_random_state = seed ^ 32'h9E37_79B9;
     ready_random_state = seed ^ 32'h85EB_CA6B;
-    case_dir = {"tests/cases/", test_name, "/"};
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases/";
+    case_dir = {case_root, test_name, "/"};
     foreach (plan[i])
       plan[i] = '0;
     $readmemh({case_dir, "plan.hex"}, plan);
