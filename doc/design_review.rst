@@ -105,10 +105,15 @@ the first review of the plan, rows R12 to R17 from a second one. No requirement 
      - Rounding and gain errors accumulate in a factor that is never rebuilt.
      - serious
      - Software restarts at least every 4,096 pixels (COMMIT with start). The drift, measured by the model against
-       double precision, grows linearly by about 3.6e-6 a pixel in the whitened metric. Rounding the gain
-       compensation would cut it 2.4 times but breaks the truncating arithmetic that the requirements fix. A proved
-       bound is still open.
-     - model/drift.py (measurement); open item in the README.
+       double precision, grows linearly by about 3.6e-6 a pixel in the whitened metric (1.50e-2 at 4,096 pixels).
+       Rounding the gain compensation would cut it 2.4 times but breaks the truncating arithmetic that the
+       requirements fix. The worst-case bound (specification, section Drift bound) is 3.5e-2 a pixel and 137 at
+       4,096 pixels, and holds only for leaving pixels of leverage at most 0.5, a window that stays within a factor
+       of 4 of itself and a drift below 0.1, none of which the design enforces. It is about 9,000 times the
+       measured drift and, taken a priori, closes only over the first 6 pixels, so the restart interval rests on
+       the measurement and not on the bound.
+     - model/drift.py (measurement); model/drift_bound.py (bound, its assumptions and the measured drift over
+       4,096 pixels); open item in the README.
    * - R16
      - A pixel dropped for a misplaced `tlast` after 8 beats had already overwritten half of the leaving pixel.
      - serious

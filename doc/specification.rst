@@ -143,6 +143,105 @@ The reduction tree adds the eight tiles' accumulators of a context exactly. With
 tau (16 bits, 16 fraction bits), the pixel is a target when A_wz^2 x 2^16 >= tau x A_ww x A_zz, computed exactly in
 integers.
 
+Drift bound
+~~~~~~~~~~~
+
+The factor is never rebuilt, so every rounding of the update and downdate stays in it until software restarts the
+block. The drift is measured as in model/drift.py. With the window covariance A_t = d0^2 I + sum of x x^T over the
+256 pixels of the window (scaled units), its Cholesky factor L_t and the stored factor R_t, the whitened drift is
+
+.. math::
+
+   \delta_t = \lVert L_t^{-1} (\hat R_t^T \hat R_t - A_t) L_t^{-T} \rVert_2 .
+
+Exact rotations keep the signed Gram matrix of the rows in flight, R^T R + x x^T - y y^T. A rounding turns a row
+pair W leaving a lane operation into W + D and adds W^T D + D^T W + D^T D to that matrix (negated for the leaving
+pixel's row). Later rotations carry the changed rows but keep the sum, so the drift after T pixels is exactly the
+sum of what each pixel added, and no error is amplified or damped by the rotations that follow it.
+
+One column pair of a lane operation is off by at most beta. Every iteration truncates both shifted operands by
+less than 1 LSB (2^-18), each later iteration n scales the pair by at most its norm, and the gain multiply scales by
+G 2^-25 and truncates by less than 1 LSB:
+
+.. math::
+
+   \beta = \frac{G}{2^{25}} \sum_{n=0}^{23} \sqrt{2}\,(1 - 2^{-s_n}) \prod_{i>n} \lVert M_i \rVert + \sqrt{2},
+   \qquad
+   \lVert M_i \rVert = \sqrt{1 + 2^{-2 s_i}} \ \text{(circular)}, \quad 1 + 2^{-s_i} \ \text{(hyperbolic)}.
+
+The hyperbolic sum also carries the pre-rotation's truncation, under 1 LSB in each of X_0 and Y_0, through all 24
+iterations. A vectoring drops its Y_24. Induction on :math:`|Y_{n+1}| = \big||Y_n| - (X_n \ggg s_n)\big|` gives
+:math:`|Y_{24}| < a X_{24} + c`, where a is the angle left after the last iteration and c collects the
+truncations. With every diagonal below 2^15 (section Scaling), the dropped residual is rho < a (2^15 + 1 LSB) +
+c G 2^-25. Gain compensation leaves the gain g = G K 2^-25, and write-back rounds each entry by at most 2 LSB.
+
+============================== ================= =================
+term                           circular          hyperbolic
+============================== ================= =================
+beta, one column pair          20.33 LSB         46.67 LSB
+a                              1.19e-7           2.38e-7
+c G 2^-25                      14.4 LSB          31.3 LSB
+dropped residual rho           1,038 LSB         2,079 LSB
+gain g - 1                     -1.54e-8          -6.18e-9
+============================== ================= =================
+
+A pixel's errors, stacked by operation over the N(N+1)/2 = 1,176 entries, have the 2-norms
+||D_u|| <= 34.3 beta_c + rho_c = 6.62e-3 (update), ||D_d|| = 1.40e-2 (downdate) and ||D_w|| = 2.6e-4 (write-back),
+in scaled units. Every window holds d0^2 I, so ||D L^-T|| <= ||D|| / d0. The rows that the pixel's operations
+produce are bounded in the window's metric by the leverage lambda = y^T A_t^-1 y of the leaving pixel:
+omega_u^2 = phi N (1 + lambda) for the rows of R' and the N - 1 reduced new pixels, omega_d^2 = phi (1 + (N - 1)
+lambda) for the rows of R'' and the reduced leaving pixels, and omega_w^2 = phi for the written rows, where
+phi = (1 + eta) / (1 - eta) allows for a drift eta already in the factor. An earlier window is measured in the
+metric of the last one, A_t <= kappa A_T. One pixel then adds at most
+
+.. math::
+
+   b = \frac{2 \sqrt{\kappa}}{d_0} \sum_{o} \omega_o \lVert D_o \rVert
+     + \frac{1}{d_0^2} \sum_{o} \lVert D_o \rVert^2
+     + \kappa \sum_{o} \lvert g_o^2 - 1 \rvert\, \omega_o^2 ,
+
+summed over update, downdate and write-back, and the drift after T pixels is at most B(T), the sum of b over the
+pixels. The first 256 pixels are not downdated, so for them lambda = 0 and the downdate terms vanish.
+
+The bound rests on these assumptions:
+
+====================================== ============================================= =======================
+assumption                             held by the design                            run of 4,096 pixels
+====================================== ============================================= =======================
+no wrap or saturation in the lane,     yes, for the input ranges of section Scaling  no range events
+pre-rotation or banks
+no downdate fault                      no, a fault is flagged on the result          no faults
+d0 > 0                                 set by software, b scales as 1/d0             d0 = 16
+leverage lambda <= 0.5                 no, only lambda <= y^T y / d0^2 (about        largest 0.32
+                                       2e5 at d0 = 16)
+stationarity kappa <= 4                no                                            largest 3.0
+drift eta <= 0.1                       no                                            largest 0.015
+====================================== ============================================= =======================
+
+With N = 48 and d0 = 16 the bound and the measurement compare as follows:
+
+====================================== ============== ==================
+item                                   bound          measured
+====================================== ============== ==================
+one pixel, window filled               3.48e-2        3.7e-6 (slope)
+one pixel in its own window            1.74e-2        0.41% of the bound
+one pixel, first 256 pixels            1.28e-2
+4,096 pixels                           137            1.50e-2
+====================================== ============== ==================
+
+The bound is a worst case. It takes every truncation at its extreme, aligns the errors of all 1,176 entries with
+the weakest direction of the window, and aligns the reduced pixel vectors of all 48 rows. It is about 9,000 times
+the measured drift. Taken a priori, the induction on eta closes only over the first 6 pixels (B + b <= 0.1), so the
+bound does not support the restart interval of 4,096 pixels, which rests on the measurement. The gain term alone,
+1.2e-5 a pixel, is three times the measured slope, and with a diagonal limit of 1,024 (the run's largest diagonal
+is 943) in place of 2^15 the bound falls only to 1.56e-2 a pixel. A bound near the measurement would need a
+statistical model of the truncation errors.
+
+model/drift_bound.py computes the bound from the model's constants, runs model/drift.py over 4,096 pixels (seed 1,
+d0 = 16, a report every 512 pixels), and checks on that run the assumptions (eta at every pixel, in that pixel's
+window), the drift that each pixel adds against the bound of one pixel, and each reported drift against B(T). It
+fails if drift.py does not run.
+
 Schedule
 --------
 

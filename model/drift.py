@@ -27,6 +27,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bands", type=int, default=48)
     parser.add_argument("--seconds", type=float, default=300)
+    parser.add_argument("--pixels", type=int, default=0, help="run exactly this many pixels in place of --seconds")
     parser.add_argument("--every", type=int, default=2000)
     parser.add_argument("--d0", type=float, default=16.0, help="initial diagonal in scaled units")
     parser.add_argument("--seed", type=int, default=1)
@@ -46,7 +47,7 @@ def main():
     mark = begin
     faults = 0
     count = 0
-    while time.time() - begin < args.seconds or count % args.every:
+    while (count < args.pixels) if args.pixels else (time.time() - begin < args.seconds or count % args.every):
         value = pixel()
         result = block.pixel(value)
         window[count % qrd.WINDOW] = value
