@@ -64,7 +64,8 @@ the first review of the plan, rows R12 to R17 from a second one. No requirement 
      - A seventh macro (256 x 64, bands 48 to 51) above N = 48, with its place kept free in the spine, and 7
        column slots a tile.
      - Schedule simulation at N = 40 to 52; tile unit test at N = 40, 48 and 52, bit-exact against the model
-       over overlapping pixels in all three contexts. The top at N = 52 is only linted.
+       over overlapping pixels in all three contexts. The whole block at N = 52 is compared with the model over
+       264 pixels (`make -C tb sim-bands`), which found the tiles left at 48 rows.
    * - R9
      - The pixel latency rested on a lane latency that was never derived.
      - serious

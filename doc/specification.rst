@@ -410,6 +410,10 @@ Changes after the freeze:
      - the top's global-route timing report: tile 4's partial sums reached the adder of tiles 4 and 5
        over about 300 um in the same cycle, 319 ps short at SS; the sum is exact, so results are
        unchanged
+   * - block top
+     - the tile instances take the block's band count (`BANDS`) in place of the tile's default
+     - the whole-block model comparison at N = 52 (`make -C tb sim-bands`) failed from its first result,
+       because every tile kept 48 rows; at N = 48 the synthesized netlist is byte for byte the same
 
 Clocking
 --------

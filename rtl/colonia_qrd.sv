@@ -315,9 +315,9 @@ module colonia_qrd #(
   logic [TILES-1:0][7:0]   bank_addr;
   logic [TILES-1:0][31:0]  bank_wdata;
   logic [TILES-1:0][31:0]  bank_rdata;
-
   for (genvar t = 0; t < TILES; t++) begin : g_tile
-    qrd_tile u_tile (
+    qrd_tile #(.BANDS(BANDS))
+             u_tile (
       .clk        (clk),
       .rst_n      (core_rst_n),
       .tile_id    (3'(t)),

@@ -37,9 +37,10 @@ routed against the tile's views from before the tile's ECO and signed off with t
 
 RTL freeze: the RTL is frozen at commit fbb1dd2, with the outline of a tile of 171.072 x 126.630 um (its cell
 area at 58%) and a block of 713.664 x 358.020 um (four tiles and three 8.64 um channels across, two tiles and the
-100.44 um spine down). A later RTL change needs a reason from a report, a review or a failing test. One change
-has been made since, with its reason in the specification, section RTL freeze: the reduction tree's first level
-now adds the two tiles of a column (commit f79aad7).
+100.44 um spine down). A later RTL change needs a reason from a report, a review or a failing test. Two changes
+have been made since, with their reasons in the specification, section RTL freeze: the reduction tree's first
+level now adds the two tiles of a column (commit f79aad7), and the tiles take the block's band count, which the
+whole-block comparison at N = 52 needed and which leaves the N = 48 netlist unchanged.
 
 ## Status
 
@@ -75,11 +76,14 @@ Open:
 - The flow's own extraction reads the routed tile 135 ps better in setup than sign-off does, so the flow's
   figures are not a guide to sign-off's.
 - The factor drifts from the window covariance about linearly (3.6e-6 a pixel in the whitened metric), so
-  software must restart every 4,096 pixels; no drift bound is proved (review row R15).
+  software must restart every 4,096 pixels. The worst-case bound derived in the specification (section Drift
+  bound) is about 9,000 times the measured drift and holds only under assumptions the design does not enforce,
+  so the restart interval rests on the measurement (review row R15).
 - The bench takes 135 to 170 s under sign-off, beyond its 40 s aim, because the workload and fault runs must
   each fill the 256-pixel window. CI (`make ci`) took 29 minutes in a fresh clone of commit 6452df7 with an
   empty HOME, beside other runs, against an aim of about 20.
-- The model comparison of the whole block at N = 52 is open; the tile alone is compared at N = 40, 48 and 52.
+- The whole block is compared with the model at N = 52 over 264 pixels (`make -C tb sim-bands`, 37 s of
+  simulation); it is not part of `make ci`.
 
 ## Documents
 
