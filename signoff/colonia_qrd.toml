@@ -1,8 +1,10 @@
 include = "signoff/colonia_qrd.limits.toml"
 design = "design.json"
 
+# the ECO reads sign-off's parasitics of the routed database before it (stage = "9_named")
 [vars]
 tile_views = "build/flow/qrd_tile"
+stage = "final"
 
 [[mode]]
 name = "func"
@@ -14,8 +16,8 @@ sdc = ["constraints/colonia_qrd.shift.sdc", "constraints/colonia_qrd.sdc"]
 
 [files]
 synth = "build/flow/colonia_qrd/1_synth.v"
-odb = "build/flow/colonia_qrd/final.odb"
-gds = "build/flow/colonia_qrd/final.gds"
+odb = "build/flow/colonia_qrd/$stage.odb"
+gds = "build/flow/colonia_qrd/$stage.gds"
 
 [[macro]]
 name = "qrd_tile"

@@ -23,15 +23,39 @@ TOP_GRT_ENV = $(TOP_ROUTE_ENV) GRT_REPAIR=1 GRT_BALANCE=0 CLOCK_LAYERS=M4-M7
 TOP_GDS = $(STAGE) $(TOP)/final.gds $(TOP)/final.odb $(TILE)/final.gds flow/common/gds.sh -- \
   env $(top_env) flow/common/gds.sh $(TOP)/final.def $(TOP)/final.gds $(TILE)/final.gds
 
+# Post-route ECO of the top on sign-off's parasitics of the routed database, as the tile's: setup,
+# hold, slew and the register clock pins' slew (flow/colonia_qrd/eco.tcl), then the detailed route
+# of the changed nets. The ECO times three corners, so the SRAMs' one view is read under a third
+# name as well.
+TOP_ECO_INPUT := build/signoff/colonia_qrd-eco-input
+TOP_ECO_SPEFS := $(TOP_ECO_INPUT)/parasitics/SS.spef $(TOP_ECO_INPUT)/parasitics/FF.spef $(TOP_ECO_INPUT)/parasitics/TT.spef
+SRAM_TYPICAL_LIBS := $(TOP)/views/fakeram_256x128_typical.lib $(TOP)/views/fakeram7_256x32_typical.lib
+TOP_ECO_ENV = ECO_SPEF_DIR=$(TOP_ECO_INPUT)/parasitics CORNERS="slow fast typical" SETUP_MARGIN=5 HOLD_MARGIN=10 \
+  MACRO_LIBS_TYPICAL="$(SRAM_TYPICAL_LIBS) $(TILE)/qrd_tile_typical.lib"
+
+$(TOP)/views/%_typical.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	mkdir -p $(dir $@)
+	sed 's/^library *( *$* *)/library($*_typical)/' $< > $@
+
+define top_eco
+	$(call stage,$(top_env),$(TOP),9_named.odb,9_route.odb,flow/colonia_qrd/net_names.tcl,$(TILE_VIEWS))
+	$(STAGE) $(TOP_ECO_INPUT).json $(TOP)/9_named.odb signoff/colonia_qrd.toml $(TILE_VIEWS) -- sh -c \
+	  'signoff run signoff/colonia_qrd.toml -j $(TOP_THREADS) --only parasitics -D stage=9_named --out $(TOP_ECO_INPUT) && cp $(TOP_ECO_INPUT)/report.json $(TOP_ECO_INPUT).json'
+	$(call stage,$(top_env),$(TOP),10_eco.odb,9_named.odb,flow/colonia_qrd/eco.tcl,$(TILE_VIEWS) flow/common/tree.tcl flow/common/split_gates.tcl $(TOP_ECO_SPEFS) $(SRAM_TYPICAL_LIBS),$(TOP_ECO_ENV))
+	$(call stage,$(top_env),$(TOP),11_eco_route.odb,10_eco.odb,flow/qrd_tile/eco_route.tcl,$(TILE_VIEWS))
+endef
+
 .PHONY: route-top image-top clock-top
 route-top: THREADS = $(TOP_THREADS)
-route-top: place-top
+route-top: place-top $(SRAM_TYPICAL_LIBS)
 	$(call stage,$(top_env),$(TOP),7_cts.odb,6_place.odb,flow/common/cts.tcl,$(TILE_VIEWS) flow/common/tree.tcl flow/common/split_gates.tcl flow/colonia_qrd/cts_hook.tcl flow/colonia_qrd/clock_tree.tcl,$(TOP_ROUTE_ENV))
 	$(call stage,$(top_env),$(TOP),7_repair.odb,7_cts.odb,flow/colonia_qrd/cts_repair.tcl,$(TILE_VIEWS) flow/common/tree.tcl,$(TOP_ROUTE_ENV))
 	$(call stage,$(top_env),$(TOP),8_grt.odb,7_repair.odb,flow/colonia_qrd/grt_balance.tcl,$(TILE_VIEWS) flow/common/tree.tcl flow/colonia_qrd/clock_tree.tcl,$(TOP_GRT_ENV))
 	$(call stage,$(top_env),$(TOP),9_route.odb,8_grt.odb,flow/common/route.tcl,$(TILE_VIEWS))
 	$(MAKE) --no-print-directory reserved-tracks ODB=$(TOP)/9_route.odb
-	$(call stage,$(top_env),$(TOP),final.odb,9_route.odb,flow/common/final.tcl,$(TILE_VIEWS))
+	$(top_eco)
+	$(MAKE) --no-print-directory reserved-tracks ODB=$(TOP)/11_eco_route.odb
+	$(call stage,$(top_env),$(TOP),final.odb,11_eco_route.odb,flow/common/final.tcl,$(TILE_VIEWS))
 	$(if $(wildcard $(TILE)/final.gds),$(TOP_GDS),@echo "route-top: no $(TILE)/final.gds yet, so the top's GDS waits")
 	$(call stage,$(top_env),$(TOP),final.slow.rpt,final.odb,flow/common/final_report.tcl,$(TILE_VIEWS) flow/common/tree.tcl,CORNERS=slow)
 	$(call stage,$(top_env),$(TOP),final.fast.rpt,final.odb,flow/common/final_report.tcl,$(TILE_VIEWS) flow/common/tree.tcl,CORNERS=fast)
