@@ -250,7 +250,7 @@ Pixel slots and contexts
 
 A slot counter divides time into slots of P = 960 cycles, from the end of the core reset. A pixel starts at a slot
 boundary if a complete pixel is staged, the factor is initialized, no start is pending, and the result queue has
-room for it and every pixel in flight. A pixel started in slot number q uses context q mod 3. A pixel takes
+room for it and every pixel in flight. The queue's count frees a popped entry one cycle after the pop. A pixel started in slot number q uses context q mod 3. A pixel takes
 (N + 4) S + 30 cycles (2,370 at N = 48, 2,550 at N = 52), less than 3P, so its context is free again when slot
 q + 3 begins.
 
@@ -414,6 +414,11 @@ Changes after the freeze:
      - the tile instances take the block's band count (`BANDS`) in place of the tile's default
      - the whole-block model comparison at N = 52 (`make -C tb sim-bands`) failed from its first result,
        because every tile kept 48 rows; at N = 48 the synthesized netlist is byte for byte the same
+   * - result queue
+     - the occupancy counter that the scheduler reads takes the pop from a register, one cycle late
+     - the top's sign-off after its third route: `m_axis_res_tready` reached the counter, which stands
+       at the scheduler across the block from the result port, 47.9 ps short at SS; a count high by
+       one for a cycle delays an admission by at most one slot and never lets the queue overflow
 
 Clocking
 --------

@@ -22,6 +22,7 @@ module qrd_result_queue (
   logic                   advance;
   logic                   bypass;
   logic                   store;
+  logic                   popped;
 
   assign pop     = m_axis_res_tvalid & m_axis_res_tready;
   assign advance = !m_axis_res_tvalid | pop;
@@ -41,6 +42,7 @@ module qrd_result_queue (
       write_pointer     <= '0;
       count             <= '0;
       occupancy         <= '0;
+      popped            <= 1'b0;
     end else begin
       if (advance) begin
         if (count != '0) begin
@@ -56,7 +58,12 @@ module qrd_result_queue (
       if (store)
         write_pointer <= write_pointer == 2'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       count     <= count + 2'(store) - 2'(advance && count != '0);
-      occupancy <= occupancy + 3'(push) - 3'(pop);
+      // The count frees a popped entry one cycle late, from a register beside the port's own
+      // logic: the counter sits at the scheduler, across the block from the result port, and
+      // m_axis_res_tready straight into it was 47.9 ps short at SS after routing. A count high by
+      // one for a cycle only delays an admission; it never lets the queue overflow.
+      popped    <= pop;
+      occupancy <= occupancy + 3'(push) - 3'(popped);
     end
   end
 
@@ -71,8 +78,11 @@ module qrd_result_queue (
   end
 
   always @(posedge clk) begin
-    if (rst_n && reset_cycles == 4)
+    if (rst_n && reset_cycles == 4) begin
       assert (!(store && count == 2'(DEPTH) && !advance));
+      // the count is the entries held plus a pop not yet counted
+      assert (occupancy == 3'(count) + 3'(m_axis_res_tvalid) + 3'(popped));
+    end
   end
 `endif
 

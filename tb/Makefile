@@ -19,6 +19,7 @@ SEED ?= 1
 build: $(BINARY)
 
 $(BINARY): $(RTL) $(MODELS) $(BENCH)
+	mkdir -p $(BUILD)
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module colonia_qrd_tb \
 	  --x-initial unique --x-assign unique -Mdir $(BUILD)/obj -o colonia_qrd_tb -j $(THREADS) \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" $(RTL) $(MODELS) $(BENCH)
