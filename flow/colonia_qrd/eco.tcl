@@ -85,6 +85,9 @@ proc slow_clock_drivers {block limit} {
 set cells_before [placed_cells $block]
 set pins_before [net_pins $block]
 remove_fillers
+# Clock nets that the ECO changes stay on the layers of the route stage (CLOCK_LAYERS): the session
+# opens with clock nets allowed down to M2, where a 75 um leaf net of the tree came out 234 ps slow.
+set_routing_layers -signal M2-$::env(ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 global_route -start_incremental
 
 # clock slew
@@ -140,7 +143,11 @@ foreach entry [slow_clock_drivers $block $clock_slew_limit] {
 est::set_parasitics_src placement
 
 # slew and capacitance
-repair_design -slew_margin 10 -cap_margin 10
+# Nets that the ECO changes are timed here from placement and routed later. At a margin of 10%,
+# sign-off read such nets up to 6% over the 320 ps limit after the ECO's route (the tile's scan
+# enables at 338 ps, the top's repair buffers at 334 ps), so a fifth is kept in hand, as at the
+# route stages.
+repair_design -slew_margin 20 -cap_margin 20
 
 # setup
 # Removing a buffer merges two nets' routes in the incremental global router, which stops with
@@ -149,6 +156,10 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_bu
 
 # hold at FF
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+
+# Hold buffers load the nets they hang on, after the slew repair above, so slew and capacitance
+# are repaired once more.
+repair_design -slew_margin 20 -cap_margin 20
 
 # legalize new and resized cells only; the cells within 4 um and two rows of a resized or new
 # clock driver may move as well, since those are wider than most gaps between held cells.

@@ -152,7 +152,11 @@ foreach pair [slow_gates $block $clock_slew_limit] {
 est::set_parasitics_src placement
 
 # scan enable and other slew
-repair_design -slew_margin 10 -cap_margin 10
+# Nets that the ECO changes are timed here from placement and routed later. At a margin of 10%,
+# sign-off read such nets up to 6% over the 320 ps limit after the ECO's route (the tile's scan
+# enables at 338 ps, the top's repair buffers at 334 ps), so a fifth is kept in hand, as at the
+# route stages.
+repair_design -slew_margin 20 -cap_margin 20
 
 # setup
 # Removing a buffer merges two nets' routes in the incremental global router, which stops with
@@ -161,6 +165,10 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_bu
 
 # hold at FF
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+
+# Hold buffers load the nets they hang on, after the slew repair above, so slew and capacitance
+# are repaired once more.
+repair_design -slew_margin 20 -cap_margin 20
 
 set share [dict create]
 set total 0
