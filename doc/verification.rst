@@ -27,7 +27,8 @@ registers      reset values and access types of every register, unmapped address
 ============== ==============================================================================================
 
 The RTL holds its own assertions (register-file overrun and empty reads, the broadcast hop of 3 cycles, the bank
-read of 5 cycles, command and broadcast collisions), which run in every bench run. They wait until the reset has
+read of 5 cycles, command and broadcast collisions, the result queue's overflow and its occupancy count against
+the entries it holds), which run in every bench run. They wait until the reset has
 acted, so they hold from any start state.
 
 Other checks
