@@ -414,6 +414,12 @@ Changes after the freeze:
      - the tile instances take the block's band count (`BANDS`) in place of the tile's default
      - the whole-block model comparison at N = 52 (`make -C tb sim-bands`) failed from its first result,
        because every tile kept 48 rows; at N = 48 the synthesized netlist is byte for byte the same
+   * - block top
+     - the tiles take no parameter in the block's own build; a build at another band count sets
+       theirs with the define QRD_TILE_BANDS, and an elaboration check holds it to the block's
+     - the tile's sign-off (design check, bench/parameters) refuses a parameter override of the tile,
+       and its mutant bench, which builds the mutated tile without parameters, stopped at the
+       override (PINNOTFOUND)
    * - result queue
      - the occupancy counter that the scheduler reads takes the pop from a register, one cycle late
      - the top's sign-off after its third route: `m_axis_res_tready` reached the counter, which stands

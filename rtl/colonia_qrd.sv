@@ -315,9 +315,20 @@ module colonia_qrd #(
   logic [TILES-1:0][7:0]   bank_addr;
   logic [TILES-1:0][31:0]  bank_wdata;
   logic [TILES-1:0][31:0]  bank_rdata;
+  // The hardened tile is built at its own default band count and takes no parameter here. A
+  // simulation build at another count gives the tiles theirs with QRD_TILE_BANDS, and the check
+  // below holds it to the block's.
+`ifdef QRD_TILE_BANDS
+  localparam int TILE_BANDS = `QRD_TILE_BANDS;
+`else
+  localparam int TILE_BANDS = 48;
+`endif
   for (genvar t = 0; t < TILES; t++) begin : g_tile
-    qrd_tile #(.BANDS(BANDS))
-             u_tile (
+`ifdef QRD_TILE_BANDS
+    qrd_tile #(.BANDS(TILE_BANDS)) u_tile (
+`else
+    qrd_tile u_tile (
+`endif
       .clk        (clk),
       .rst_n      (core_rst_n),
       .tile_id    (3'(t)),
@@ -408,6 +419,10 @@ module colonia_qrd #(
 
   // checks
 `ifndef SYNTHESIS
+  initial
+    assert (TILE_BANDS == BANDS)
+      else $fatal(1, "the block has %0d bands and its tiles %0d", BANDS, TILE_BANDS);
+
   // flops start at any value, so checking waits for a reset of four cycles
   int reset_cycles = 0;
 

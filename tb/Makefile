@@ -61,7 +61,7 @@ $(BANDS_BINARY): $(RTL) $(MODELS) $(BENCH)
 	mkdir -p $(BANDS_BUILD)
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module colonia_qrd_tb \
 	  --x-initial unique --x-assign unique -Mdir $(BANDS_BUILD)/obj -o colonia_qrd_tb -j $(THREADS) \
-	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" +define+BENCH_BANDS=$(BANDS) $(RTL) $(MODELS) $(BENCH)
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" +define+BENCH_BANDS=$(BANDS) +define+QRD_TILE_BANDS=$(BANDS) $(RTL) $(MODELS) $(BENCH)
 
 sim-bands: $(BANDS_BINARY)
 	cd $(ROOT) && $(BANDS_BINARY) +test=workload +cases=$(BANDS_CASES) +period_ns=$(PERIOD_NS) > $(BANDS_BUILD)/workload.log 2>&1; \
