@@ -24,12 +24,20 @@ top, first route          detailed route    -96.8 ps   -9.9 ns    +9.5 ps   0   
 tile, ECO                 ECO, global route +5.0 ps    0          +10.0 ps  0        open  14,217
 tile, ECO routed          routed, signoff   -59.5 ps   -3.9 ns    -11.8 ps  0        0     14,217
 top, second route         routed, signoff   -45.8 ps   -134.8 ps  -5.8 ps   0        0     tile views before ECO
+top, third route          routed, signoff   -47.9 ps   -117 ps    met       0        0     sign-off cut off in drc
+tile, rebuilt, ECO 20%    routed, signoff   -71.3 ps   -3.88 ns   -17.5 ps  0        0     14,155
+top, fourth route         routed, signoff   -40.9 ps   -150 ps    -5.0 ps   0        0     rebuilt tile's views
 ========================= ================= ========== ========== ========= ======== ===== ===============
 
 The top's first route row is against the routed tile's views, with its slack after the tree and repair
 from placement estimates (global route then read -279.8 ps and -132.3 ps, colonia_qrd-route-1.rst), and the detailed router's marker count after its tenth iteration, when
 the run had stopped converging (15,601, 2,409, then 594 in the ninth and 591 in the tenth). It had
 written no routed database when this table was written.
+
+The rows top, third route, tile, rebuilt, and top, fourth route give sign-off's figures from their whole
+runs (signoff-excerpts.txt holds the last two); the third route's sign-off was cut off in drc when the
+machine stopped, and the fourth's was still in drc when this table was written. The tile and top were
+rebuilt by one `make route-top` from an empty build folder, at commit 008db76.
 
 The tile's ECO routed row and the top's second route give sign-off's figures from the whole runs of
 both levels (signoff-excerpts.txt); the tile's DRC column is the detailed router's count, and sign-off's
@@ -58,6 +66,12 @@ Records:
 - colonia_qrd-route-2.rst: the router markers at the tiles' pin edge, the columns' clocks, and the top's second route
 - qrd_tile-eco.rst: the tile's ECO from sign-off's parasitics, its clock gates, scan enables,
   setup, hold and min-area markers
+- colonia_qrd-route-3.rst: the tile's views from sign-off's parasitics, the top's ECO stages, and the
+  third route, whose sign-off was cut off in drc
+- qrd_tile-eco-margin.rst: the tile rebuilt from a clean build folder with the ECO's slew margin at a
+  fifth, which moved the scan-enable slew miss and did not remove it
+- colonia_qrd-route-4.rst: the top rebuilt with the result queue's registered pop, its ECO at a fifth of
+  slew margin, and what sign-off reads after one ECO round
 
 The rows top, third (clean) and tile, fourth (clean) are one `make place-top` from a clean build folder. qrd_tile_placed.png and
 colonia_qrd_placed.png show those placed databases, written by `make images`.

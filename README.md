@@ -9,12 +9,12 @@ built in ASAP7 for a 976 ps clock as eight copies of the hardened rotation tile 
 
 ![routed top](runs/colonia_qrd_routed.png)
 
-The design is **not signed off**. Both levels are routed with no router marker and have a GDS. The tile has had a
-whole `signoff run` (SIGNOFF FAIL, 21 checks passed, every miss listed in signoff/pending). The top's whole run
-had passed or listed every check but drc and mutants when this README was written, and was still in its DRC. The figures below come from
-`make route-tile`, `make route-top` and `signoff run` on both levels on commit d5a64b5 of the flow, with the RTL
-of commit f79aad7 (runs/qrd_tile-eco.rst, runs/colonia_qrd-route-2.rst, runs/signoff-excerpts.txt). The top was
-routed against the tile's views from before the tile's ECO and signed off with the views after it.
+The design is **not signed off**. Both levels are routed with no router marker and have a GDS, rebuilt by
+one `make route-top` from an empty build folder at commit 008db76. The tile's whole `signoff run` ends
+SIGNOFF OPEN (23 checks passed; size, slack and electrical open, each listed in signoff/pending). The top's
+whole run had passed 14 checks and listed its misses in slack, electrical and clocks when this README was
+written, and was still in its drc, gatesim, mutants, power, ir, lvs and routing checks. The figures below
+come from those runs (runs/qrd_tile-eco-margin.rst, runs/colonia_qrd-route-4.rst, runs/signoff-excerpts.txt).
 
 ## Targets and results
 
@@ -22,14 +22,14 @@ routed against the tile's views from before the tile's ECO and signed off with t
 |---|---|---|
 | one pixel per 1,000 cycles, sustained | 960 cycles a pixel | bench run workload, figure bench_cycles_per_pixel |
 | results bit-exact against the model | all bench runs pass at both levels, every result beat compared; gate-level runs of the synthesized and routed netlists: see Status | sign-off bench and gatesim |
-| core clock 976 ps at SS, setup uncertainty 30 ps, 5% OCV | tile -59.5 ps (231 endpoints, TNS -3.9 ns); top -45.8 ps (8 endpoints) | sign-off slack; open |
-| hold at FF, uncertainty 8 ps | tile -11.8 ps (3 endpoints); top -5.8 ps (4 endpoints) | sign-off slack; open |
-| SLVT at most 25% of cells | tile 1.22% (1,303 of 106,791 with fill and taps), top 0% | ECO stage log, `make check-floorplan` |
+| core clock 976 ps at SS, setup uncertainty 30 ps, 5% OCV | tile -71.3 ps (264 endpoints, TNS -3.88 ns); top -40.9 ps (19 endpoints, TNS -0.15 ns) | sign-off slack; open |
+| hold at FF, uncertainty 8 ps | tile -17.5 ps (4 endpoints); top -5.0 ps (3 endpoints) | sign-off slack; open |
+| SLVT at most 25% of cells | tile 1.24% (1,320 of 106,823 with fill and taps), top 0% | ECO stage log, `make check-floorplan` |
 | tile starting utilization 58% | 58.0% at floorplan | `make check-floorplan` |
 | channels between tiles at most 10 um | 8.64 um | `make check-floorplan` |
-| no top-level wire on reserved M7 tracks | 0 shapes on 3,717 tracks of the routed top | `make reserved-tracks`, run by `make route-top` |
+| no top-level wire on reserved M7 tracks | 0 shapes on 3,717 tracks of the routed top, after its route and after its ECO route | `make reserved-tracks`, run by `make route-top` |
 | broadcast at most 3 cycles, bank read at most 5 | 3 and 5 by construction, asserted in every bench run; flat at SS func: broadcast hop into the top -182.0 ps (tile 0), out of the top +41.6 ps, bank-read stages met in setup; flat at FF: bank-read hold -26.7 ps inside tiles 1 and 5 | `make flat-timing` (build/flat) |
-| static IR drop 3% (1% tile, 2% top) | sign-off ir passes at both levels (power and drop of the SRAMs and tiles at the top are estimates) | sign-off ir |
+| static IR drop 3% (1% tile, 2% top) | sign-off ir passes on the tile; the top passed it on its second and third routes and had not reported on this one (power and drop of the SRAMs and tiles at the top are estimates) | sign-off ir |
 | port budgets 390 / 490 ps, APB 4.5 ns | in the SDC; sign-off's sdc check passes at both levels | sign-off sdc |
 | tile about 25,000 cells (limit 50,000) | 83,451 cells without buffers and ties | sign-off size fails; see Status |
 | top about 18,000 cells and 14 SRAMs | sign-off size passes (tile cells not counted), 14 SRAMs | sign-off size |
@@ -37,44 +37,45 @@ routed against the tile's views from before the tile's ECO and signed off with t
 
 RTL freeze: the RTL is frozen at commit fbb1dd2, with the outline of a tile of 171.072 x 126.630 um (its cell
 area at 58%) and a block of 713.664 x 358.020 um (four tiles and three 8.64 um channels across, two tiles and the
-100.44 um spine down). A later RTL change needs a reason from a report, a review or a failing test. Two changes
+100.44 um spine down). A later RTL change needs a reason from a report, a review or a failing test. Four changes
 have been made since, with their reasons in the specification, section RTL freeze: the reduction tree's first
-level now adds the two tiles of a column (commit f79aad7), and the tiles take the block's band count, which the
-whole-block comparison at N = 52 needed and which leaves the N = 48 netlist unchanged.
+level adds the two tiles of a column (commit f79aad7); the tiles take the block's band count only in a build at
+another count (define QRD_TILE_BANDS, commit e8743dc), which the comparison at N = 52 needs and the tile's
+sign-off design check allows; and the result queue's occupancy counter takes the pop from a register (commit
+f52eeb7), which took the result port off the top's worst paths.
 
 ## Status
 
 Closed: the specification, interface manual and review table; the bit-exact reference model with its schedule
 replay (N = 40 to 52); the full RTL at N = 48; the self-checking testbench passing at both levels; sign-off's
 coverage and mutant bars at both levels; the four-state reset check; both levels' clock trees, routes (0 router
-markers), GDS and the tile's hand-off views; the tile's post-route ECO as a scripted stage on sign-off's own
-parasitics; the scan shift simulation of the routed top with the tiles (19 chains); 0 top-level shapes on the
-reserved M7 tracks.
+markers), GDS and the tile's hand-off views from sign-off's parasitics; post-route ECO stages at both levels on
+sign-off's own parasitics; 0 top-level shapes on the reserved M7 tracks; the whole block compared with the model
+at N = 52 (`make -C tb sim-bands`, 264 of 264 results).
 
 Open:
 
-- Flat timing across the hierarchy at SS in mode func reads setup -182.0 ps (TNS -54.9 ns): the broadcast hop
-  from tile 0 to the top's broadcast register, which the top's sign-off through the tile's Liberty view reads
-  -45.8 ps. The tiles' own paths read -59.5 to -73.1 ps flat, hold is met, and mode shift meets setup and hold
-  at SS. At FF setup is met in both modes and hold misses by up to -26.7 ps inside tiles 1 and 5, on a
-  bank-read stage inside the tile (-11.9 ps in the other tiles, which matches the tile's own sign-off), so
-  those two copies see a later clock at their hold-critical registers than the tile alone. The table of all
-  four runs is in runs/flat-timing.txt.
-- Timing is not closed at either level. The tile's ECO took setup at SS from -84.7 ps (1,252 endpoints) to
-  -59.5 ps (231) and hold at FF from -46.4 ps (491) to -11.8 ps (3); the ECO session itself read +5.0 ps,
-  because it estimates the nets it changes from placement. A second round on the new parasitics has not run.
-  The top has had no ECO.
-- Electrical: 17 to 27 clock-gate scan-enable pins in the tile are up to 338 ps against 320 ps, and 43 pins of
-  the top up to 437 ps. Clock-pin slew at TT is met in the tile and 77 ps against 60 ps on 273 pins of the top.
-- The top was routed against the tile's views from before its ECO. The tile's LEF changed only in its
-  obstruction's west edge and two SLVT implant layers, but sign-off's macros check fails on the difference until
-  `make route-top` runs again on the new views.
-- The tile is 1.7 times the cell limit of its sign-off configuration (size fails). The CORDIC lane and the
-  multiplier take about 62,000 cells; see the specification, section Cell counts and band count.
+- Timing is not closed at either level. The tile reads setup -71.3 ps at SS (264 endpoints, from `tile_id_q`
+  through the queue's diagonal compare and a select net of about 90 loads) and hold -17.5 ps at FF (4 register-
+  file scan shifts). The top reads setup -40.9 ps (19 endpoints, the broadcast hop from tile 0 through a BUFx2
+  on a long wire) and hold -5.0 ps (3 APB scan shifts). Each level has had one ECO round, whose own figures
+  were met (+5.0 / +10.0 ps in the tile, +1.3 / +10.0 ps in the top) because it times the nets it changes from
+  placement; sign-off's extraction of the routed ECO reads them worse. A second round that times changed nets
+  from global route has not run.
+- Electrical: 26 to 51 scan-enable pins of the tile's register-file clock gates are up to 340 ps against 320 ps,
+  on nets of up to 85 loads that the ECO itself buffered; one pin of the top is at 330.6 ps. Raising the ECO's
+  slew margin from a tenth to a fifth did not remove the tile's misses (runs/qrd_tile-eco-margin.rst).
+- Clocks at the top: clock-pin slew 79.1 ps at TT against 60 ps on 10 APB register clock pins behind one leaf
+  buffer whose wires, not its drive, limit it; port skew 60.3 ps at SS against 48.8 ps on 8 of the feeder's 307
+  port registers.
+- Flat timing of this build: see runs/flat-timing.txt and signoff/pending (row flat-timing).
+- The tile is 83,451 cells against its sign-off limit of 75,000 (1.7 times the 50,000 planned; size fails). The
+  CORDIC lane and the multiplier take about 62,000 cells; see the specification, section Cell counts and band
+  count.
 - The tile's `test_mode` input has no load: its clock gates open on `scan_en`. Its SDC comments still say that
   test_mode opens them.
-- The flow's own extraction reads the routed tile 135 ps better in setup than sign-off does, so the flow's
-  figures are not a guide to sign-off's.
+- The flow's own extraction reads the routed tile 135 ps better in setup than sign-off does, and the routed top
+  -57.8 ps in hold at FF where sign-off reads -5.0 ps, so the flow's final figures are not a guide to sign-off's.
 - The factor drifts from the window covariance about linearly (3.6e-6 a pixel in the whitened metric), so
   software must restart every 4,096 pixels. The worst-case bound derived in the specification (section Drift
   bound) is about 9,000 times the measured drift and holds only under assumptions the design does not enforce,
