@@ -58,10 +58,10 @@ Sign-off
 --------
 
 `signoff run signoff/colonia_qrd.toml -j 11 --record`, started on the final top beside the tile's own run;
-the lines below were printed before its drc check ended (signoff-excerpts.txt):
+the lines below were printed before its drc and mutants checks ended (signoff-excerpts.txt):
 
-- passed: lock, size, crossings, structure, placement, equiv, design, grid, parasitics, corners,
-  coverage, bench, constrained, exceptions;
+- passed (22): lock, size, crossings, structure, placement, equiv, design, grid, parasitics, corners,
+  coverage, bench, constrained, exceptions, sdc, power, macros, gatesim, rtl, ir, lvs, routing;
 - slack: setup at SS in mode func -40.9 ps on 19 endpoints (TNS -0.150 ns), tile 0's `bco_data[4]` to
   `u_broadcast.bci_data[4]`, the broadcast hop from column 0 to the broadcast register in column 2.
   Its wire runs through `place12656` (BUFx3) and `place12655` (BUFx2, 29 fF, 241 ps slew, 150 ps),
@@ -83,3 +83,8 @@ longer (the tile's scan enables, qrd_tile-eco-margin.rst). Resizing the APB tree
 their slew by 3 ps (128.4 to 125.4 ps at TT on the ECO's reading), so those leaf nets are limited by
 their wires, not their drivers. A second round on this route's parasitics, timing changed nets from
 global route, is the next step; it has not run.
+
+Own checks on this build: `make scan-shift` passes (2 tile chains, 19 top chains with the tiles);
+`make check-floorplan` and the four-state reset check pass; flat timing at SS (runs/flat-timing.txt):
+setup -71.3 ps inside every tile, -46.5 ps at the top (the broadcast hop from tile 0), hold met in both
+modes (+1.9 ps); the FF runs had not ended when this record was written.

@@ -12,8 +12,8 @@ built in ASAP7 for a 976 ps clock as eight copies of the hardened rotation tile 
 The design is **not signed off**. Both levels are routed with no router marker and have a GDS, rebuilt by
 one `make route-top` from an empty build folder at commit 008db76. The tile's whole `signoff run` ends
 SIGNOFF OPEN (23 checks passed; size, slack and electrical open, each listed in signoff/pending). The top's
-whole run had passed 14 checks and listed its misses in slack, electrical and clocks when this README was
-written, and was still in its drc, gatesim, mutants, power, ir, lvs and routing checks. The figures below
+whole run had passed 22 checks, among them lvs, routing, gatesim, power and ir, and reported its misses in
+slack, electrical and clocks when this README was written; its drc and mutants checks had not ended. The figures below
 come from those runs (runs/qrd_tile-eco-margin.rst, runs/colonia_qrd-route-4.rst, runs/signoff-excerpts.txt).
 
 ## Targets and results
@@ -28,8 +28,8 @@ come from those runs (runs/qrd_tile-eco-margin.rst, runs/colonia_qrd-route-4.rst
 | tile starting utilization 58% | 58.0% at floorplan | `make check-floorplan` |
 | channels between tiles at most 10 um | 8.64 um | `make check-floorplan` |
 | no top-level wire on reserved M7 tracks | 0 shapes on 3,717 tracks of the routed top, after its route and after its ECO route | `make reserved-tracks`, run by `make route-top` |
-| broadcast at most 3 cycles, bank read at most 5 | 3 and 5 by construction, asserted in every bench run; flat at SS func: broadcast hop into the top -182.0 ps (tile 0), out of the top +41.6 ps, bank-read stages met in setup; flat at FF: bank-read hold -26.7 ps inside tiles 1 and 5 | `make flat-timing` (build/flat) |
-| static IR drop 3% (1% tile, 2% top) | sign-off ir passes on the tile; the top passed it on its second and third routes and had not reported on this one (power and drop of the SRAMs and tiles at the top are estimates) | sign-off ir |
+| broadcast at most 3 cycles, bank read at most 5 | 3 and 5 by construction, asserted in every bench run; flat at SS func: broadcast hop into the top -46.5 ps (tile 0), out of the top +11.7 ps, bank-read stages met (+429.1 ps setup, +38.3 ps hold) | `make flat-timing` (build/flat) |
+| static IR drop 3% (1% tile, 2% top) | sign-off ir passes at both levels (power and drop of the SRAMs and tiles at the top are estimates) | sign-off ir |
 | port budgets 390 / 490 ps, APB 4.5 ns | in the SDC; sign-off's sdc check passes at both levels | sign-off sdc |
 | tile about 25,000 cells (limit 50,000) | 83,451 cells without buffers and ties | sign-off size fails; see Status |
 | top about 18,000 cells and 14 SRAMs | sign-off size passes (tile cells not counted), 14 SRAMs | sign-off size |
@@ -50,7 +50,9 @@ Closed: the specification, interface manual and review table; the bit-exact refe
 replay (N = 40 to 52); the full RTL at N = 48; the self-checking testbench passing at both levels; sign-off's
 coverage and mutant bars at both levels; the four-state reset check; both levels' clock trees, routes (0 router
 markers), GDS and the tile's hand-off views from sign-off's parasitics; post-route ECO stages at both levels on
-sign-off's own parasitics; 0 top-level shapes on the reserved M7 tracks; the whole block compared with the model
+sign-off's own parasitics; the scan shift simulation of both final netlists (2 tile chains, and the top's 19
+with the tiles, `make scan-shift` on this build); 0 top-level shapes on the reserved M7 tracks; the four-state
+reset check and the floorplan check on this build; the whole block compared with the model
 at N = 52 (`make -C tb sim-bands`, 264 of 264 results).
 
 Open:
@@ -68,7 +70,12 @@ Open:
 - Clocks at the top: clock-pin slew 79.1 ps at TT against 60 ps on 10 APB register clock pins behind one leaf
   buffer whose wires, not its drive, limit it; port skew 60.3 ps at SS against 48.8 ps on 8 of the feeder's 307
   port registers.
-- Flat timing of this build: see runs/flat-timing.txt and signoff/pending (row flat-timing).
+- Flat timing of this build at SS in mode func (runs/flat-timing.txt): setup -71.3 ps inside every tile, as
+  the tile alone, and -46.5 ps at the top, where the broadcast hop from tile 0 reads -46.5 ps against the
+  top's sign-off -40.9 ps through the tile's view; the worst path across a tile edge -58.6 ps; hold met
+  (+1.9 ps); the bank-read stages met (+429.1 ps setup, +38.3 ps hold). At SS in mode shift setup and hold are met
+  (+1.9 ps). The runs at FF had not ended when this README was written; on the third route FF hold was -11.9 ps inside every tile and
+  -1.3 ps at the top.
 - The tile is 83,451 cells against its sign-off limit of 75,000 (1.7 times the 50,000 planned; size fails). The
   CORDIC lane and the multiplier take about 62,000 cells; see the specification, section Cell counts and band
   count.
