@@ -88,8 +88,9 @@ Open:
   bound) is about 9,000 times the measured drift and holds only under assumptions the design does not enforce,
   so the restart interval rests on the measurement (review row R15).
 - The bench takes 135 to 170 s under sign-off, beyond its 40 s aim, because the workload and fault runs must
-  each fill the 256-pixel window. CI (`make ci`) took 29 minutes in a fresh clone of commit 6452df7 with an
-  empty HOME, beside other runs, against an aim of about 20.
+  each fill the 256-pixel window. CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit
+  008db76 with an empty environment and HOME, in 40 minutes beside the top's sign-off run and flat timing,
+  against an aim of about 20 (29 minutes in an earlier, less loaded run).
 - The whole block is compared with the model at N = 52 over 264 pixels (`make -C tb sim-bands`, 37 s of
   simulation); it is not part of `make ci`.
 
