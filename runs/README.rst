@@ -36,7 +36,7 @@ written no routed database when this table was written.
 
 The rows top, third route, tile, rebuilt, and top, fourth route give sign-off's figures from their whole
 runs (signoff-excerpts.txt holds the last two); the third route's sign-off was cut off in drc when the
-machine stopped, and the fourth's was still in drc when this table was written. The tile and top were
+machine stopped; the fourth's ran whole and fails drc in the top's power grid (colonia_qrd-route-4.rst). The tile and top were
 rebuilt by one `make route-top` from an empty build folder, at commit 008db76.
 
 The tile's ECO routed row and the top's second route give sign-off's figures from the whole runs of

@@ -57,11 +57,18 @@ Flow
 Sign-off
 --------
 
-`signoff run signoff/colonia_qrd.toml -j 11 --record`, started on the final top beside the tile's own run;
-the lines below were printed before its drc and mutants checks ended (signoff-excerpts.txt):
+`signoff run signoff/colonia_qrd.toml -j 11 --record`, on the final top beside the tile's own run, ran
+whole in 4,519 s and ends SIGNOFF FAIL (signoff-excerpts.txt):
 
-- passed (22): lock, size, crossings, structure, placement, equiv, design, grid, parasitics, corners,
-  coverage, bench, constrained, exceptions, sdc, power, macros, gatesim, rtl, ir, lvs, routing;
+- passed (24): lock, size, crossings, structure, placement, equiv, design, grid, parasitics, corners,
+  coverage, bench, constrained, exceptions, sdc, power, macros, gatesim, rtl, ir, lvs, routing, mutants,
+  goals;
+- drc, the first on any top run to end, in the 519 of 2,592 windows that it samples: 109,961 markers of
+  V6.S.1-2-3 (V6 cuts 34 nm apart against 45 nm), 5,259 of M6.W.2 (M6 taller than 640 nm), 264 of M6.W.3
+  and 1,109 of V7.M7.EN.1, which stock blocks have none of. The markers stand 1.92 um apart along rows,
+  the pitch of the top's M5 straps, at the rows of its M8 straps: they are the via stacks of
+  `add_pdn_connect -layers {M5 M8}` (flow/colonia_qrd/pdn.tcl), whose V6 arrays take pdngen's default
+  pitch and whose M6 pads span the 1.6 um M8 strap. The tile's grid ends at M5, so its own run had none;
 - slack: setup at SS in mode func -40.9 ps on 19 endpoints (TNS -0.150 ns), tile 0's `bco_data[4]` to
   `u_broadcast.bci_data[4]`, the broadcast hop from column 0 to the broadcast register in column 2.
   Its wire runs through `place12656` (BUFx3) and `place12655` (BUFx2, 29 fF, 241 ps slew, 150 ps),
@@ -72,7 +79,9 @@ the lines below were printed before its drc and mutants checks ended (signoff-ex
 - clocks: clock-pin slew 79.1 ps at TT on 10 APB register clock pins behind `clkbuf_2_1_0_apb_clk_regs`,
   which the ECO resized to BUFx16f and split and which still drives 6 of them; port skew on clk 60.3 ps
   at SS against 48.8 ps on 8 of 307 port registers, the feeder's pixel registers behind
-  `clkbuf_leaf_3_clock_branch_0_regs`, which the third run met.
+  `clkbuf_leaf_3_clock_branch_0_regs`, which the third run met;
+- levels open on the tile's run; record failed only on the stale pending row colonia_qrd:record, whose
+  figures this run wrote to signoff.csv.
 
 What the ECO leaves
 -------------------
@@ -87,4 +96,8 @@ global route, is the next step; it has not run.
 Own checks on this build: `make scan-shift` passes (2 tile chains, 19 top chains with the tiles);
 `make check-floorplan` and the four-state reset check pass; flat timing at SS (runs/flat-timing.txt):
 setup -71.3 ps inside every tile, -46.5 ps at the top (the broadcast hop from tile 0), hold met in both
-modes (+1.9 ps); the FF runs had not ended when this record was written.
+modes at SS (+1.9 ps); at FF hold -17.5 ps inside every tile, as the tile alone, and -5.0 ps at the top,
+as its sign-off.
+
+Next: the grid's M5-to-M8 stacks get a cut pitch for V6 and a bound on their M6 pads (a change from the
+power-grid stage on), and a second ECO round times its changed nets from global route.

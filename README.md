@@ -12,8 +12,11 @@ built in ASAP7 for a 976 ps clock as eight copies of the hardened rotation tile 
 The design is **not signed off**. Both levels are routed with no router marker and have a GDS, rebuilt by
 one `make route-top` from an empty build folder at commit 008db76. The tile's whole `signoff run` ends
 SIGNOFF OPEN (23 checks passed; size, slack and electrical open, each listed in signoff/pending). The top's
-whole run had passed 22 checks, among them lvs, routing, gatesim, power and ir, and reported its misses in
-slack, electrical and clocks when this README was written; its drc and mutants checks had not ended. The figures below
+whole run ends SIGNOFF FAIL (24 checks passed, among them lvs, routing, gatesim, mutants, power and ir; drc,
+slack and clocks fail and electrical is open, each miss listed in signoff/pending; record failed only on a
+pending row that this run made stale, now removed). Its drc check ended for
+the first time on any top run and found the power grid's M5-to-M8 via stacks breaking four rules (V6 spacing,
+M6 width, V7 enclosure). The figures below
 come from those runs (runs/qrd_tile-eco-margin.rst, runs/colonia_qrd-route-4.rst, runs/signoff-excerpts.txt).
 
 ## Targets and results
@@ -67,15 +70,19 @@ Open:
 - Electrical: 26 to 51 scan-enable pins of the tile's register-file clock gates are up to 340 ps against 320 ps,
   on nets of up to 85 loads that the ECO itself buffered; one pin of the top is at 330.6 ps. Raising the ECO's
   slew margin from a tenth to a fifth did not remove the tile's misses (runs/qrd_tile-eco-margin.rst).
+- DRC at the top: 109,961 V6 spacing markers (cuts 34 nm apart against 45 nm), 5,259 M6 maximum-width and 264
+  M6 width-multiple markers and 1,109 V7 enclosure markers, all in the M5-to-M8 via stacks of the top's grid,
+  in the 519 of 2,592 windows that sign-off samples. The stacks need their own cut pitch and a limit on their
+  M6 pads; the grid change reruns the top from its power-grid stage, which has not been done.
 - Clocks at the top: clock-pin slew 79.1 ps at TT against 60 ps on 10 APB register clock pins behind one leaf
   buffer whose wires, not its drive, limit it; port skew 60.3 ps at SS against 48.8 ps on 8 of the feeder's 307
   port registers.
-- Flat timing of this build at SS in mode func (runs/flat-timing.txt): setup -71.3 ps inside every tile, as
+- Flat timing of this build (runs/flat-timing.txt), at SS in mode func: setup -71.3 ps inside every tile, as
   the tile alone, and -46.5 ps at the top, where the broadcast hop from tile 0 reads -46.5 ps against the
   top's sign-off -40.9 ps through the tile's view; the worst path across a tile edge -58.6 ps; hold met
   (+1.9 ps); the bank-read stages met (+429.1 ps setup, +38.3 ps hold). At SS in mode shift setup and hold are met
-  (+1.9 ps). The runs at FF had not ended when this README was written; on the third route FF hold was -11.9 ps inside every tile and
-  -1.3 ps at the top.
+  (+1.9 ps). The runs at FF read setup met, hold -17.5 ps inside every tile (as the tile alone) and -5.0 ps at the top (as its sign-off),
+  and the bank-read hold +2.1 ps.
 - The tile is 83,451 cells against its sign-off limit of 75,000 (1.7 times the 50,000 planned; size fails). The
   CORDIC lane and the multiplier take about 62,000 cells; see the specification, section Cell counts and band
   count.
