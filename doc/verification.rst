@@ -73,8 +73,8 @@ Coverage
 --------
 
 Sign-off measured 99.3% of lines and 98.2% of branches at the top, and 98.9% and 97.4% in the tile (whole runs
-of both levels at commit 008db76; the tile read 98.6% and 97.1% before the block top stopped setting its
-parameter). Not reached:
+of both levels at commit 008db76; the tile's earlier whole run read 98.6% and 97.1%).
+Not reached:
 the gain saturation (unreachable for operands in range), the multiplier's default operation, queue branches that
 the fixed schedule never takes at N = 48, the test-mode bypass of the reset synchronizer, and the bank port's
 reset counter, which runs on a gated clock.
