@@ -7,6 +7,11 @@
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
 
+# The SDC's output load (3 fF) is left out too, because the model's output tables take the
+# parent's own load, and kept it was counted twice (11 ps on clock to output at SS).
+rename set_load {}
+proc set_load {args} {}
+
 source flow/common/open.tcl
 source flow/common/tree.tcl
 
@@ -22,5 +27,10 @@ if {$::env(VIEW) eq "lef"} {
 # against that.
 read_spef $::env(VIEW_SPEF_DIR)/[dict get {slow SS fast FF typical TT} $::env(CORNERS)].spef
 constrain_with_tree
+
+# The functional mode takes no setup check from or to the chain ports. That exception is taken
+# out, so that the model carries the chains' setup arcs for the shift mode.
+unset_path_exceptions -setup -from [get_ports scan_in*]
+unset_path_exceptions -setup -to [get_ports scan_out*]
 report_clock_latency -clock clk
 write_timing_model -library_name qrd_tile_$::env(CORNERS) -cell_name qrd_tile $::env(STAGE_OUTPUT)
