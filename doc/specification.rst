@@ -457,6 +457,9 @@ own clock path, because the synchronized reset fans out across the block. Clock 
 `apb_clk` drives only the APB registers and the synchronizers on its side, at the west end, through a tree of
 its own.
 
+The SDCs set no slew limit on clock paths (no `set_max_transition -clock_path`). Slew on the clock tree is held by
+the Liberty limits that every net meets and by sign-off's clock-pin slew limit of 60 ps at TT.
+
 At SS a stage has 976 ps less 30 ps of uncertainty, the 5% derate, the flip-flop's own delay and setup and about
 18 ps for the scan multiplexer, which leaves about 750 ps of logic. The lane fits two iterations into that only by
 forming both outcomes of the second iteration and selecting one at the end.

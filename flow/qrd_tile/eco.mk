@@ -14,5 +14,5 @@ define tile_eco
 	$(STAGE) $(TILE_ECO_INPUT).json $(TILE)/9_route.odb signoff/qrd_tile.toml -- sh -c \
 	  'signoff run signoff/qrd_tile.toml -j $(TILE_THREADS) --only parasitics -D stage=9_route --out $(TILE_ECO_INPUT) && cp $(TILE_ECO_INPUT)/report.json $(TILE_ECO_INPUT).json'
 	$(call stage,$(tile_eco_env),$(TILE),10_eco.odb,9_route.odb,flow/qrd_tile/eco.tcl,flow/common/tree.tcl flow/common/split_gates.tcl flow/common/eco_round.tcl $(TILE_ECO_SPEFS),$(TILE_ECO_ENV))
-	$(call stage,$(tile_eco_env),$(TILE),11_eco_route.odb,10_eco.odb,flow/qrd_tile/eco_route.tcl,,ECO_REROUTE=all)
+	$(call stage,$(tile_eco_env),$(TILE),11_eco_route.odb,10_eco.odb,flow/qrd_tile/eco_route.tcl,,ECO_REROUTE=all GRT_ADJUSTMENT="M2 0.3 M3 0.3 M4 0.3 M5 0.3")
 endef

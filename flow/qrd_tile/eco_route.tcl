@@ -1,25 +1,27 @@
-# Detailed route of the tile after its ECO, from the kept wires and the guides of the changed nets.
+# Detailed route of a level after its ECO, along the ECO's guides or along a global route made afresh.
 source flow/common/open.tcl
 set block [ord::get_db_block]
 
 # The router's first pass peaked at 31.5 GB on the tile at eight threads, so nothing else large
 # should run beside this stage.
 
-# ECO_REROUTE=all takes the wires off every signal and clock net, so that the router starts
-# afresh along the guides saved in the database: the kept guides of unchanged nets and the new
-# ones of the nets that the ECO changed. On the tile, whose ECO changed 14,405 nets, a route from
-# the kept wires fell to 2 M3 spacing markers by its 27th iteration and still held them at its
-# 41st, two hours in, while the tile's first route from guides alone had converged in 8
-# iterations and 41 minutes (runs/qrd_tile-eco-route.rst).
+# The ECO's database comes without wires: global_route -end_incremental in a session of its own
+# routes every net again and takes the wires off all of them, not only the changed ones. The
+# detailed route is then a whole route along the ECO's guides, which its incremental global route
+# made with no capacity kept back. On the tile, whose ECO added 6,543 hold buffers, that route held
+# 2 M3 spacing markers from its 27th to its 41st iteration, two hours in, where the first route,
+# along guides with 0.3 of each layer kept back, had converged in 8 iterations and 41 minutes. With
+# ECO_REROUTE=all the level's global route is made afresh with the adjustments of its global-route
+# stage (GRT_ADJUSTMENT) before the detailed route.
 if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+  foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
   }
-  puts "nets routed afresh along their guides: $cleared"
+  set clock_layers [expr {[info exists ::env(CLOCK_LAYERS)] ? $::env(CLOCK_LAYERS) : "M2-$::env(ROUTING_LAYER)"}]
+  set_routing_layers -signal M2-$::env(ROUTING_LAYER) -clock $clock_layers
+  pin_access
+  global_route -congestion_iterations 100 -allow_congestion \
+    -congestion_report_file [file rootname $::env(STAGE_OUTPUT)].congestion.rpt -verbose
 }
 
 # A net that kept its wires can still stop the router with DRT-1231 (a pin without an access
