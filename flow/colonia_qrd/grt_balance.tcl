@@ -172,7 +172,11 @@ report_stage $block
 # Long spine nets came out slower than their placement estimates, so the electrical and setup
 # repairs run again against global-route parasitics. Hold follows with its margin, because the
 # balance has moved every column's clock.
+# The nets that the repair changes are estimated from placement until the incremental route ends.
+# Estimated from their global routes, a trial against the rebuilt tile's views stopped in the setup
+# repair with GRT-0229 (a vertical edge usage of 65535 against 3400).
 if {$::env(GRT_REPAIR)} {
+  est::set_parasitics_src placement
   global_route -start_incremental
   # a fifth in hand against sign-off's extraction, as in the repair after the tree
   repair_design -slew_margin 20 -cap_margin 20
