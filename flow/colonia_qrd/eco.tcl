@@ -88,6 +88,19 @@ remove_fillers
 # Clock nets that the ECO changes stay on the layers of the route stage (CLOCK_LAYERS): the session
 # opens with clock nets allowed down to M2, where a 75 um leaf net of the tree came out 234 ps slow.
 set_routing_layers -signal M2-$::env(ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+
+# A whole global route comes first, with the route stage's adjustments, so that the incremental
+# route at the end takes the wires off the changed nets alone. In a session without one, it routes
+# every net again and clears every wire (the tile's 9_route.odb: 108,234 wired nets before, 0
+# after). Sign-off's parasitics are read again behind it.
+foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 100 -allow_congestion
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get {slow SS fast FF typical TT} $corner].spef
+}
 global_route -start_incremental
 
 # clock slew

@@ -35,6 +35,7 @@ TOP_ECO_SPEFS := $(TOP_ECO_INPUT)/parasitics/SS.spef $(TOP_ECO_INPUT)/parasitics
 SRAM_TYPICAL_LIBS := $(TOP)/views/fakeram_256x128_typical.lib $(TOP)/views/fakeram7_256x32_typical.lib
 TOP_ECO_ENV = ECO_SPEF_DIR=$(TOP_ECO_INPUT)/parasitics CORNERS="slow fast typical" SETUP_MARGIN=5 HOLD_MARGIN=10 CLOCK_LAYERS=M4-M7 \
   ECO_ROUNDS=3 ROUND_SETUP_MARGIN=10 ROUND_HOLD_MARGIN=15 ROUND_SLEW_MARGIN=20 \
+  GRT_ADJUSTMENT="M2 0.45 M3 0.45 M4 0.45 M5 0.45 M6 0 M7 0" \
   MACRO_LIBS_TYPICAL="$(SRAM_TYPICAL_LIBS) $(TILE)/qrd_tile_typical.lib"
 
 $(TOP)/views/%_typical.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
