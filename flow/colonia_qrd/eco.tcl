@@ -90,14 +90,21 @@ remove_fillers
 set_routing_layers -signal M2-$::env(ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 
 # A whole global route comes first, with the route stage's adjustments, so that the incremental
-# route at the end takes the wires off the changed nets alone. In a session without one, it routes
-# every net again and clears every wire (the tile's 9_route.odb: 108,234 wired nets before, 0
-# after). Sign-off's parasitics are read again behind it.
+# route of the changed nets sees the usage of all the others. Sign-off's parasitics are read again
+# behind it.
 foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
 global_route -congestion_iterations 100 -allow_congestion
+
+# pin_access between the incremental route's start and end makes it take every net as changed and
+# clear every wire (on the tile's 9_route.odb with one net's wires taken off: 108,233 wired nets at
+# the end without it, with or without a whole global route first, and 0 with it). The ECO's
+# rounds call it there (flow/common/eco_round.tcl), so from here on it does nothing, and the
+# detailed router finds the new pins' access points itself.
+rename pin_access {}
+proc pin_access {args} {}
 foreach corner $corners {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get {slow SS fast FF typical TT} $corner].spef
 }
@@ -218,10 +225,8 @@ dict for {name pins} [net_pins $block] {
     incr changed
   }
 }
-puts "nets routed again: $changed"
+puts "nets whose wires are taken off: $changed"
 
-# The global router places each pin at its access point, as at the flow's global route.
-pin_access
 global_route -end_incremental -allow_congestion
 
 puts "after the ECO, estimated on changed nets:"

@@ -1,8 +1,6 @@
 # Second post-route ECO of the tile, on sign-off's parasitics of the ECO's routed database. Only the
-# nets it changes lose their wires: a whole global route is made first, because the incremental
-# route of a session that has none routes every net again and clears every wire (on 9_route.odb:
-# 108,234 wired nets before global_route -end_incremental, 0 after; 108,233 after a whole global
-# route, one net's wires taken off and the incremental route ended).
+# nets it changes lose their wires. A whole global route is made first, so that the incremental
+# route of the changed nets sees the usage of all the others.
 source flow/common/open.tcl
 source flow/common/tree.tcl
 set block [ord::get_db_block]
@@ -78,6 +76,14 @@ pin_access
 global_route -congestion_iterations 100 -allow_congestion
 puts "wired nets after the whole global route: [wired_nets $block]"
 
+# pin_access between the incremental route's start and end makes it take every net as changed and
+# clear every wire (on the tile's 9_route.odb with one net's wires taken off: 108,233 wired nets at
+# the end without it, with or without a whole global route first, and 0 with it). The ECO's
+# rounds call it there (flow/common/eco_round.tcl), so from here on it does nothing, and the
+# detailed router finds the new pins' access points itself.
+rename pin_access {}
+proc pin_access {args} {}
+
 foreach corner $corners {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get {slow SS fast FF typical TT} $corner].spef
 }
@@ -133,7 +139,6 @@ dict for {name pins} [net_pins $block] {
   }
 }
 puts "nets whose wires are taken off: $changed"
-pin_access
 global_route -end_incremental -allow_congestion
 puts "wired nets after the incremental route: [wired_nets $block]"
 
