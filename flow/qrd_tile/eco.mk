@@ -10,7 +10,9 @@ TILE_ECO_ENV = ECO_SPEF_DIR=$(TILE_ECO_INPUT)/parasitics CORNERS="slow fast typi
   ECO_ROUNDS=3 ROUND_SETUP_MARGIN=10 ROUND_HOLD_MARGIN=15 ROUND_SLEW_MARGIN=20
 
 # The second ECO repairs what sign-off's parasitics of the ECO's routed database still show, and
-# keeps the wires of every net that it leaves unchanged (flow/qrd_tile/eco_routed.tcl).
+# keeps the wires of every net that it leaves unchanged (flow/qrd_tile/eco_routed.tcl). Its route
+# takes them off again and routes every net along a fresh global route, because the detailed router
+# did not converge from them (runs/qrd_tile-eco-second.rst).
 TILE_ECO2_INPUT := build/signoff/qrd_tile-eco2-input
 TILE_ECO2_SPEFS := $(TILE_ECO2_INPUT)/parasitics/SS.spef $(TILE_ECO2_INPUT)/parasitics/FF.spef $(TILE_ECO2_INPUT)/parasitics/TT.spef
 TILE_ECO2_ENV = ECO_SPEF_DIR=$(TILE_ECO2_INPUT)/parasitics CORNERS="slow fast typical" SETUP_MARGIN=10 HOLD_MARGIN=15 \
@@ -25,5 +27,5 @@ define tile_eco
 	$(STAGE) $(TILE_ECO2_INPUT).json $(TILE)/11_eco_route.odb signoff/qrd_tile.toml -- sh -c \
 	  'signoff run signoff/qrd_tile.toml -j $(TILE_THREADS) --only parasitics -D stage=11_eco_route --out $(TILE_ECO2_INPUT) && cp $(TILE_ECO2_INPUT)/report.json $(TILE_ECO2_INPUT).json'
 	$(call stage,$(tile_eco_env),$(TILE),12_eco.odb,11_eco_route.odb,flow/qrd_tile/eco_routed.tcl,flow/common/tree.tcl flow/common/eco_round.tcl $(TILE_ECO2_SPEFS),$(TILE_ECO2_ENV))
-	$(call stage,$(tile_eco_env),$(TILE),13_eco_route.odb,12_eco.odb,flow/qrd_tile/eco_route.tcl)
+	$(call stage,$(tile_eco_env),$(TILE),13_eco_route.odb,12_eco.odb,flow/qrd_tile/eco_route.tcl,,ECO_REROUTE=all GRT_ADJUSTMENT="M2 0.3 M3 0.3 M4 0.3 M5 0.3")
 endef

@@ -12,8 +12,17 @@ set block [ord::get_db_block]
 # 2 M3 spacing markers from its 27th to its 41st iteration, two hours in, where the first route,
 # along guides with 0.3 of each layer kept back, had converged in 8 iterations and 41 minutes. With
 # ECO_REROUTE=all the level's global route is made afresh with the adjustments of its global-route
-# stage (GRT_ADJUSTMENT) before the detailed route.
+# stage (GRT_ADJUSTMENT) before the detailed route, and any wires that the ECO kept are taken off:
+# from the second ECO's kept wires, the tile's route still held 1,892 markers in its seventh
+# iteration, 55 minutes in, where a route from guides alone had reached 6.
 if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "nets whose wires are taken off: $cleared"
   foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
