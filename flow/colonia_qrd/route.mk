@@ -27,9 +27,10 @@ TOP_GDS = $(STAGE) $(TOP)/final.gds $(TOP)/final.odb $(TILE)/final.gds flow/comm
   env $(top_env) flow/common/gds.sh $(TOP)/final.def $(TOP)/final.gds $(TILE)/final.gds
 
 # Post-route ECO of the top on sign-off's parasitics of the routed database, as the tile's: setup,
-# hold, slew and the register clock pins' slew (flow/colonia_qrd/eco.tcl), then the detailed route
-# of the changed nets. The ECO times three corners, so the SRAMs' one view is read under a third
-# name as well.
+# hold, slew and the register clock pins' slew (flow/colonia_qrd/eco.tcl), then a detailed route of
+# every net along a fresh global route with the route stage's layers and adjustments, as the
+# tile's, since the router converged badly from kept wires (runs/qrd_tile-eco-second.rst). The ECO
+# times three corners, so the SRAMs' one view is read under a third name as well.
 TOP_ECO_INPUT := build/signoff/colonia_qrd-eco-input
 TOP_ECO_SPEFS := $(TOP_ECO_INPUT)/parasitics/SS.spef $(TOP_ECO_INPUT)/parasitics/FF.spef $(TOP_ECO_INPUT)/parasitics/TT.spef
 SRAM_TYPICAL_LIBS := $(TOP)/views/fakeram_256x128_typical.lib $(TOP)/views/fakeram7_256x32_typical.lib
@@ -47,7 +48,7 @@ define top_eco
 	$(STAGE) $(TOP_ECO_INPUT).json $(TOP)/9_named.odb signoff/colonia_qrd.toml $(TILE_VIEWS) -- sh -c \
 	  'signoff run signoff/colonia_qrd.toml -j $(TOP_THREADS) --only parasitics -D stage=9_named --out $(TOP_ECO_INPUT) && cp $(TOP_ECO_INPUT)/report.json $(TOP_ECO_INPUT).json'
 	$(call stage,$(top_env),$(TOP),10_eco.odb,9_named.odb,flow/colonia_qrd/eco.tcl,$(TILE_VIEWS) flow/common/tree.tcl flow/common/split_gates.tcl flow/common/eco_round.tcl $(TOP_ECO_SPEFS) $(SRAM_TYPICAL_LIBS),$(TOP_ECO_ENV))
-	$(call stage,$(top_env),$(TOP),11_eco_route.odb,10_eco.odb,flow/qrd_tile/eco_route.tcl,$(TILE_VIEWS))
+	$(call stage,$(top_env),$(TOP),11_eco_route.odb,10_eco.odb,flow/qrd_tile/eco_route.tcl,$(TILE_VIEWS),ECO_REROUTE=all CLOCK_LAYERS=M4-M7 GRT_ADJUSTMENT="M2 0.45 M3 0.45 M4 0.45 M5 0.45 M6 0 M7 0")
 endef
 
 .PHONY: route-top image-top clock-top
