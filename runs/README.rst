@@ -32,6 +32,10 @@ top, hop plan (trial)     global route      -36.4 ps   -0.43 ns   +2.2 ps   0   
 tile, payload enable      placed, repaired  -49.9 ps   -8.67 ns   not timed 0.193    none  13,626
 tile, ECO rounds          ECO, 3 rounds     +0.1 ps    0          +15.0 ps  0        open  14,813
 top, fifth route          ECO, 3 rounds     +2.2 ps    0          +5.0 ps   0.195    open  previous tile's views
+tile, ECO rounds routed   routed, signoff   -26.5 ps   -0.98 ns   -20.9 ps  0        0     14,746
+top, sixth route          ECO, 1 round      +5.8 ps    0          +10.1 ps  0        open  rebuilt tile's views
+tile, second ECO          ECO, 3 rounds     +4.4 ps    0          +13.7 ps  0        open  14,896
+tile, second ECO routed   routed, signoff   -157.7 ps  -2.94 ns   +10.8 ps  0        0     14,828
 ========================= ================= ========== ========== ========= ======== ===== ===============
 
 The top's first route row is against the routed tile's views, with its slack after the tree and repair
@@ -89,6 +93,9 @@ Records:
   rounds
 - colonia_qrd-route-5.rst: the top with the new grid stacks and placement plan, on the previous tile's
   views, and sign-off's drc of its first route
+- qrd_tile-eco-second.rst: why the ECOs kept no wires, the ECO's route along a fresh global route, its
+  whole sign-off, and a second ECO on it
+- colonia_qrd-route-6.rst: the top's placement plan on the rebuilt tile's views, to its ECO
 
 The ECO rows of this session (tile, ECO rounds and top, fifth route) give the ECO's reading after its
 last round, with sign-off's parasitics on every kept wire and global routes on the changed nets, before

@@ -13,13 +13,13 @@ The placed top of the fifth route (`make images`): the eight tiles, the 14 SRAMs
 each column and a pair of window SRAMs in each of the first three), the reserved place of a seventh window SRAM
 (dashed) and the placed cells, without the supply nets, M8 and M9.
 
-The design is **not signed off**. The committed figures of the whole sign-off runs still come from commit
-008db76 (runs/qrd_tile-eco-margin.rst, runs/colonia_qrd-route-4.rst, runs/signoff-excerpts.txt): the tile
-ends SIGNOFF OPEN and the top SIGNOFF FAIL. Since then the tile has been rebuilt with the multiplier queue's
-payload enable, a scan-enable tree and ECO rounds timed on sign-off's parasitics (runs/qrd_tile-eco-rounds.rst),
-and the top has been routed once more with new power-grid via stacks and a placement plan for the broadcast
-hop, against the previous tile's views (runs/colonia_qrd-route-5.rst). Neither of these has had a whole
-sign-off run yet; what was run on them is said below and in their records.
+The design is **not signed off**. The tile's latest whole sign-off run is this session's, on the final
+database of commit 7fb0133 (runs/qrd_tile-eco-second.rst): SIGNOFF FAIL, with hold (+10.8 ps), the grid, drc,
+lvs, IR, power and every function check passing, and setup and slew missing, worst at the tile's ports. Its
+slack check also failed on a pending hold row with no miss left under it, which has since been removed. The top's latest whole
+sign-off run is still that of commit 008db76 (runs/colonia_qrd-route-4.rst, SIGNOFF FAIL); its sixth route
+(runs/colonia_qrd-route-6.rst) read +5.8 ps setup and +5.9 ps hold on sign-off's parasitics of its detailed
+route, against the tile's views before the tile's second ECO, and has not been signed off.
 
 ## Targets and results
 
@@ -27,16 +27,16 @@ sign-off run yet; what was run on them is said below and in their records.
 |---|---|---|
 | one pixel per 1,000 cycles, sustained | 960 cycles a pixel | bench run workload, figure bench_cycles_per_pixel |
 | results bit-exact against the model | all bench runs pass at both levels, every result beat compared; gate-level runs of the synthesized and routed netlists: see Status | sign-off bench and gatesim |
-| core clock 976 ps at SS, setup uncertainty 30 ps, 5% OCV | tile -71.3 ps (264 endpoints, TNS -3.88 ns); top -40.9 ps (19 endpoints, TNS -0.15 ns) | sign-off slack; open |
-| hold at FF, uncertainty 8 ps | tile -17.5 ps (4 endpoints); top -5.0 ps (3 endpoints) | sign-off slack; open |
-| SLVT at most 25% of cells | tile 1.24% (1,320 of 106,823 with fill and taps), top 0% | ECO stage log, `make check-floorplan` |
+| core clock 976 ps at SS, setup uncertainty 30 ps, 5% OCV | tile -95.2 ps (67 endpoints, TNS -2.58 ns; outputs -157.7 ps), at 7fb0133; top -40.9 ps (19 endpoints) at 008db76, +5.8 ps at the sixth route's detailed route before its ECO | sign-off slack; open |
+| hold at FF, uncertainty 8 ps | tile met at every corner (7fb0133); top -5.0 ps (3 endpoints) at 008db76, +5.9 ps at the sixth route's detailed route | sign-off slack; top open |
+| SLVT at most 25% of cells | tile 3.98% (4,630 of 116,370 cells, second ECO), top 0% | ECO stage log, `make check-floorplan` |
 | tile starting utilization 58% | 58.0% at floorplan | `make check-floorplan` |
 | channels between tiles at most 10 um | 8.64 um | `make check-floorplan` |
 | no top-level wire on reserved M7 tracks | 0 shapes on 3,717 tracks of the routed top, after its route and after its ECO route | `make reserved-tracks`, run by `make route-top` |
 | broadcast at most 3 cycles, bank read at most 5 | 3 and 5 by construction, asserted in every bench run; flat at SS func: broadcast hop into the top -46.5 ps (tile 0), out of the top +11.7 ps, bank-read stages met (+429.1 ps setup, +38.3 ps hold) | `make flat-timing` (build/flat) |
-| static IR drop 3% (1% tile, 2% top) | sign-off ir passes at both levels (power and drop of the SRAMs and tiles at the top are estimates) | sign-off ir |
+| static IR drop 3% (1% tile, 2% top) | sign-off ir passes on the tile at 7fb0133 and on the top at 008db76 (power and drop of the SRAMs and tiles at the top are estimates) | sign-off ir |
 | port budgets 390 / 490 ps, APB 4.5 ns | in the SDC; sign-off's sdc check passes at both levels | sign-off sdc |
-| tile about 90,000 cells (limit 180,000; corrected from 25,000, specification, section Cell counts and band count) | 83,451 cells without buffers and ties at 008db76 (88,648 synthesized in this session's build) | sign-off size at 008db76 failed against the first limit of 75,000; not run since against the new one |
+| tile about 90,000 cells (limit 180,000; corrected from 25,000, specification, section Cell counts and band count) | 88,648 synthesized; sign-off size passes at 7fb0133 | sign-off size |
 | top about 18,000 cells and 14 SRAMs | sign-off size passes (tile cells not counted), 14 SRAMs | sign-off size |
 | block about 2:1 | 713.7 x 358.0 um (1.99:1); tile 171.1 x 126.6 um | floorplan |
 | die area at most 21,663 um2 (tile) and 255,506 um2 (block), the outline frozen with the RTL | 21,662.8 um2 and 255,506 um2, fixed numbers in flow/outline.tcl; the top's floorplan stops on another outline | floorplan logs; sign-off goals at 008db76 (block) |
@@ -55,33 +55,37 @@ f52eeb7), which took the result port off the top's worst paths.
 Closed: the specification, interface manual and review table; the bit-exact reference model with its schedule
 replay (N = 40 to 52); the full RTL at N = 48; the self-checking testbench passing at both levels; sign-off's
 coverage and mutant bars at both levels; the four-state reset check; both levels' clock trees, routes (0 router
-markers) and GDS at 008db76; post-route ECO stages at both levels on sign-off's own parasitics; the scan shift
-simulation of both final netlists at 008db76 (2 tile chains, and the top's 19 with the tiles); 0 top-level shapes
-on the reserved M7 tracks (fourth route, and the fifth route's first detailed route); the top's grid via stacks
-clear of the four rules that its drc had found (sign-off's drc of the fifth route's first route); the floorplan
-check; the whole block compared with the model at N = 52 (`make -C tb sim-bands`, 264 of 264 results).
-Figures in this README come from commit 008db76 unless a record of this session's runs is named.
+markers) and GDS; at the tile, in the whole sign-off run of 7fb0133, hold at every corner, the grid, IR, drc,
+lvs, equivalence, the gate-level runs and crossings; post-route ECO stages at both levels on sign-off's own
+parasitics; the scan shift simulation of both final netlists at 008db76 (2 tile chains, and the top's 19 with
+the tiles); 0 top-level shapes on the reserved M7 tracks (fourth route, fifth route's first detailed route,
+sixth route); the top's grid via stacks clear of the four rules that its drc had found (sign-off's drc of the
+fifth route's first route); the floorplan check; the whole block compared with the model at N = 52
+(`make -C tb sim-bands`, 264 of 264 results). Figures in this README come from the tile's sign-off at commit
+7fb0133 and the top's at 008db76, unless a record is named.
 
 Open:
 
-- Timing is not closed at either level in a whole sign-off run. At 008db76 the tile read setup -71.3 ps at SS
-  and hold -17.5 ps at FF, the top -40.9 ps and -5.0 ps. The rebuilt tile's ECO, now repeated in rounds that
-  time kept wires on sign-off's parasitics and changed nets from their global routes, read +0.1 ps and
-  +15.0 ps after its third round (from -124.2 ps and -32.2 ps on sign-off's extraction of its route); its
-  detailed route was still converging when this was written (iteration 41, 2 M3 spacing markers), so sign-off
-  has not read it
-  (runs/qrd_tile-eco-rounds.rst). The fifth top route's ECO read +2.2 ps and +5.0 ps the same way, against
-  the previous tile's views; its ECO route has not run (runs/colonia_qrd-route-5.rst).
+- Tile setup and slew: -95.2 ps (67 endpoints) at SS, outputs -157.7 ps, slew up to 622 ps on 72 pins, the
+  worst on nets that the second ECO's route detoured at the north port edge (net34445 from 4.2 to 32.5 fF
+  between two cells 13 um apart). Each ECO route so far has routed every net again, and each cost the
+  timing that its ECO had repaired (-26.6 ps and -99.6 ps of setup from the ECO's last reading). The ECOs
+  themselves had kept no wires until this session, because `pin_access` inside the incremental global route
+  clears every wire; with that fixed, the route from kept wires did not converge, most likely because the ECO
+  places decaps beside kept wires (runs/qrd_tile-eco-second.rst). Before the second ECO, sign-off read
+  -26.5 ps and hold -20.9 ps at FF.
+- The top has had no whole sign-off run since 008db76 (setup -40.9 ps, hold -5.0 ps). Its sixth route read
+  +5.8 ps and +5.9 ps on sign-off's parasitics of its detailed route with the placement plan, on the tile's
+  views before the tile's second ECO; its ECO route did not run (runs/colonia_qrd-route-6.rst).
 - The flow's own final reports extract with the platform's OpenRCX rules, which give about half of sign-off's
   wire capacitance, so they read the routed tile about 150 ps better than sign-off does on the same database.
   The timer agrees with sign-off to the picosecond on sign-off's parasitics (runs/parasitics-agreement.rst).
 - The rebuilt tile placed at -49.9 ps against -18.6 ps before: the flat synthesis mapped the lane's
   prerotation stage (the 37-bit sum, its leading-one count and the length difference) 20 cells deep, a path
   the RTL change does not touch.
-- Electrical at 008db76: 26 to 51 scan-enable pins of the tile's register-file clock gates up to 340 ps against
-  320 ps, one pin of the top at 330.6 ps. The tile's scan enable is now its own tree of 581 buffers built at
-  the tree stage, 64.3 ps at its worst pin on placement estimates, held dont_touch through repair and ECO; sign-off
-  has not read it yet.
+- The tile's scan enable is its own tree of 581 buffers built at the tree stage and held dont_touch, and no
+  scan-enable pin is over the slew limit in the tile's sign-off at 7fb0133. One pin of the top read 330.6 ps
+  at 008db76.
 - Clocks at the top at 008db76: clock-pin slew 79.1 ps at TT on 10 APB register clock pins, and port skew
   60.3 ps at SS on 8 of the feeder's port registers. The placement plan puts the APB registers and the pixel
   port registers beside their ports, bounds the APB leaves to 30 um, and gives the pixel registers a leaf of
@@ -92,11 +96,11 @@ Open:
   runs/colonia_qrd-grid-stacks.rst).
 - Flat timing of the 008db76 build (runs/flat-timing.txt), at SS in mode func: setup -71.3 ps inside every
   tile and -46.5 ps at the top (the broadcast hop from tile 0), the worst path across a tile edge -58.6 ps;
-  at FF hold -17.5 ps inside every tile and -5.0 ps at the top. It has not run on this session's databases.
+  at FF hold -17.5 ps inside every tile and -5.0 ps at the top. It has not run on the databases since.
 - The hand-off views of both levels are built by `make views`; their Liberty models fail `make check-views`,
   optimistic by 15 to 56 ps in setup and hold at SS because the model writer leaves the 5% OCV derate out
-  (runs/views-check.rst). The tile's views still keep the SDC's output load in their arcs (11 ps) and have no
-  setup arc at `scan_in`.
+  (runs/views-check.rst). The tile's views now leave out the SDC's output load and carry the chains' setup
+  arcs at `scan_in`, as the top's do; `make check-views` has not run on them.
 - The broadcast hop's nets cannot be held to M6 and M7: the router gives a layer range only to clock nets.
 - The tile's `test_mode` input has no load: its clock gates open on `scan_en`. The interface manual says so;
   the tile's SDC comments still say that test_mode opens them.
