@@ -100,5 +100,6 @@ Records:
 The ECO rows of this session (tile, ECO rounds and top, fifth route) give the ECO's reading after its
 last round, with sign-off's parasitics on every kept wire and global routes on the changed nets, before
 the ECO's detailed route; the grid test row counts the flow's deck markers in the stack rules.
-colonia_qrd_placed.png shows the fifth route's placed top, written by `make images`; the tile's pictures
-are of the tile of qrd_tile-eco-rounds.rst where its record says so.
+colonia_qrd_placed.png shows the sixth route's placed top, and qrd_tile_placed.png and qrd_tile_routed.png the
+tile of qrd_tile-eco-second.rst after its second ECO's route, written by `make images`; colonia_qrd_routed.png
+is still the fourth route's.

@@ -9,7 +9,7 @@ built in ASAP7 for a 976 ps clock as eight copies of the hardened rotation tile 
 
 ![placed top](runs/colonia_qrd_placed.png)
 
-The placed top of the fifth route (`make images`): the eight tiles, the 14 SRAMs in the spine (two bank SRAMs in
+The placed top of the sixth route (`make images`): the eight tiles, the 14 SRAMs in the spine (two bank SRAMs in
 each column and a pair of window SRAMs in each of the first three), the reserved place of a seventh window SRAM
 (dashed) and the placed cells, without the supply nets, M8 and M9.
 
