@@ -99,10 +99,11 @@ Route of the second ECO
 -----------------------
 
 From the kept wires the detailed router did not converge: 26,484, 5,007, 3,720, 2,350, 2,144, 2,001 and 1,892
-markers in seven iterations, 56 minutes, and the run was stopped. A likely cause, not yet tried: the ECO
-places decaps and fillers again after it legalizes its new cells, beside the kept wires, and the route stage
-places them before any wire for exactly that reason. The decaps carry M1 obstructions in their abstracts
-(DECAPx4: four M1 rectangles), the fillers none. The route then took every wire off and routed along a
+markers in seven iterations, 56 minutes, and the run was stopped. The ECO places decaps and fillers again
+after it legalizes its new cells, beside the kept wires, and the decaps carry M1 obstructions in their
+abstracts (DECAPx4: four M1 rectangles), the fillers none. A trial outside the build folder filled with
+fillers alone and routed from the kept wires: its first iteration ended at 26,477 markers against 26,484, and
+the trial was stopped in its second. The decaps are not the cause, and the cause is not found. The route then took every wire off and routed along a
 fresh global route (commit 954d2b1): 34,066, 5,953, 4,669, 308, 83, 34, 9, 9 and 0 markers. That global
 route needed its extra congestion iterations (41.05% usage against 40.21% for the route before the ECO,
 wire length 671,681 um against 658,988 um) and detoured nets at the tile's north port edge, where the ECO's
@@ -148,5 +149,7 @@ ECO, the worst paths and pins at the ports whose nets the fresh global route det
 timing that the ECO has just repaired, here more than the ECO gained: the two reroutes so far moved setup
 by -26.6 ps and -99.6 ps from the ECO's last reading.
 
-Next: fill without decaps in the ECO that keeps wires, so that its route starts from the kept wires, and read
-whether that route converges and keeps the ECO's timing.
+Next: find why the detailed router makes 26,000 markers in its first iteration from a database in which all
+but about 1,200 nets keep their wires (its report of that iteration's markers by rule and place was not
+written), or else make the ECO's route of every net hold the ECO's timing, for example by giving the port edge
+room before the hold buffers go in.

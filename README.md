@@ -71,8 +71,9 @@ Open:
   between two cells 13 um apart). Each ECO route so far has routed every net again, and each cost the
   timing that its ECO had repaired (-26.6 ps and -99.6 ps of setup from the ECO's last reading). The ECOs
   themselves had kept no wires until this session, because `pin_access` inside the incremental global route
-  clears every wire; with that fixed, the route from kept wires did not converge, most likely because the ECO
-  places decaps beside kept wires (runs/qrd_tile-eco-second.rst). Before the second ECO, sign-off read
+  clears every wire; with that fixed, the route from kept wires did not converge (26,000 markers in its first
+  iteration, with or without the decaps that the ECO places beside kept wires), and the cause is not found
+  (runs/qrd_tile-eco-second.rst). Before the second ECO, sign-off read
   -26.5 ps and hold -20.9 ps at FF.
 - The top has had no whole sign-off run since 008db76 (setup -40.9 ps, hold -5.0 ps). Its sixth route read
   +5.8 ps and +5.9 ps on sign-off's parasitics of its detailed route with the placement plan, on the tile's
