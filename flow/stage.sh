@@ -26,6 +26,12 @@ if [ -f "$output" ] && [ -f "$output.sha256" ] && [ "$(cat "$output.sha256")" = 
   exit 0
 fi
 
+# STAGE_DRY=1 reports the stage's state and runs nothing
+if [ -n "${STAGE_DRY:-}" ]; then
+  echo "stage $output: would run"
+  exit 0
+fi
+
 mkdir -p "$(dirname "$output")"
 rm -f "$output.sha256"
 echo "stage $output: running $*"
