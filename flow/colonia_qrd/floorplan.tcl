@@ -255,7 +255,7 @@ if {[llength [$block getInsts]] != $cell_count} { error "the trial taps left [ex
 
 # Packs cells into the rows inside a box, left to right and bottom to top, past taps and cells
 # already placed, and fixes them there.
-proc place_in_box {name box insts} {
+proc place_in_box {name box insts {room 0.0}} {
   global block dbu taken
   lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
   set rows {}
@@ -296,8 +296,8 @@ proc place_in_box {name box insts} {
     $inst setOrient [$row getOrient]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    dict lappend taken $y [list $x [expr {$x + $width}]]
-    set cursor($index) [expr {$x + $width}]
+    set cursor($index) [expr {$x + round((1.0 + $room) * $width)}]
+    dict lappend taken $y [list $x $cursor($index)]
     lappend placed $inst
   }
   puts [format "%s: %d cells, %.1f um2, placed in %.2f to %.2f x %.2f to %.2f um" $name [llength $placed] \
@@ -411,14 +411,18 @@ foreach tile $tiles {
 
 place_in_box broadcast [plan_box $broadcast 0.5 $hop_x $hop_y] $broadcast
 
-# Stages that would overlap on one strip share a box.
+# Stages that would overlap on one strip share a box. The repeaters are held FIRM, so each has
+# room beside it to grow to BUFx16f: on the tile views of 7fb0133 repair took three of them to
+# BUFx12f, and the placement check failed on their overlap with the next one.
+set hop_room 1.25
+set hop_density 0.3
 set sites {}
 foreach site [lsort -real -index 0 [lsort -real -index 1 $stage_sites]] {
   lassign $site y x cells
   set last [lindex $sites end]
   if {[llength $last] && [lindex $last 0] == $y} {
-    set last_right [lindex [plan_box [lindex $last 2] 0.5 [lindex $last 1] $y 6.0] 2]
-    if {[lindex [plan_box $cells 0.5 $x $y 6.0] 0] < $last_right + 1.0} {
+    set last_right [lindex [plan_box [lindex $last 2] $hop_density [lindex $last 1] $y 6.0] 2]
+    if {[lindex [plan_box $cells $hop_density $x $y 6.0] 0] < $last_right + 1.0} {
       set count [llength [lindex $last 2]]
       set x [expr {([lindex $last 1] * $count + $x * [llength $cells]) / ($count + [llength $cells])}]
       lset sites end [list $y $x [concat [lindex $last 2] $cells]]
@@ -430,7 +434,7 @@ foreach site [lsort -real -index 0 [lsort -real -index 1 $stage_sites]] {
 set index 0
 foreach site $sites {
   lassign $site y x cells
-  place_in_box hop_[incr index] [plan_box $cells 0.5 $x $y 6.0] $cells
+  place_in_box hop_[incr index] [plan_box $cells $hop_density $x $y 6.0] $cells $hop_room
 }
 puts "hop repeaters: $repeaters in [llength $sites] boxes"
 

@@ -18,6 +18,14 @@ TILE_ECO2_SPEFS := $(TILE_ECO2_INPUT)/parasitics/SS.spef $(TILE_ECO2_INPUT)/para
 TILE_ECO2_ENV = ECO_SPEF_DIR=$(TILE_ECO2_INPUT)/parasitics CORNERS="slow fast typical" SETUP_MARGIN=10 HOLD_MARGIN=15 \
   ECO_ROUNDS=3 ROUND_SETUP_MARGIN=10 ROUND_HOLD_MARGIN=15 ROUND_SLEW_MARGIN=20 GRT_ADJUSTMENT="M2 0.3 M3 0.3 M4 0.3 M5 0.3"
 
+# The third ECO repairs the second's routed database on its sign-off parasitics, with a small hold
+# margin because hold met at every corner there (+10.8 ps), and its route gives the worst tenth of
+# the nets by slack precedence in the global route's congestion iterations.
+TILE_ECO3_INPUT := build/signoff/qrd_tile-eco3-input
+TILE_ECO3_SPEFS := $(TILE_ECO3_INPUT)/parasitics/SS.spef $(TILE_ECO3_INPUT)/parasitics/FF.spef $(TILE_ECO3_INPUT)/parasitics/TT.spef
+TILE_ECO3_ENV = ECO_SPEF_DIR=$(TILE_ECO3_INPUT)/parasitics CORNERS="slow fast typical" SETUP_MARGIN=15 HOLD_MARGIN=5 \
+  ECO_ROUNDS=3 ROUND_SETUP_MARGIN=15 ROUND_HOLD_MARGIN=5 ROUND_SLEW_MARGIN=20 GRT_ADJUSTMENT="M2 0.3 M3 0.3 M4 0.3 M5 0.3"
+
 # The sign-off run empties its folder, so the stage's own output and log lie beside it.
 define tile_eco
 	$(STAGE) $(TILE_ECO_INPUT).json $(TILE)/9_route.odb signoff/qrd_tile.toml -- sh -c \
@@ -28,4 +36,8 @@ define tile_eco
 	  'signoff run signoff/qrd_tile.toml -j $(TILE_THREADS) --only parasitics -D stage=11_eco_route --out $(TILE_ECO2_INPUT) && cp $(TILE_ECO2_INPUT)/report.json $(TILE_ECO2_INPUT).json'
 	$(call stage,$(tile_eco_env),$(TILE),12_eco.odb,11_eco_route.odb,flow/qrd_tile/eco_routed.tcl,flow/common/tree.tcl flow/common/eco_round.tcl $(TILE_ECO2_SPEFS),$(TILE_ECO2_ENV))
 	$(call stage,$(tile_eco_env),$(TILE),13_eco_route.odb,12_eco.odb,flow/qrd_tile/eco_route.tcl,,ECO_REROUTE=all GRT_ADJUSTMENT="M2 0.3 M3 0.3 M4 0.3 M5 0.3")
+	$(STAGE) $(TILE_ECO3_INPUT).json $(TILE)/13_eco_route.odb signoff/qrd_tile.toml -- sh -c \
+	  'signoff run signoff/qrd_tile.toml -j $(TILE_THREADS) --only parasitics -D stage=13_eco_route --out $(TILE_ECO3_INPUT) && cp $(TILE_ECO3_INPUT)/report.json $(TILE_ECO3_INPUT).json'
+	$(call stage,$(tile_eco_env),$(TILE),14_eco.odb,13_eco_route.odb,flow/qrd_tile/eco_routed.tcl,flow/common/tree.tcl flow/common/eco_round.tcl $(TILE_ECO3_SPEFS),$(TILE_ECO3_ENV))
+	$(call stage,$(tile_eco_env),$(TILE),15_eco_route.odb,14_eco.odb,flow/qrd_tile/eco_route.tcl,,ECO_REROUTE=all GRT_ADJUSTMENT="M2 0.3 M3 0.3 M4 0.3 M5 0.3" GRT_CRITICAL_NETS=10)
 endef

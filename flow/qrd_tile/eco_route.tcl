@@ -29,7 +29,11 @@ if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
   set clock_layers [expr {[info exists ::env(CLOCK_LAYERS)] ? $::env(CLOCK_LAYERS) : "M2-$::env(ROUTING_LAYER)"}]
   set_routing_layers -signal M2-$::env(ROUTING_LAYER) -clock $clock_layers
   pin_access
-  global_route -congestion_iterations 100 -allow_congestion \
+  # The fresh route of the second ECO detoured nets of the tile's north port paths in its
+  # congestion iterations (net34445 from 4.2 to 32.5 fF), which took output setup to -157.7 ps.
+  # GRT_CRITICAL_NETS gives the worst nets by slack precedence there.
+  set critical [expr {[info exists ::env(GRT_CRITICAL_NETS)] ? [list -critical_nets_percentage $::env(GRT_CRITICAL_NETS)] : {}}]
+  global_route -congestion_iterations 100 -allow_congestion {*}$critical \
     -congestion_report_file [file rootname $::env(STAGE_OUTPUT)].congestion.rpt -verbose
 }
 
