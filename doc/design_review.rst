@@ -54,8 +54,8 @@ the first review of the plan, rows R12 to R17 from a second one. No requirement 
    * - R7
      - Flip-flops behind a closed clock gate never see the synchronous reset.
      - serious
-     - `qrd_clock_gate` holds its gate open while the domain's reset is asserted, and the minimum reset length
-       counts the latch cycle.
+     - `qrd_clock_gate` holds its gate open while the domain's reset is asserted. The gate's latch adds no cycle,
+       so the minimum reset length is set by the reset synchronizers and the tiles' extra reset register.
      - tests/xcheck/run.sh (four-state run from unknown flip-flops and SRAMs); tile and top unit tests from zero,
        all-ones and random starts. Sign-off's gate-level runs (gatesim) passed on the routed netlists of both
        levels in their whole runs at commit 008db76 (8 of 8 items in the tile, 22 of 22 at the top).

@@ -178,7 +178,8 @@ reset           minimum length     effect
 
 At power-up both clocks are started, both resets are held for at least their minimum lengths and released in
 either order. Software then writes TAU, D0 and SIG[0] to SIG[N-1] and writes COMMIT = 0x1. The first set after a
-core reset starts the block by itself, so the core initializes the factor banks (256 cycles), sets STATUS.core_ready
+core reset starts the block by itself, so the core initializes the factor banks (256 bank writes, ready 273 cycles
+after the initialization begins), sets STATUS.core_ready
 and raises `s_axis_pix_tready`. Note that after every core reset the feeder drops the beats up to and including the
 first beat with `tlast`, so the first pixel sent after a core reset is dropped and takes no index. A core reset alone
 makes the APB side send its committed set again. An APB reset alone leaves the core running on its last set, and
@@ -189,14 +190,14 @@ Restart and results after a start
 
 The factor is never rebuilt, so its rounding errors accumulate until software restarts the block with COMMIT = 0x3
 (the colonia-qrd design review, row R15). The host must restart every block at least once every 4,096 pixels, about
-every 4 ms at 1.024 Mpixel/s. The pixel index in the result beat wraps at the same count. The
+every 3.8 ms at 1.067 Mpixel/s (one pixel a 960-cycle slot at 976 ps). The pixel index in the result beat wraps at the same count. The
 model measures the drift at about 3.6e-6 a pixel in the whitened metric, 1.50e-2 after 4,096 pixels (the colonia-qrd
 specification, section Drift bound). The worst-case bound derived there does not support the interval, which rests
 on that measurement.
 
-A start lets the pixels in flight finish under the old factor and set, initializes the factor to d0 I in 256
+A start lets the pixels in flight finish under the old factor and set, initializes the factor to d0 I in 273
 cycles, and then starts the next pixel at a slot boundary as pixel 0. From the schedule (a slot of 960 cycles and a
-pixel latency of 2,370 cycles) a start taken at a slot boundary leaves the next two slots empty, so the stream stalls
+schedule latency of 2,370 cycles, seen as 2,458 cycles from a pixel's first beat to its result beat at N = 48) a start taken at a slot boundary leaves the next two slots empty, so the stream stalls
 for about two pixels and the block catches up at 40 cycles a pixel, about 48 pixels later. These figures are derived
 from the specification and were not measured by the testbench, whose restart run checks only the results.
 

@@ -656,8 +656,9 @@ module colonia_qrd_tb;
     apb_rst_n = 1'b0;
   end
 
-  // outputs behind the core reset are low from the fifth cycle of a reset, after the synchronizer,
-  // the clock-gate latch and the output register
+  // outputs behind the core reset must be low from the fifth cycle of a reset. The RTL takes them
+  // low after the third rising edge (synchronizer and output register), so the check has a cycle
+  // in hand.
   task automatic core_reset_pin(input int cycles);
     core_in_reset = 1'b1;
     drop_to_tlast = 1'b1;
