@@ -36,6 +36,10 @@ tile, ECO rounds routed   routed, signoff   -26.5 ps   -0.98 ns   -20.9 ps  0   
 top, sixth route          ECO, 1 round      +5.8 ps    0          +10.1 ps  0        open  rebuilt tile's views
 tile, second ECO          ECO, 3 rounds     +4.4 ps    0          +13.7 ps  0        open  14,896
 tile, second ECO routed   routed, signoff   -157.7 ps  -2.94 ns   +10.8 ps  0        0     14,828
+top, seventh route        ECO, 3 rounds     -40.1 ps   -0.79 ns   +11.5 ps  0        open  second ECO route's tile views
+tile, third ECO           ECO, 3 rounds     -46.6 ps   -0.88 ns   +10.8 ps  0        open  from 14,828
+top, seventh route        routed, signoff   -74.0 ps   -0.33 ns   met       0        0     second ECO route's tile views
+tile, third ECO routed    routed, signoff   -165.6 ps  -1.22 ns   met       0        0     14,835
 ========================= ================= ========== ========== ========= ======== ===== ===============
 
 The top's first route row is against the routed tile's views, with its slack after the tree and repair
@@ -96,10 +100,15 @@ Records:
 - qrd_tile-eco-second.rst: why the ECOs kept no wires, the ECO's route along a fresh global route, its
   whole sign-off, and a second ECO on it
 - colonia_qrd-route-6.rst: the top's placement plan on the rebuilt tile's views, to its ECO
+- colonia_qrd-route-7.rst: the top on the views of the tile's second ECO route, its hop repeaters given
+  room to grow, and its whole sign-off
+- qrd_tile-eco-third.rst: the kept-wire trials, a third ECO, its route with critical-net precedence, and
+  its whole sign-off; the north port band as the limit of the three attempts
 
 The ECO rows of this session (tile, ECO rounds and top, fifth route) give the ECO's reading after its
 last round, with sign-off's parasitics on every kept wire and global routes on the changed nets, before
 the ECO's detailed route; the grid test row counts the flow's deck markers in the stack rules.
-colonia_qrd_placed.png shows the sixth route's placed top, and qrd_tile_placed.png and qrd_tile_routed.png the
-tile of qrd_tile-eco-second.rst after its second ECO's route, written by `make images`; colonia_qrd_routed.png
-is still the fourth route's.
+colonia_qrd_placed.png and colonia_qrd_routed.png show the seventh route's top, and qrd_tile_placed.png and
+qrd_tile_routed.png the tile of qrd_tile-eco-third.rst, placed and after its third ECO's route, written by
+`make images`. The seventh route's and the third ECO's routed rows give sign-off's figures from their whole runs
+at commit e13fb24 (signoff-excerpts.txt).
