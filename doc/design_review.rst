@@ -58,7 +58,8 @@ the first review of the plan, rows R12 to R17 from a second one. No requirement 
        so the minimum reset length is set by the reset synchronizers and the tiles' extra reset register.
      - tests/xcheck/run.sh (four-state run from unknown flip-flops and SRAMs); tile and top unit tests from zero,
        all-ones and random starts. Sign-off's gate-level runs (gatesim) passed on the routed netlists of both
-       levels in their whole runs at commit 008db76 (8 of 8 items in the tile, 22 of 22 at the top).
+       levels in their whole runs at commit e13fb24 (8 of 8 items in the tile, 22 of 22 at the top), as they had
+       at 008db76.
    * - R8
      - At N = 52 a pixel is 832 bits and does not fit six 256 x 128 macros.
      - serious

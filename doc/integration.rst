@@ -88,8 +88,9 @@ top's own cells                 9.8 mW
 block                           282.2 mW     estimate, because it holds the SRAMs' figure
 =============================== ============ ==============================================================
 
-The top's GDS of this build holds DRC markers in its grid's M5-to-M8 via stacks (V6 spacing, M6 width, V7 enclosure),
-which are open in the README. The SRAMs have no layout in the kit, so they stand in the GDS as empty cells.
+Sign-off's drc of the top's seventh route (commit e13fb24, run record colonia_qrd-route-7.rst) finds no marker
+outside the rules that stock blocks break too, so the grid's M5-to-M8 via stacks are clean. The SRAMs have no
+layout in the kit, so they stand in the GDS as empty cells.
 
 Clocks
 ------
@@ -115,8 +116,9 @@ clock               tree path in the model,  tree path in the model,  mean at th
 
 The tree paths are the `min_clock_tree_path` and `max_clock_tree_path` arcs of the block's and tile's Liberty
 written by `make views` on this build, and the means come from sign-off's clocks check. The skew of `clk` at the
-block's port registers is 60.3 ps at SS against 48.8 ps (5% of the period) on 8 of 307 registers, the feeder's pixel
-registers, which is open.
+block's port registers was 60.3 ps at SS against 48.8 ps (5% of the period) in this build, on the feeder's pixel
+registers. With the pixel registers placed beside their ports on a leaf of their own it is 43.6 ps in the seventh
+route's sign-off (commit e13fb24).
 
 Port budgets
 ------------

@@ -90,6 +90,13 @@ the run:
      - 60.3 ps
      - met
 
+drc passes with 0 markers outside the 17 rules that stock blocks break too (395,988 markers there, 519 of 2,592
+windows), so the grid stacks' V6, M6 and V7 classes of the fourth route are gone from a whole run. The grid, lvs,
+the gate-level runs (22 of 22), routing and mutants pass. The levels check is open, because no run of the
+tile's own has judged the tile GDS of this snapshot, and for the same reason the power check gave each tile 0 W
+(power/instances.tsv). Its 95.8 mW, 86.5 mW of it the SRAMs, and its static drop of 0.73% therefore leave the
+tiles' 8 x 24 mW out and are not the block's figures; at 008db76, with the tiles' own runs, the drop was 0.60%.
+
 The placement plan of the APB registers and the pixel port registers (colonia_qrd-hop-plan.rst) has met the
 clock-pin slew and the port skew, and the hold repair met hold. The route cost the hop 33.9 ps against the
 ECO's last reading (-40.1 to -74.0 ps), on the same tile arcs.
