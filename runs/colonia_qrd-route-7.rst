@@ -103,3 +103,28 @@ ECO's last reading (-40.1 to -74.0 ps), on the same tile arcs.
 
 The flow's own final reports (OpenRCX) read +136.6 ps and -43.5 ps at SS, and they are not the sign-off
 figures (README, section Status).
+
+On the tile's third views, to global route
+------------------------------------------
+
+After the whole runs, the tile's views were written from its third ECO's final database (its clock to
+`bco_row[1]` arc at SS fell from 691 to 442 ps) and the top's front half ran again on them, floorplan to
+global route, to judge them there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - seventh route
+     - on the third views
+   * - placement, after repair (estimates, ideal clocks)
+     - +0.2 ps
+     - +1.7 ps
+   * - global route, after repair (estimates)
+     - -61.3 ps
+     - -41.7 ps
+
+The hop is no longer among the worst paths. The worst now runs from `u_rotator.opi_data[11]` into tile 7 on a
+net that global-route repair left at 875 ps of slew at the tile's pin. The global-route estimates read the
+sixth route about 40 ps worse than sign-off did after its detailed route. The route, ECO and sign-off of this
+build are still to come, and the build folder's later top stages are the seventh route's until they run.

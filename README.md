@@ -9,17 +9,17 @@ built in ASAP7 for a 976 ps clock as eight copies of the hardened rotation tile 
 
 ![placed top](runs/colonia_qrd_placed.png)
 
-The placed top of the sixth route (`make images`): the eight tiles, the 14 SRAMs in the spine (two bank SRAMs in
+The placed top of the seventh route (`make images`): the eight tiles, the 14 SRAMs in the spine (two bank SRAMs in
 each column and a pair of window SRAMs in each of the first three), the reserved place of a seventh window SRAM
 (dashed) and the placed cells, without the supply nets, M8 and M9.
 
-The design is **not signed off**. The tile's latest whole sign-off run is this session's, on the final
-database of commit 7fb0133 (runs/qrd_tile-eco-second.rst): SIGNOFF FAIL, with hold (+10.8 ps), the grid, drc,
-lvs, IR, power and every function check passing, and setup and slew missing, worst at the tile's ports. Its
-slack check also failed on a pending hold row with no miss left under it, which has since been removed. The top's latest whole
-sign-off run is still that of commit 008db76 (runs/colonia_qrd-route-4.rst, SIGNOFF FAIL); its sixth route
-(runs/colonia_qrd-route-6.rst) read +5.8 ps setup and +5.9 ps hold on sign-off's parasitics of its detailed
-route, against the tile's views before the tile's second ECO, and has not been signed off.
+The design is **not signed off**. Both levels had whole sign-off runs at commit e13fb24, and both give SIGNOFF
+FAIL. The tile (runs/qrd_tile-eco-third.rst, its final database after a third ECO) misses setup at SS on
+inputs under its north pins and slew on 48 pins, and passes hold, its outputs and the other checks listed under
+Status. The top (runs/colonia_qrd-route-7.rst, its seventh route, built and signed off on the views of the
+tile's second ECO route) misses setup on the broadcast hop and slew on 4 pins, and passes hold, the clock
+checks, drc, the grid, lvs and the gate-level runs. The top is still to be built on the views of the tile's
+final database.
 
 ## Targets and results
 
@@ -27,19 +27,19 @@ route, against the tile's views before the tile's second ECO, and has not been s
 |---|---|---|
 | one pixel per 1,000 cycles, sustained | 960 cycles a pixel | bench run workload, figure bench_cycles_per_pixel |
 | results bit-exact against the model | all bench runs pass at both levels, every result beat compared; gate-level runs of the synthesized and routed netlists: see Status | sign-off bench and gatesim |
-| core clock 976 ps at SS, setup uncertainty 30 ps, 5% OCV | tile -95.2 ps (67 endpoints, TNS -2.58 ns; outputs -157.7 ps), at 7fb0133; top -40.9 ps (19 endpoints) at 008db76, +5.8 ps at the sixth route's detailed route before its ECO | sign-off slack; open |
-| hold at FF, uncertainty 8 ps | tile met at every corner (7fb0133); top -5.0 ps (3 endpoints) at 008db76, +5.9 ps at the sixth route's detailed route | sign-off slack; top open |
-| SLVT at most 25% of cells | tile 3.98% (4,630 of 116,370 cells, second ECO), top 0% | ECO stage log, `make check-floorplan` |
+| core clock 976 ps at SS, setup uncertainty 30 ps, 5% OCV | tile -165.6 ps (57 endpoints, TNS -1.22 ns; outputs met); top -40.9 ps at 008db76, -74.0 ps (40 endpoints, TNS -0.33 ns) at the seventh route | sign-off slack at e13fb24; open |
+| hold at FF, uncertainty 8 ps | met at every corner at both levels | sign-off slack at e13fb24 |
+| SLVT at most 25% of cells | tile 4.24% (4,940 of 116,418 cells, third ECO), top 0% | ECO stage log, `make check-floorplan` |
 | tile starting utilization 58% | 58.0% at floorplan | `make check-floorplan` |
 | channels between tiles at most 10 um | 8.64 um | `make check-floorplan` |
-| no top-level wire on reserved M7 tracks | 0 shapes on 3,717 tracks of the routed top, after its route and after its ECO route | `make reserved-tracks`, run by `make route-top` |
-| broadcast at most 3 cycles, bank read at most 5 | 3 and 5 by construction, asserted in every bench run; flat at SS func: broadcast hop into the top -46.5 ps (tile 0), out of the top +11.7 ps, bank-read stages met (+429.1 ps setup, +38.3 ps hold) | `make flat-timing` (build/flat) |
-| static IR drop 3% (1% tile, 2% top) | sign-off ir passes on the tile at 7fb0133 and on the top at 008db76 (power and drop of the SRAMs and tiles at the top are estimates) | sign-off ir |
+| no top-level wire on reserved M7 tracks | 0 shapes on 3,717 tracks of the seventh route's final top | `make reserved-tracks`, run by `make route-top` |
+| broadcast at most 3 cycles, bank read at most 5 | 3 and 5 by construction, asserted in every bench run; flat at SS func: broadcast out of the tiles into the top +29.1 ps, from the top into the tiles -98.8 ps (tile 7), bank-read stages met (+432.6 ps setup, +7.7 ps hold at FF) | `make flat-timing` at e13fb24 (runs/flat-timing.txt) |
+| static IR drop 3% (1% tile, 2% top) | tile 0.084% at e13fb24; top 0.60% at 008db76 (at e13fb24 the top's run left the tiles' power out, runs/colonia_qrd-route-7.rst); power and drop of the SRAMs and tiles at the top are estimates | sign-off ir |
 | port budgets 390 / 490 ps, APB 4.5 ns | in the SDC; sign-off's sdc check passes at both levels | sign-off sdc |
-| tile about 90,000 cells (limit 180,000; corrected from 25,000, specification, section Cell counts and band count) | 88,648 synthesized; sign-off size passes at 7fb0133 | sign-off size |
+| tile about 90,000 cells (limit 180,000; corrected from 25,000, specification, section Cell counts and band count) | 88,648 synthesized; sign-off size passes | sign-off size at e13fb24 |
 | top about 18,000 cells and 14 SRAMs | sign-off size passes (tile cells not counted), 14 SRAMs | sign-off size |
 | block about 2:1 | 713.7 x 358.0 um (1.99:1); tile 171.1 x 126.6 um | floorplan |
-| die area at most 21,663 um2 (tile) and 255,506 um2 (block), the outline frozen with the RTL | 21,662.8 um2 and 255,506 um2, fixed numbers in flow/outline.tcl; the top's floorplan stops on another outline | floorplan logs; sign-off goals at 008db76 (block) |
+| die area at most 21,663 um2 (tile) and 255,506 um2 (block), the outline frozen with the RTL | 21,662.8 um2 and 255,506 um2, fixed numbers in flow/outline.tcl; the top's floorplan stops on another outline | floorplan logs; sign-off goals at e13fb24 (both levels) |
 
 RTL freeze: the RTL is frozen at commit fbb1dd2, with the outline of a tile of 171.072 x 126.630 um (its cell
 area at 58%) and a block of 713.664 x 358.020 um (four tiles and three 8.64 um channels across, two tiles and the
@@ -55,53 +55,52 @@ f52eeb7), which took the result port off the top's worst paths.
 Closed: the specification, interface manual and review table; the bit-exact reference model with its schedule
 replay (N = 40 to 52); the full RTL at N = 48; the self-checking testbench passing at both levels; sign-off's
 coverage and mutant bars at both levels; the four-state reset check; both levels' clock trees, routes (0 router
-markers) and GDS; at the tile, in the whole sign-off run of 7fb0133, hold at every corner, the grid, IR, drc,
-lvs, equivalence, the gate-level runs and crossings; post-route ECO stages at both levels on sign-off's own
-parasitics; the scan shift simulation of both final netlists at 008db76 (2 tile chains, and the top's 19 with
-the tiles); 0 top-level shapes on the reserved M7 tracks (fourth route, fifth route's first detailed route,
-sixth route); the top's grid via stacks clear of the four rules that its drc had found (sign-off's drc of the
-fifth route's first route); the floorplan check; the whole block compared with the model at N = 52
-(`make -C tb sim-bands`, 264 of 264 results). Figures in this README come from the tile's sign-off at commit
-7fb0133 and the top's at 008db76, unless a record is named.
+markers) and GDS; post-route ECO stages at both levels on sign-off's own parasitics. In the whole sign-off runs
+of commit e13fb24: at the tile, hold at every corner, output setup, the grid, IR, power, drc, lvs, equivalence,
+the gate-level runs, coverage, mutants and crossings; at the top, hold at every corner, clock-pin slew and port
+skew, the grid, lvs, the gate-level runs (22 of 22), routing, mutants, crossings and drc (0 markers outside the rules that stock blocks also break, so the grid
+stacks' classes are gone). Also
+closed: 0 top-level shapes on the 3,717 reserved M7 tracks of the seventh route; the floorplan check of both
+levels on this session's placed databases; the whole block compared with the model at N = 52 (`make -C tb
+sim-bands`, 264 of 264 results). Figures in this README come from the whole sign-off runs of commit e13fb24
+unless a record is named.
 
 Open:
 
-- Tile setup and slew: -95.2 ps (67 endpoints) at SS, outputs -157.7 ps, slew up to 622 ps on 72 pins, the
-  worst on nets that the second ECO's route detoured at the north port edge (net34445 from 4.2 to 32.5 fF
-  between two cells 13 um apart). Each ECO route so far has routed every net again, and each cost the
-  timing that its ECO had repaired (-26.6 ps and -99.6 ps of setup from the ECO's last reading). The ECOs
-  themselves had kept no wires until this session, because `pin_access` inside the incremental global route
-  clears every wire; with that fixed, the route from kept wires did not converge (26,000 markers in its first
-  iteration, with or without the decaps that the ECO places beside kept wires), and the cause is not found
-  (runs/qrd_tile-eco-second.rst). Before the second ECO, sign-off read
-  -26.5 ps and hold -20.9 ps at FF.
-- The top has had no whole sign-off run since 008db76 (setup -40.9 ps, hold -5.0 ps). Its sixth route read
-  +5.8 ps and +5.9 ps on sign-off's parasitics of its detailed route with the placement plan, on the tile's
-  views before the tile's second ECO; its ECO route did not run (runs/colonia_qrd-route-6.rst).
+- Tile setup and slew: -165.6 ps (57 endpoints, TNS -1.22 ns) at SS and -47.1 ps at TT, on inputs under the
+  north pins (`bci_data[48]` through its port buffer, whose net to a cell 13 um away the route detoured to
+  33.2 fF), and slew up to 570 ps on 48 pins in the same band. Three ECOs, each with a route along a fresh
+  global route, have been tried; every fresh route detours a few nets in the congested band under the north
+  pins, and the detailed router does not converge from kept wires, so each route loses what its ECO repaired.
+  The best whole-run setup is -26.5 ps (runs/qrd_tile-eco-second.rst). The fix is at placement: a lower cell
+  density in that band, the port buffers and broadcast registers planned beside their pins, and input hold
+  repair ahead of routing (runs/qrd_tile-eco-third.rst).
+- Top setup: -74.0 ps (40 endpoints, TNS -0.33 ns) on the broadcast hop, through the tile's clock-to-output
+  arc of the second ECO route's views (789.8 ps to `bco_row[1]`), and slew 359.4 ps on 4 pins. The tile's third
+  ECO route meets its outputs (its clock-to-`bco_row[1]` arc fell from 691 to 442 ps in the Liberty at SS), and
+  the top is still to be built on its views; its front half on them read -41.7 ps at global route, with the hop
+  no longer among the worst paths (runs/colonia_qrd-route-7.rst). Sign-off's levels check stays open,
+  because no run of the tile's own has judged the tile GDS that the top was signed off with, and for the same
+  reason its power and IR checks took the tiles at 0 W. They pass, but the block's power and drop at e13fb24
+  are not measured; the last whole figures are 282.2 mW and 0.60% at 008db76.
 - The flow's own final reports extract with the platform's OpenRCX rules, which give about half of sign-off's
-  wire capacitance, so they read the routed tile about 150 ps better than sign-off does on the same database.
-  The timer agrees with sign-off to the picosecond on sign-off's parasitics (runs/parasitics-agreement.rst).
+  wire capacitance, so they read the routed levels far better than sign-off does on the same database. The
+  timer agrees with sign-off to the picosecond on sign-off's parasitics (runs/parasitics-agreement.rst).
 - The rebuilt tile placed at -49.9 ps against -18.6 ps before: the flat synthesis mapped the lane's
   prerotation stage (the 37-bit sum, its leading-one count and the length difference) 20 cells deep, a path
   the RTL change does not touch.
-- The tile's scan enable is its own tree of 581 buffers built at the tree stage and held dont_touch, and no
-  scan-enable pin is over the slew limit in the tile's sign-off at 7fb0133. One pin of the top read 330.6 ps
-  at 008db76.
-- Clocks at the top at 008db76: clock-pin slew 79.1 ps at TT on 10 APB register clock pins, and port skew
-  60.3 ps at SS on 8 of the feeder's port registers. The placement plan puts the APB registers and the pixel
-  port registers beside their ports, bounds the APB leaves to 30 um, and gives the pixel registers a leaf of
-  their own (runs/colonia_qrd-hop-plan.rst); sign-off has not read it yet.
-- DRC at the top: the fourth route's grid markers (V6.S.1-2-3, M6.W.2, M6.W.3, V7.M7.EN.1) are gone in
-  sign-off's drc of the fifth route's first detailed route with the new via stacks; the other checks of that
-  run did not run, and the static IR drop with the new stacks is an estimate (about 0.65% against 2%,
-  runs/colonia_qrd-grid-stacks.rst).
-- Flat timing of the 008db76 build (runs/flat-timing.txt), at SS in mode func: setup -71.3 ps inside every
-  tile and -46.5 ps at the top (the broadcast hop from tile 0), the worst path across a tile edge -58.6 ps;
-  at FF hold -17.5 ps inside every tile and -5.0 ps at the top. It has not run on the databases since.
+- Flat timing (runs/flat-timing.txt), of the seventh route's top with the netlists and parasitics of the
+  tile's third ECO route in every tile, so a pairing that the top was not built on: at SS in mode func, setup
+  -98.8 ps on the broadcast into the tiles (`u_broadcast.bci_data[48]` into tile 7, the tile's detoured input
+  net), -40.4 ps inside tiles 0, 1, 2, 5 and 6 and -7.6 ps at the top; the hop out of the tiles into the top
+  meets with +29.1 ps. Hold is met at SS and FF in both modes (+2.4 ps at FF at the top), shift mode meets
+  setup, and the bank read meets (+432.6 ps setup at SS, +7.7 ps hold at FF).
 - The hand-off views of both levels are built by `make views`; their Liberty models fail `make check-views`,
   optimistic by 15 to 56 ps in setup and hold at SS because the model writer leaves the 5% OCV derate out
-  (runs/views-check.rst). The tile's views now leave out the SDC's output load and carry the chains' setup
-  arcs at `scan_in`, as the top's do; `make check-views` has not run on them.
+  (runs/views-check.rst). The views of this session's databases have not been written: the tile's views
+  still come from its second ECO route, because the top was built on them.
+- The detailed router did not converge from an ECO's kept wires (26,484 markers after its first iteration on
+  the second ECO), and two trials to find out why did not finish (runs/qrd_tile-eco-third.rst).
 - The broadcast hop's nets cannot be held to M6 and M7: the router gives a layer range only to clock nets.
 - The tile's `test_mode` input has no load: its clock gates open on `scan_en`. The interface manual says so;
   the tile's SDC comments still say that test_mode opens them.
@@ -111,9 +110,9 @@ Open:
   so the restart interval rests on the measurement (review row R15).
 - The bench takes 135 to 170 s under sign-off, beyond its 40 s aim, because the workload and fault runs must
   each fill the 256-pixel window. CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit
-  78e6b7f with an empty environment and HOME in 29 minutes beside the tile's ECO route (27 minutes at 408c4ea),
-  against an aim of about 20.
-  The grid stacks' deck test (`tests/grid/run.sh`, about 12 minutes) runs in `make checks`, not in CI.
+  e13fb24 with an empty environment and HOME in 31 minutes, beside the top's ECO route, against an aim of
+  about 20. The grid stacks' deck test (`tests/grid/run.sh`, about 12 minutes) runs in `make checks`, not in
+  CI.
 - The whole block is compared with the model at N = 52 over 264 pixels (`make -C tb sim-bands`, 37 s of
   simulation); it is not part of `make ci`.
 
