@@ -3,8 +3,8 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
 # Scan shift and test mode are off in functional operation.
 set_case_analysis 0 [get_ports scan_en]
-# test_mode forces the clock gates open and takes the resets from their pins, so it is held low
-# to time the gated clocks and the synchronized resets as they run.
+# test_mode takes the resets from their pins, so it is held low to time the synchronized resets as
+# they run. The clock gates open on scan_en.
 set_case_analysis 0 [get_ports test_mode]
 
 # The chains carry data only while scan_en is high, which is the shift mode, so their ports have no

@@ -2,7 +2,7 @@ create_clock -name clk -period 976 [get_ports clk]
 
 # Scan shift and test mode are off in functional operation.
 set_case_analysis 0 [get_ports scan_en]
-# test_mode forces the clock gates open, so it is held low to time the gated clocks as they run.
+# test_mode has no load in the tile, whose clock gates open on scan_en. It is held low as in operation.
 set_case_analysis 0 [get_ports test_mode]
 
 # The chains carry data only while scan_en is high, which is the shift mode, so their ports have no

@@ -63,7 +63,9 @@ stacks' classes are gone). Also
 closed: 0 top-level shapes on the 3,717 reserved M7 tracks of the seventh route; the floorplan check of both
 levels on this session's placed databases; the whole block compared with the model at N = 52 (`make -C tb
 sim-bands`, 264 of 264 results). Figures in this README come from the whole sign-off runs of commit e13fb24
-unless a record is named.
+unless a record is named. The SDCs of both levels have since changed in their comments only (the tile's `test_mode`
+has no load and the clock gates of both levels open on `scan_en`, as the interface manual says). Every stage
+hashes its level's SDC, so the next build runs both levels again from synthesis.
 
 Open:
 
@@ -102,8 +104,6 @@ Open:
 - The detailed router did not converge from an ECO's kept wires (26,484 markers after its first iteration on
   the second ECO), and two trials to find out why did not finish (runs/qrd_tile-eco-third.rst).
 - The broadcast hop's nets cannot be held to M6 and M7: the router gives a layer range only to clock nets.
-- The tile's `test_mode` input has no load: its clock gates open on `scan_en`. The interface manual says so;
-  the tile's SDC comments still say that test_mode opens them.
 - The factor drifts from the window covariance about linearly (3.6e-6 a pixel in the whitened metric), so
   software must restart every 4,096 pixels. The worst-case bound derived in the specification (section Drift
   bound) is about 9,000 times the measured drift and holds only under assumptions the design does not enforce,
