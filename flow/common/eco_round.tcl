@@ -70,6 +70,7 @@ for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   puts "nets changed by round $round: $round_changed"
 
+  # clears every wire when it is the tool's own command: the ECOs that keep wires replace it first
   pin_access
   global_route -end_incremental -allow_congestion
   time_changes $block $pins_before "after round $round"

@@ -237,6 +237,8 @@ puts "nets routed again: $changed"
 
 # The global router places each pin at its access point, as at the flow's global route. Without
 # them, a guide can miss the gcell of a pin's access points and the router stops with DRT-1231.
+# Inside the incremental route it also makes every net count as changed and clears every wire, so
+# this ECO's route is a whole route (ECO_REROUTE=all in flow/qrd_tile/eco.mk).
 pin_access
 global_route -end_incremental -allow_congestion
 
