@@ -66,6 +66,8 @@ constrain_side $west_groups $edge_margin [expr {$middle - $clock_gap}]
 constrain_side $east_groups [expr {$middle + $clock_gap}] [expr {$die_width - $edge_margin}]
 place_pin -pin_name clk -layer M5 -location [list [expr {round($middle / 0.048) * 0.048 + 0.012}] $die_height] \
   -pin_size {0.024 0.4} -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# Six M5 tracks between pins. At two, the pin placer packed the 156 broadcast pins into 16 um of the
+# edge, and every global route of the ECOs detoured nets in the band beneath them.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 6 -min_distance_in_tracks
 
 write_db $::env(STAGE_OUTPUT)
