@@ -113,9 +113,15 @@ picture (qrd_tile_routed.png) shows M4 and M5 crowded over the north-west half o
 Three ECO-and-route attempts at the tile's setup have now been made: the ECO rounds of
 qrd_tile-eco-rounds.rst and the second ECO of qrd_tile-eco-second.rst, each with its route, and this one. The
 best whole-run setup is still the first attempt's -26.5 ps. What limits every attempt is the north port
-band's congestion, which the ECOs have not cleared while the detailed router cannot route from kept wires. The fix is at placement: a lower cell density in the band under the north pins, the
-port buffers and broadcast registers planned beside their pins, and hold repair for the inputs ahead of
-routing. The tile must then be built again from placement.
+band's congestion, which the ECOs have not cleared while the detailed router cannot route from kept wires.
+
+The band's crowding starts at the pins. All 377 signal pins of the tile lie on its north edge on M5, and
+the pin placer, asked for two tracks between pins, packed the 156 broadcast pins into 16 um of it (bci_data
+at 86.7 to 93.5 um, bco_data at 94.6 to 101.4 um), so their nets funnel through one narrow column of M4 and
+M5 into the band. With six tracks between pins (commit b1c1539) a trial floorplan spreads them over 86.6 to
+134.1 um, within the broadcast group's own share of the edge. The tile must be built again for it, and the
+band's density and the input hold repair ahead of routing are the next measures if the global route still
+detours there.
 
 Notes
 -----

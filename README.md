@@ -74,9 +74,10 @@ Open:
   33.2 fF), and slew up to 570 ps on 48 pins in the same band. Three ECOs, each with a route along a fresh
   global route, have been tried; every fresh route detours a few nets in the congested band under the north
   pins, and the detailed router does not converge from kept wires, so each route loses what its ECO repaired.
-  The best whole-run setup is -26.5 ps (runs/qrd_tile-eco-second.rst). The fix is at placement: a lower cell
-  density in that band, the port buffers and broadcast registers planned beside their pins, and input hold
-  repair ahead of routing (runs/qrd_tile-eco-third.rst).
+  The best whole-run setup is -26.5 ps (runs/qrd_tile-eco-second.rst). The crowding starts at the pins: the
+  pin placer had packed the 156 broadcast pins into 16 um of the north edge. They are now six M5 tracks apart
+  (47.5 um of the edge in a trial floorplan), and the tile is to be built again with them
+  (runs/qrd_tile-eco-third.rst).
 - Top setup: -74.0 ps (40 endpoints, TNS -0.33 ns) on the broadcast hop, through the tile's clock-to-output
   arc of the second ECO route's views (789.8 ps to `bco_row[1]`), and slew 359.4 ps on 4 pins. The tile's third
   ECO route meets its outputs (its clock-to-`bco_row[1]` arc fell from 691 to 442 ps in the Liberty at SS), and
