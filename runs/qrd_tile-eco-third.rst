@@ -118,8 +118,9 @@ band's congestion, which the ECOs have not cleared while the detailed router can
 The band's crowding starts at the pins. All 377 signal pins of the tile lie on its north edge on M5, and
 the pin placer, asked for two tracks between pins, packed the 156 broadcast pins into 16 um of it (bci_data
 at 86.7 to 93.5 um, bco_data at 94.6 to 101.4 um), so their nets funnel through one narrow column of M4 and
-M5 into the band. With six tracks between pins (commit b1c1539) a trial floorplan spreads them over 86.6 to
-134.1 um, within the broadcast group's own share of the edge. The tile must be built again for it, and the
+M5 into the band. With six tracks between pins (commit b1c1539) a trial build spreads them over 86.6 to
+134.1 um, within the broadcast group's own share of the edge, and placed at -38.1 ps (TNS -14.97 ns)
+against the current tile's -49.9 ps (TNS -24.07 ns), with the same global placement overflow (0.193). The tile must be built again for it, and the
 band's density and the input hold repair ahead of routing are the next measures if the global route still
 detours there.
 

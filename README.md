@@ -76,8 +76,8 @@ Open:
   pins, and the detailed router does not converge from kept wires, so each route loses what its ECO repaired.
   The best whole-run setup is -26.5 ps (runs/qrd_tile-eco-second.rst). The crowding starts at the pins: the
   pin placer had packed the 156 broadcast pins into 16 um of the north edge. They are now six M5 tracks apart
-  (47.5 um of the edge in a trial floorplan), and the tile is to be built again with them
-  (runs/qrd_tile-eco-third.rst).
+  (47.5 um of the edge), and a trial build with them placed at -38.1 ps (TNS -15.0 ns) against -49.9 ps (TNS
+  -24.1 ns); the tile is to be built again with them (runs/qrd_tile-eco-third.rst).
 - Top setup: -74.0 ps (40 endpoints, TNS -0.33 ns) on the broadcast hop, through the tile's clock-to-output
   arc of the second ECO route's views (789.8 ps to `bco_row[1]`), and slew 359.4 ps on 4 pins. The tile's third
   ECO route meets its outputs (its clock-to-`bco_row[1]` arc fell from 691 to 442 ps in the Liberty at SS), and
@@ -111,8 +111,8 @@ Open:
   so the restart interval rests on the measurement (review row R15).
 - The bench takes 135 to 170 s under sign-off, beyond its 40 s aim, because the workload and fault runs must
   each fill the 256-pixel window. CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit
-  e13fb24 with an empty environment and HOME in 31 minutes, beside the top's ECO route, against an aim of
-  about 20. The grid stacks' deck test (`tests/grid/run.sh`, about 12 minutes) runs in `make checks`, not in
+  3e971d7 with an empty environment and HOME in 25 minutes (1,505 s) beside a trial tile build, and of e13fb24
+  in 31 minutes beside the top's ECO route, against an aim of about 20. The grid stacks' deck test (`tests/grid/run.sh`, about 12 minutes) runs in `make checks`, not in
   CI.
 - The whole block is compared with the model at N = 52 over 264 pixels (`make -C tb sim-bands`, 37 s of
   simulation); it is not part of `make ci`.
