@@ -41,6 +41,7 @@ tile, third ECO           ECO, 3 rounds     -46.6 ps   -0.88 ns   +10.8 ps  0   
 top, seventh route        routed, signoff   -74.0 ps   -0.33 ns   met       0        0     second ECO route's tile views
 tile, third ECO routed    routed, signoff   -165.6 ps  -1.22 ns   met       0        0     14,835
 top, third tile views     global route      -41.7 ps   -0.20 ns   +19.6 ps  0        none  third ECO route's tile views
+tile, spread pins (trial) global route      -115.6 ps  -80.5 ns   -49.9 ps  0        none  placed at -38.1 ps
 ========================= ================= ========== ========== ========= ======== ===== ===============
 
 The top's first route row is against the routed tile's views, with its slack after the tree and repair
@@ -112,4 +113,5 @@ the ECO's detailed route; the grid test row counts the flow's deck markers in th
 colonia_qrd_placed.png and colonia_qrd_routed.png show the seventh route's top, and qrd_tile_placed.png and
 qrd_tile_routed.png the tile of qrd_tile-eco-third.rst, placed and after its third ECO's route, written by
 `make images`. The seventh route's and the third ECO's routed rows give sign-off's figures from their whole runs
-at commit e13fb24 (signoff-excerpts.txt). The row on the third tile views gives global-route repair's own estimates.
+at commit e13fb24 (signoff-excerpts.txt). The rows on the third tile views and the spread pins give the global-route stage's own estimates
+(the tile's grt stage repairs no hold).

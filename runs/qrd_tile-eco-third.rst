@@ -120,7 +120,9 @@ the pin placer, asked for two tracks between pins, packed the 156 broadcast pins
 at 86.7 to 93.5 um, bco_data at 94.6 to 101.4 um), so their nets funnel through one narrow column of M4 and
 M5 into the band. With six tracks between pins (commit b1c1539) a trial build spreads them over 86.6 to
 134.1 um, within the broadcast group's own share of the edge, and placed at -38.1 ps (TNS -14.97 ns)
-against the current tile's -49.9 ps (TNS -24.07 ns), with the same global placement overflow (0.193). The tile must be built again for it, and the
+against the current tile's -49.9 ps (TNS -24.07 ns), with the same global placement overflow (0.193). Its global route
+needed 4 congestion iterations instead of 9 and 633,969 um instead of 641,481 um, and read -115.6 ps (TNS
+-80.5 ns) at SS against -136.4 ps (TNS -99.3 ns) on its estimates; its detailed route has not run. The tile must be built again for it, and the
 band's density and the input hold repair ahead of routing are the next measures if the global route still
 detours there.
 

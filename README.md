@@ -77,7 +77,7 @@ Open:
   The best whole-run setup is -26.5 ps (runs/qrd_tile-eco-second.rst). The crowding starts at the pins: the
   pin placer had packed the 156 broadcast pins into 16 um of the north edge. They are now six M5 tracks apart
   (47.5 um of the edge), and a trial build with them placed at -38.1 ps (TNS -15.0 ns) against -49.9 ps (TNS
-  -24.1 ns); the tile is to be built again with them (runs/qrd_tile-eco-third.rst).
+  -24.1 ns) and needed 4 global-route congestion iterations against 9; the tile is to be built again with them (runs/qrd_tile-eco-third.rst).
 - Top setup: -74.0 ps (40 endpoints, TNS -0.33 ns) on the broadcast hop, through the tile's clock-to-output
   arc of the second ECO route's views (789.8 ps to `bco_row[1]`), and slew 359.4 ps on 4 pins. The tile's third
   ECO route meets its outputs (its clock-to-`bco_row[1]` arc fell from 691 to 442 ps in the Liberty at SS), and
