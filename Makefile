@@ -80,9 +80,9 @@ views-tile: route-tile
 	$(STAGE) $(TILE_VIEW_INPUT).json $(TILE)/final.odb signoff/qrd_tile.toml -- sh -c \
 	  'signoff run signoff/qrd_tile.toml -j $(TILE_THREADS) --only parasitics -D stage=final --out $(TILE_VIEW_INPUT) && cp $(TILE_VIEW_INPUT)/report.json $(TILE_VIEW_INPUT).json'
 	$(call stage,$(tile_eco_env),$(TILE),qrd_tile.lef,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl,VIEW=lef)
-	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_slow.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl $(TILE_VIEW_SPEFS),VIEW=lib CORNERS=slow VIEW_SPEF_DIR=$(TILE_VIEW_INPUT)/parasitics)
-	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_fast.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl $(TILE_VIEW_SPEFS),VIEW=lib CORNERS=fast VIEW_SPEF_DIR=$(TILE_VIEW_INPUT)/parasitics)
-	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_typical.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl $(TILE_VIEW_SPEFS),VIEW=lib CORNERS=typical VIEW_SPEF_DIR=$(TILE_VIEW_INPUT)/parasitics)
+	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_slow.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl flow/common/model_margin.tcl $(TILE_VIEW_SPEFS),VIEW=lib CORNERS=slow VIEW_SPEF_DIR=$(TILE_VIEW_INPUT)/parasitics)
+	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_fast.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl flow/common/model_margin.tcl $(TILE_VIEW_SPEFS),VIEW=lib CORNERS=fast VIEW_SPEF_DIR=$(TILE_VIEW_INPUT)/parasitics)
+	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_typical.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl flow/common/model_margin.tcl $(TILE_VIEW_SPEFS),VIEW=lib CORNERS=typical VIEW_SPEF_DIR=$(TILE_VIEW_INPUT)/parasitics)
 
 include flow/qrd_tile/eco.mk
 include flow/views.mk
@@ -175,11 +175,14 @@ model:
 FLAT_SOURCE ?= signoff
 FLAT_SIGNOFF ?= build/signoff
 FLAT_STRICT ?= 0
+FLAT_JOBS ?= 1
+FLAT_THREADS ?= 4
 FLAT_FIXTURE := build/flat/negative/signoff
 
 .PHONY: flat-timing flat-timing-negative
 flat-timing:
 	env FLAT_SOURCE=$(FLAT_SOURCE) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_STRICT=$(FLAT_STRICT) ASAP7_USE_VT="$(TILE_ECO_VT)" \
+	  FLAT_JOBS=$(FLAT_JOBS) FLAT_THREADS=$(FLAT_THREADS) \
 	  flow/flat/run.sh
 
 # The fixture is a sign-off layout made from the placed databases, with parasitics estimated at
@@ -208,15 +211,23 @@ scan-shift:
 scan-shift-negative:
 	tests/scan/negative.sh $(TILE_NETLIST) $(TOP_NETLIST)
 
-# sign-off of both levels from the committed files: every stage that is out of date is rebuilt,
-# the tile is signed off first, then the top
-.PHONY: signoff checks
-signoff: route-top
+# sign-off of both levels from the committed files: every stage that is out of date is rebuilt.
+# The tile is signed off beside the top's build, at SIGNOFF_TILE_JOBS, and the top after it.
+SIGNOFF_TILE_JOBS := 4
+.PHONY: signoff signoff-tile signoff-top checks
+signoff:
 	@status=0; \
-	signoff run signoff/qrd_tile.toml --out build/signoff/qrd_tile || status=1; \
-	signoff run signoff/colonia_qrd.toml --out build/signoff/colonia_qrd || status=1; \
+	$(MAKE) --no-print-directory route-tile || exit 1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-tile route-top || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+signoff-tile: route-tile
+	signoff run signoff/qrd_tile.toml -j $(SIGNOFF_TILE_JOBS) --out build/signoff/qrd_tile
+
+signoff-top: route-top
+	signoff run signoff/colonia_qrd.toml -j $(TOP_THREADS) --out build/signoff/colonia_qrd
 
 # the project's own checks on the routed levels
 checks:
@@ -224,7 +235,7 @@ checks:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory reserved-tracks ODB=$(TOP)/final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT_JOBS=2 FLAT_THREADS=8 || status=1; \
 	tests/xcheck/run.sh || status=1; \
 	tests/grid/run.sh || status=1; \
 	exit $$status

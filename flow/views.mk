@@ -16,8 +16,8 @@ views-top: route-top
 	$(STAGE) $(TOP_VIEW_INPUT).json $(TOP)/final.odb signoff/colonia_qrd.toml $(TILE_VIEWS) -- sh -c \
 	  'signoff run signoff/colonia_qrd.toml -j $(TOP_THREADS) --only parasitics -D stage=final --out $(TOP_VIEW_INPUT) && cp $(TOP_VIEW_INPUT)/report.json $(TOP_VIEW_INPUT).json'
 	$(call stage,$(top_eco_env),$(TOP),colonia_qrd.lef,final.odb,flow/colonia_qrd/views.tcl,$(TILE_VIEWS) flow/common/tree.tcl,VIEW=lef)
-	$(call stage,$(top_eco_env),$(TOP),colonia_qrd_slow.lib,final.odb,flow/colonia_qrd/views.tcl,$(TILE_VIEWS) flow/common/tree.tcl $(TOP_VIEW_SPEFS),VIEW=lib CORNERS=slow VIEW_SPEF_DIR=$(TOP_VIEW_INPUT)/parasitics)
-	$(call stage,$(top_eco_env),$(TOP),colonia_qrd_fast.lib,final.odb,flow/colonia_qrd/views.tcl,$(TILE_VIEWS) flow/common/tree.tcl $(TOP_VIEW_SPEFS),VIEW=lib CORNERS=fast VIEW_SPEF_DIR=$(TOP_VIEW_INPUT)/parasitics)
+	$(call stage,$(top_eco_env),$(TOP),colonia_qrd_slow.lib,final.odb,flow/colonia_qrd/views.tcl,$(TILE_VIEWS) flow/common/tree.tcl flow/common/model_margin.tcl $(TOP_VIEW_SPEFS),VIEW=lib CORNERS=slow VIEW_SPEF_DIR=$(TOP_VIEW_INPUT)/parasitics)
+	$(call stage,$(top_eco_env),$(TOP),colonia_qrd_fast.lib,final.odb,flow/colonia_qrd/views.tcl,$(TILE_VIEWS) flow/common/tree.tcl flow/common/model_margin.tcl $(TOP_VIEW_SPEFS),VIEW=lib CORNERS=fast VIEW_SPEF_DIR=$(TOP_VIEW_INPUT)/parasitics)
 
 # both levels
 # $(call level_views,LEVEL,DIR,ENV,SPEF DIR)
@@ -41,32 +41,36 @@ views: views-tile views-top
 
 # Liberty against layout
 # Each level's model at SS and FF is timed against the level's final database on a few ports of
-# every port group (flow/views_check.tcl), and the differences go to VIEWS_DIR/check. The negative
-# case holds the slow layout to the fast model and must see the check end in FAIL, not in an
-# error.
-# $(call views_check,ENV,LEVEL,DIR,CORNER,LIBERTY,OUTPUT)
+# every port group (flow/views_check.tcl), with ideal transitions at the ports and then with 60 ps
+# on the clocks and 100 ps on the other inputs, and the differences go to VIEWS_DIR/check. The
+# negative case holds the slow layout to the fast model and must see the check end in FAIL, not in
+# an error.
+# $(call views_check,ENV,LEVEL,DIR,CORNER,LIBERTY,OUTPUT,TRANSITIONS)
 views_check = rm -f $(6) && env $(1) CORNERS=$(4) STAGE_INPUT=$(3)/final.odb CHECK_SIDE=layout CHECK_OUTPUT=$(6) \
-    VIEW_SPEF=$(VIEWS_DIR)/$(2)/$(2)_$(if $(filter slow,$(4)),SS,FF).spef $(OPENROAD) flow/views_check.tcl > $(6).log 2>&1 && \
-  env LEVEL=$(2) CORNERS=$(4) CHECK_SIDE=model CHECK_OUTPUT=$(6) VIEW_LIB=$(5) sta -exit -no_init -threads 1 flow/views_check.tcl >> $(6).log 2>&1
+    CHECK_TRANSITIONS="$(7)" VIEW_SPEF=$(VIEWS_DIR)/$(2)/$(2)_$(if $(filter slow,$(4)),SS,FF).spef $(OPENROAD) flow/views_check.tcl > $(6).log 2>&1 && \
+  env LEVEL=$(2) CORNERS=$(4) CHECK_SIDE=model CHECK_OUTPUT=$(6) CHECK_TRANSITIONS="$(7)" VIEW_LIB=$(5) \
+    sta -exit -no_init -threads 1 flow/views_check.tcl >> $(6).log 2>&1
 
 check-views:
 	@mkdir -p $(VIEWS_DIR)/check
 	@status=0; \
 	for corner in slow fast; do \
-	  $(call views_check,$(tile_eco_env),qrd_tile,$(TILE),$$corner,$(VIEWS_DIR)/qrd_tile/qrd_tile_$$corner.lib,$(VIEWS_DIR)/check/qrd_tile_$$corner) || status=1; \
-	  tail -n 1 $(VIEWS_DIR)/check/qrd_tile_$$corner; \
-	  $(call views_check,$(top_eco_env),colonia_qrd,$(TOP),$$corner,$(VIEWS_DIR)/colonia_qrd/colonia_qrd_$$corner.lib,$(VIEWS_DIR)/check/colonia_qrd_$$corner) || status=1; \
-	  tail -n 1 $(VIEWS_DIR)/check/colonia_qrd_$$corner; \
+	  for transitions in 0_0 60_100; do \
+	    $(call views_check,$(tile_eco_env),qrd_tile,$(TILE),$$corner,$(VIEWS_DIR)/qrd_tile/qrd_tile_$$corner.lib,$(VIEWS_DIR)/check/qrd_tile_$${corner}_$$transitions,$$(echo $$transitions | tr _ ' ')) || status=1; \
+	    tail -n 1 $(VIEWS_DIR)/check/qrd_tile_$${corner}_$$transitions; \
+	    $(call views_check,$(top_eco_env),colonia_qrd,$(TOP),$$corner,$(VIEWS_DIR)/colonia_qrd/colonia_qrd_$$corner.lib,$(VIEWS_DIR)/check/colonia_qrd_$${corner}_$$transitions,$$(echo $$transitions | tr _ ' ')) || status=1; \
+	    tail -n 1 $(VIEWS_DIR)/check/colonia_qrd_$${corner}_$$transitions; \
+	  done; \
 	done; \
 	exit $$status
 
 check-views-negative:
 	@mkdir -p $(VIEWS_DIR)/check
 	@status=0; \
-	if $(call views_check,$(tile_eco_env),qrd_tile,$(TILE),slow,$(VIEWS_DIR)/qrd_tile/qrd_tile_fast.lib,$(VIEWS_DIR)/check/qrd_tile_negative); then \
+	if $(call views_check,$(tile_eco_env),qrd_tile,$(TILE),slow,$(VIEWS_DIR)/qrd_tile/qrd_tile_fast.lib,$(VIEWS_DIR)/check/qrd_tile_negative,0 0); then \
 	  echo "check-views-negative: the slow tile passed against its fast model"; status=1; fi; \
 	tail -n 1 $(VIEWS_DIR)/check/qrd_tile_negative && grep -q ': FAIL$$' $(VIEWS_DIR)/check/qrd_tile_negative || status=1; \
-	if $(call views_check,$(top_eco_env),colonia_qrd,$(TOP),slow,$(VIEWS_DIR)/colonia_qrd/colonia_qrd_fast.lib,$(VIEWS_DIR)/check/colonia_qrd_negative); then \
+	if $(call views_check,$(top_eco_env),colonia_qrd,$(TOP),slow,$(VIEWS_DIR)/colonia_qrd/colonia_qrd_fast.lib,$(VIEWS_DIR)/check/colonia_qrd_negative,0 0); then \
 	  echo "check-views-negative: the slow top passed against its fast model"; status=1; fi; \
 	tail -n 1 $(VIEWS_DIR)/check/colonia_qrd_negative && grep -q ': FAIL$$' $(VIEWS_DIR)/check/colonia_qrd_negative || status=1; \
 	exit $$status

@@ -82,6 +82,18 @@ proc as_the_model {} {
   }
 }
 
+# Both sides drive the clocks and the other inputs with the transitions (ps) in CHECK_TRANSITIONS.
+proc drive_inputs {} {
+  lassign [expr {[info exists ::env(CHECK_TRANSITIONS)] ? $::env(CHECK_TRANSITIONS) : "0 0"}] clock_slew data_slew
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clocks [get_full_name $source] }
+  }
+  set_input_transition $clock_slew [get_ports $clocks]
+  set data [lmap port [all_inputs] { expr {[get_full_name $port] in $clocks ? [continue] : $port} }]
+  set_input_transition $data_slew $data
+}
+
 # layout side
 if {$side eq "layout"} {
   rename set_driving_cell {}
@@ -90,6 +102,7 @@ if {$side eq "layout"} {
   read_spef $::env(VIEW_SPEF)
   set_propagated_clock [all_clocks]
   as_the_model
+  drive_inputs
 
   set file [open $layout_table w]
   foreach row [measure $groups] { puts $file $row }
@@ -138,6 +151,7 @@ read_sdc constraints/$level.sdc
 # clock tree delay off its arcs.
 set_propagated_clock [all_clocks]
 as_the_model
+drive_inputs
 
 set layout {}
 set file [open $layout_table]

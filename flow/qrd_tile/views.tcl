@@ -33,4 +33,12 @@ constrain_with_tree
 unset_path_exceptions -setup -from [get_ports scan_in*]
 unset_path_exceptions -setup -to [get_ports scan_out*]
 report_clock_latency -clock clk
-write_timing_model -library_name qrd_tile_$::env(CORNERS) -cell_name qrd_tile $::env(STAGE_OUTPUT)
+
+# The checks are tables over the transitions of the clock and of the input (ps), and the clock to
+# output over the first.
+set clock_slews {0 40 80 120}
+set data_slews {0 20 40 80 160 320}
+source flow/common/model_margin.tcl
+set raws [write_models $::env(STAGE_OUTPUT) qrd_tile_$::env(CORNERS) qrd_tile $clock_slews]
+correct_model $raws $::env(STAGE_OUTPUT) $clock_slews $data_slews [check_arc_offsets $clock_slews $data_slews]
+output_spreads
