@@ -76,17 +76,19 @@ must therefore send a lead-in (a single beat with `tlast` high is enough) or exp
 
 `s_axis_pix_tready` is driven from a register and never depends on `s_axis_pix_tvalid` in the same cycle. It is low
 while the core is in reset, until the first committed set after a core reset has reached the core and the factor
-has been initialized, during every later initialization, and from the cycle after the last beat of a pixel to the
-cycle after that pixel starts. The source can therefore run at most one pixel ahead of the core, and a complete
-pixel waits in the staging register for up to one slot.
+has been initialized, during every later initialization, and from the cycle after the last beat of a pixel until
+that pixel starts. It rises in the cycle after the start. The source can therefore run at most one pixel ahead of
+the core. A complete pixel waits in the staging register for up to one slot while the stream runs at full rate,
+and longer while a start, an initialization or a full result queue holds it back. A beat offered while
+`s_axis_pix_tready` is low is not taken and has no effect.
 
 Result beat
 -----------
 
 One beat leaves for every pixel that starts, in the order the pixels arrived. With the queue empty,
 `m_axis_res_tvalid` rises 2,458 cycles after the slot boundary at which the pixel starts (N = 48), and 45 cycles
-later for each further band. A beat offered with `m_axis_res_tvalid` high stays unchanged until it is taken, unless
-a core reset withdraws it.
+later for each further band or earlier for each band fewer. A beat offered with `m_axis_res_tvalid` high stays
+unchanged until it is taken, unless a core reset withdraws it.
 
 ======= ============ ================================================================================
 bits    field        meaning
@@ -107,9 +109,10 @@ Each 16-bit field is the block's full-precision sum shifted right by 8 (arithmet
 
 Results wait in a four-entry queue, the output register and three entries behind it. A pixel starts only while the
 queue has room for it and for every pixel already in flight, so back-pressure on `m_axis_res_tready` stalls the
-pixel stream and never loses a result. With the result port stalled, the block holds at most five pixels without a
-result, four started and one in the staging register. The entry of a beat that is taken counts as free one cycle
-after the transfer, so a beat taken in the last cycle before a slot boundary does not make room at that boundary.
+pixel stream and never loses a result. With the result port stalled, the block holds at most five pixels whose
+results have not been taken, four started and one in the staging register. The queue counts the entry of a taken
+beat as free only from the second cycle after the transfer, one cycle late. A beat taken in the last cycle before a
+slot boundary therefore does not make room at that boundary, and a beat taken two cycles before it does.
 
 Registers
 ---------
@@ -119,16 +122,26 @@ The exception is a write to COMMIT while STATUS.busy is high, which waits (`apb_
 progress has ended. An access to an address that is not listed ends with `apb_pslverr` high, reads 0 and changes
 nothing.
 
-======== ========= ====== ============ ===========================================================================
-offset   name      access reset        function
-======== ========= ====== ============ ===========================================================================
-0x000    ID        RO     0x51D0_0030  [31:8] 0x51D000, [7:0] the band count N (0x30 at N = 48)
-0x004    TAU       RW     0x0000_0000  [15:0] ACE threshold tau, unsigned, 16 fraction bits
-0x008    D0        RW     0x0000_0000  [31:0] initial diagonal d0, signed, 16 fraction bits, in scaled units
-0x00C    COMMIT    WO     \-           [0] = 1 commits the working set, [1] = 1 with it also requests a start
-0x010    STATUS    RO/W1C 0x0000_0000  see below
-0x100    SIG[i]    RW     0x0000_0000  i = 0 to N-1 at 0x100 + 4i, [15:0] target signature band i, unsigned
-======== ========= ====== ============ ===========================================================================
+========= ======== ===== ============ ====== ======== =========================================================
+offset    register bits  field        access reset    meaning
+========= ======== ===== ============ ====== ======== =========================================================
+0x000     ID       31:8  `id`         RO     0x51D000 block identifier
+0x000     ID       7:0   `bands`      RO     N        band count N (0x30 at N = 48, so ID reads 0x51D0_0030)
+0x004     TAU      15:0  `tau`        RW     0        ACE threshold tau, unsigned, 16 fraction bits
+0x008     D0       31:0  `d0`         RW     0        initial diagonal d0, signed, 16 fraction bits, in scaled
+                                                      units
+0x00C     COMMIT   0     `commit`     WO     \-       1 copies the working set into the committed set and
+                                                      transfers it to the core
+0x00C     COMMIT   1     `start`      WO     \-       1 also requests a start, when `commit` is 1
+0x010     STATUS   0     `busy`       RO     0        a set is being transferred to the core, after a commit or a
+                                                      core reset
+0x010     STATUS   1     `committed`  RO     0        a set has been committed since the APB reset
+0x010     STATUS   2     `core_ready` RO     0        the core holds a set and its factor is initialized (low
+                                                      during initialization)
+0x010     STATUS   3     `degraded`   RO     0        a downdate has faulted since the last start
+0x010     STATUS   4     `framing`    W1C    0        a pixel was dropped for a misplaced or missing `tlast`
+0x100+4i  SIG[i]   15:0  `signature`  RW     0        target signature of band i, unsigned, i = 0 to N-1
+========= ======== ===== ============ ====== ======== =========================================================
 
 Unused bits read 0 and ignore writes. A write to ID or to a read-only bit of STATUS is ignored and ends without an
 error, and a read of COMMIT returns 0. A write to COMMIT with bit 0 clear commits nothing, even with bit 1 set. Every
@@ -136,22 +149,12 @@ write to COMMIT waits while STATUS.busy is high, whatever its data. The signatur
 and an access above them, up to 0x1FC, ends with `apb_pslverr` high, as does every access from 0x014 to 0x0FC and
 from 0x200 up.
 
-======= ============== ======= ================================================================================
-bit     name           access  meaning
-======= ============== ======= ================================================================================
-0       `busy`         RO      a set is being transferred to the core, after a commit or a core reset
-1       `committed`    RO      a set has been committed since the APB reset
-2       `core_ready`   RO      the core holds a set and its factor is initialized (low during initialization)
-3       `degraded`     RO      a downdate has faulted since the last start
-4       `framing`      W1C     a pixel was dropped for a misplaced or missing `tlast`
-======= ============== ======= ================================================================================
-
 STATUS.core_ready and STATUS.degraded are the core's own flags behind a two-flip-flop synchronizer. They lag the
 core by up to three cycles of `apb_clk`, and after an APB reset they show the core's state again within three
-cycles. STATUS.framing is set within about 0.1 us of the beat that caused the drop, and a write of 1 to bit 4
-clears it. The core reports drops as pulses of 32 cycles of `clk` with gaps of 32 cycles between them, and the drops
-that occur during one pulse and its gap make one further pulse. Software that clears STATUS.framing can therefore
-see it set again by a drop that occurred before the clear.
+cycles. STATUS.framing is set within about 0.1 us of the beat that caused the drop, and a write of 1 to bit 4 clears
+it. The core reports drops as pulses of 32 cycles of `clk`, low for at least 33 cycles between them, and the drops
+that occur during one pulse and the 33 cycles after it make one further pulse. Software that clears STATUS.framing
+can therefore see it set again by a drop that occurred before the clear.
 
 Register set and commit
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,8 +182,9 @@ pixel 0. At N = 48 a start taken while the stream runs at full rate leaves two s
 arriving meanwhile wait in the stream.
 
 Software keeps d0 positive and at most 28,000 (0x6D60_0000), and restarts at least once every 4,096 pixels. The
-truncating arithmetic lets the factor drift from the window covariance by about 3.6e-6 a pixel in the whitened metric
-(the colonia-qrd specification, section Drift bound), so 4,096 pixels keep the drift near 1.5%.
+truncating arithmetic lets the factor drift from the window covariance about linearly with the pixel count, and the
+drift measured after 4,096 pixels is 1.5% in the whitened metric (the colonia-qrd specification, section Drift
+bound).
 
 Resets
 ------
@@ -195,12 +199,12 @@ falls ends normally, and a write that it made to a working register is then undo
 (`test_mode` high) each reset follows its pin without the synchronizer.
 
 One cycle of the synchronized reset clears a domain, because every control flip-flop has a synchronous reset and
-every clock gate is held open while its domain's reset is asserted. The tiles take the core reset through a
-register of their own, one cycle behind the top, so the synchronized core reset must last two cycles for the top
-and the tiles to be in reset together. The pins are asynchronous, and a pulse of n cycles at a pin can reach the
-logic as n - 1 cycles. The block thus needs 3 cycles of `clk` at `rst_n` and 2 cycles of `apb_clk` at
-`apb_rst_n`. The minimum lengths leave margin over these, and they are the lengths at which the testbench checks
-the resets:
+every clock gate in front of a flip-flop with a reset is held open while its domain's reset is asserted. The tiles
+take the core reset through a register of their own, one cycle behind the top, so the synchronized core reset must
+last two cycles for the top and the tiles to be in reset together. Otherwise the top would take what the tiles send
+in the cycle before their own reset. The pins are asynchronous, and a pulse of n cycles at a pin can reach the logic
+as n - 1 cycles. The block thus needs 3 cycles of `clk` at `rst_n` and 2 cycles of `apb_clk` at `apb_rst_n`. The
+minimum lengths leave margin over these, and they are the lengths at which the testbench checks the resets:
 
 =============== ================== ================================================ ==============================
 reset           minimum length     clears                                           keeps
@@ -241,13 +245,19 @@ set arrival and a slot boundary in one cycle     the set applies from the pixel 
 start request and pixels in flight               no pixel starts after the request, and the pixels in flight
                                                  finish under the old factor and the set they started with
 start request and a staged or partial pixel      beats are accepted until the staging register holds a
-                                                 complete pixel, which waits through the initialization and
-                                                 becomes pixel 0 of the new start, with `warm` set
+                                                 complete pixel or the initialization begins, a partial pixel
+                                                 is completed after the initialization, and the pixel becomes
+                                                 pixel 0 of the new start, with `warm` set
 set arrival while a start is pending             one initialization serves both, with the d0 that the core
                                                  holds when it begins
-start request during an initialization           a second initialization follows the first
+start request during an initialization           a second initialization follows the first, and no pixel
+                                                 starts between them, although `s_axis_pix_tready` can be
+                                                 high for one or two cycles and STATUS.core_ready can read 1
+                                                 for one cycle of `apb_clk`
 start request and results in the queue           the initialization waits for the pixels in flight only, and the
                                                  queued results leave in order
+pixel beat while `s_axis_pix_tready` is low      the beat is not taken and changes nothing, and it transfers
+                                                 in the first cycle with `s_axis_pix_tready` high
 result back-pressure and a full queue            no pixel starts while the pixels in flight and the results
                                                  queued fill the four entries, the staged pixel waits,
                                                  `s_axis_pix_tready` stays low, and no result is lost or
@@ -302,7 +312,7 @@ port                dir   width clock   function
 `opi_ctx`           in    2     `clk`   context
 `opi_sel`           in    2     `clk`   0 pixel x, 1 leaving pixel y, 2 signature s, 3 d0
 `opi_slot`          in    3     `clk`   column slot i
-`opi_data`          in    36    `clk`   operand in lane format (d0 with INIT)
+`opi_data`          in    36    `clk`   operand in lane format, with INIT d0 in entry format sign-extended to 36 bits
 `bci_valid`         in    1     `clk`   broadcast valid
 `bci_kind`          in    2     `clk`   0 circular rotation, 1 hyperbolic rotation, 2 z and w
 `bci_ctx`           in    2     `clk`   context
