@@ -54,13 +54,15 @@ proc check_arc_offsets {clock_slews data_slews} {
       continue
     }
 
-    # A port that the SDC gives no input delay (scan_en) is tried against each clock in turn.
+    # A port that the SDC gives no input delay (scan_en) is tried against each clock in turn. One
+    # that has a delay and still no path (an unread input) refuses another and is left out.
+    set found 0
     foreach launch [all_clocks] {
-      set_input_delay 0 -clock $launch [get_ports $name]
-      if {[worst_path -from [get_ports $name] -path_delay max] ne ""} break
+      if {[catch {set_input_delay 0 -clock $launch [get_ports $name]}]} break
+      if {[worst_path -from [get_ports $name] -path_delay max] ne ""} { set found 1; break }
       unset_input_delay -clock $launch [get_ports $name]
     }
-    if {[worst_path -from [get_ports $name] -path_delay max] eq ""} { lappend unmeasured $name; continue }
+    if {!$found} { lappend unmeasured $name; continue }
     lappend ports $name
   }
   puts "check arcs: [llength $ports] inputs, no path from [llength $unmeasured]: $unmeasured"
