@@ -58,8 +58,8 @@ the first review of the plan, rows R12 to R17 from a second one. No requirement 
        so the minimum reset length is set by the reset synchronizers and the tiles' extra reset register.
      - tests/xcheck/run.sh (four-state run from unknown flip-flops and SRAMs); tile and top unit tests from zero,
        all-ones and random starts. Sign-off's gate-level runs (gatesim) passed on the routed netlists of both
-       levels in their whole runs of the threshold-swapped databases (8 of 8 items in the tile at commit
-       554ad63, 22 of 22 at the top at commit 35b089e), as they had at e13fb24 and 008db76.
+       levels in their whole runs (8 of 8 items in the threshold-swapped tile at commit 03678f7, 22 of 22 at
+       the ninth top route at commit 71eef85), as they had at 554ad63, 35b089e, e13fb24 and 008db76.
    * - R8
      - At N = 52 a pixel is 832 bits and does not fit six 256 x 128 macros.
      - serious
@@ -108,7 +108,7 @@ the first review of the plan, rows R12 to R17 from a second one. No requirement 
      - Rounding and gain errors accumulate in a factor that is never rebuilt.
      - serious
      - Software restarts at least every 4,096 pixels (COMMIT with start). The drift, measured by the model against
-       double precision, grows linearly by about 3.6e-6 a pixel in the whitened metric (1.50e-2 at 4,096 pixels).
+       double precision, grows linearly by about 3.7e-6 a pixel in the whitened metric (1.50e-2 at 4,096 pixels).
        Rounding the gain compensation would cut it 2.4 times but breaks the truncating arithmetic that the
        requirements fix. The worst-case bound (specification, section Drift bound) is 3.5e-2 a pixel and 137 at
        4,096 pixels, and holds only for leaving pixels of leverage at most 0.5, a window that stays within a factor
@@ -127,7 +127,8 @@ the first review of the plan, rows R12 to R17 from a second one. No requirement 
      - The top's IR analysis sees the SRAMs but no power for the eight tiles.
      - serious
      - Each tile's power comes from its own run under the sustained workload and is applied in the top's analysis.
-     - Sign-off's ir check of the top's whole run at commit 35b089e (eighth route), which takes each tile's
+     - Sign-off's ir check of the top's whole run at commit 71eef85 (ninth route), which takes each tile's
        power from the tile's own run under the sustained workload (23.9 mW) and each SRAM's from its limits
-       table: 0.73% on VDD and 0.72% on VSS against 2%, at 286 mW for the block; the tile's own run at
-       554ad63 0.09% against 1%.
+       table: 0.73% on VDD and 0.72% on VSS against 2%, at 286.8 mW for the block; the tile's own run at
+       03678f7 0.09% against 1%. A whole run of the top started while the tile's own run was still being
+       written failed the levels check, and with it read no tile power (95.8 mW for the block).

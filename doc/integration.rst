@@ -6,9 +6,10 @@ tile `qrd_tile`, 14 SRAMs and the spine logic, runs on two asynchronous clocks (
 and has one supply pair, VDD and VSS. The chip sees only the block's own views. The ports, registers and result
 format are in the colonia-qrd interface manual, and the design and its floorplan in the colonia-qrd specification.
 
-Figures below come from the build at commit 008db76 (the tile of the run record qrd_tile-eco-margin.rst and the fourth
-route of the top, runs/colonia_qrd-route-4.rst) unless another run is named. The design is not signed off, and the
-open items are listed in the README.
+Figures below come from the build at commit 71eef85: the threshold-swapped tile (runs/qrd_tile-threshold-swap.rst,
+its whole sign-off run at 03678f7) and the ninth route of the top on the tile's corrected
+models (runs/colonia_qrd-route-9.rst), unless another run is named. The README says what is signed off and what is
+open.
 
 Outline and pins
 ----------------
@@ -19,7 +20,7 @@ span of the west or east edge, from y = 130.79 to 227.23 um, in regions that the
 pins within a region are placed by the flow, so the LEF of each build is the reference for their positions.
 
 =============================== ====== ========== ==================== ==========================
-ports                           edge   layer      region (y, um)       placed on the fourth route
+ports                           edge   layer      region (y, um)       placed on the ninth route
 =============================== ====== ========== ==================== ==========================
 `s_axis_pix_*`, `scan_*`,       west   M4         130.79 to 175.01     130.81 to 174.97
 `test_mode`
@@ -28,7 +29,7 @@ ports                           edge   layer      region (y, um)       placed on
 `m_axis_res_*`                  east   M4         130.79 to 227.23     175.93 to 182.17
 =============================== ====== ========== ==================== ==========================
 
-On the fourth route 20 APB pins are on M6 (18 bits of `apb_pwdata`, `apb_pwrite` and `apb_rst_n`) and every other
+On the ninth route 20 APB pins are on M6 (18 bits of `apb_pwdata`, `apb_pwrite` and `apb_rst_n`) and every other
 pin is on M4. An M4 pin is 0.084 x 0.024 um and an M6 pin 0.069 x 0.032 um, each at the outline.
 
 Routing over the block
@@ -41,9 +42,9 @@ strip of 96 nm open along each of them (the 32 nm wire and 32 nm of spacing eith
 M1 to M9.
 
 The top's router is kept off these tracks by obstructions, and no via stack of the grid stands on them. Two counts
-show them clear. `make reserved-tracks` counted 0 top-level shapes on the 3,717 tracks after the fourth route and
-again after its ECO route (runs/colonia_qrd-route-4.rst), and the views stage counted 0 of the 3,717 tracks blocked
-in the written abstract, against all 3,717 in the abstract as the writer first gives it (runs/views-check.rst).
+show them clear. `make reserved-tracks` counted 0 top-level shapes on the 3,717 tracks after the ninth route and
+again after its ECO route, and the views stage counted 0 of the 3,717 tracks blocked in the written abstract, against
+all 3,717 in the abstract as the writer first gives it.
 
 Power
 -----
@@ -66,8 +67,8 @@ static analysis at TT under the sustained workload gave:
 ============== ======= ====================== ======================
 level          limit   VDD                    VSS
 ============== ======= ====================== ======================
-`qrd_tile`     1%      0.089% (0.63 mV)       0.080% (0.56 mV)
-`colonia_qrd`  2%      0.518% (3.63 mV)       0.600% (4.20 mV)
+`qrd_tile`     1%      0.091% (0.63 mV)       0.089% (0.62 mV)
+`colonia_qrd`  2%      0.729% (5.10 mV)       0.718% (5.03 mV)
 ============== ======= ====================== ======================
 
 The top's drop is an estimate, because it takes each SRAM's power from the table in its limits (2 mW a bank, 5 mW a
@@ -79,23 +80,22 @@ delays, so glitch power is left out):
 =============================== ============ ==============================================================
 part                            power        basis
 =============================== ============ ==============================================================
-one tile                        23.24 mW     its own run: 13.51 mW internal, 9.66 mW switching, 0.08 mW
-                                             leakage; the clock network takes 5.62 mW of it
-eight tiles                     185.9 mW     eight times the tile's own run
-14 SRAMs                        86.5 mW      the macros' 272.4 mW less the tiles', from the SRAMs' models
+one tile                        23.88 mW     its own run: 13.98 mW internal, 9.79 mW switching, 0.11 mW
+                                             leakage; the clock network takes 5.58 mW of it
+eight tiles                     191.0 mW     eight times the tile's own run
+14 SRAMs                        86.5 mW      the macros' 277.5 mW less the tiles', from the SRAMs' models
                                              and the table above, so an estimate
-top's own cells                 9.8 mW
-block                           282.2 mW     estimate, because it holds the SRAMs' figure
+top's own cells                 9.3 mW
+block                           286.8 mW     estimate, because it holds the SRAMs' figure
 =============================== ============ ==============================================================
 
-Sign-off's drc of the top's seventh route (commit e13fb24, run record colonia_qrd-route-7.rst) finds no marker
-outside the rules that stock blocks break too, so the grid's M5-to-M8 via stacks are clean. The SRAMs have no
-layout in the kit, so they stand in the GDS as empty cells.
+Sign-off's drc of the top's whole run finds no marker outside the 19 rules that stock blocks break too, so the
+grid's M5-to-M8 via stacks are clean. The SRAMs have no layout in the kit, so they stand in the GDS as empty cells.
 
 Clocks
 ------
 
-`clk` enters on the west edge (on M4 at y = 182.94 um on the fourth route) and runs as a buffered trunk along the
+`clk` enters on the west edge (on M4 at y = 182.94 um) and runs as a buffered trunk along the
 spine's centre line, with a tap for each tile column. `apb_clk` enters beside the APB pins and drives only the APB
 registers and their synchronizers at the west end, through a tree of its own. The clocks are asynchronous, and
 every crossing goes through a two-flip-flop synchronizer or a transfer held still behind one.
@@ -103,22 +103,21 @@ every crossing goes through a two-flip-flop synchronizer or a transfer held stil
 The top balances each column to one block-wide target (the colonia-qrd specification, section Clocking). A tile's
 registers count as its clock pin's arrival plus the tile's insertion delay from its Liberty, midway between the
 shortest and longest tree path at SS. Chains of BUFx2 delay the early tiles, the early register groups and the
-early columns, and each SRAM's clock pin has a buffer of its own. The insertion delays are:
+early columns, and each SRAM's clock pin has a buffer of its own. The mean clock arrival at each level's port
+registers, from sign-off's clocks check, is:
 
-=================== ======================== ======================== ===============================
-clock               tree path in the model,  tree path in the model,  mean at the port registers,
-                    SS (rise)                FF (rise)                SS / TT / FF
-=================== ======================== ======================== ===============================
-`clk`, block        525.8 to 720.2 ps        360.0 to 492.9 ps        658.5 / 519.3 / 438.4 ps
-`apb_clk`, block    171.7 to 209.6 ps        107.8 to 137.9 ps        214.3 / 160.0 / 129.9 ps
-`clk`, tile         181.0 to 260.1 ps        113.3 to 171.8 ps        231.5 / 176.3 / 146.0 ps
-=================== ======================== ======================== ===============================
+=================== ============== ============== ==============
+clock               SS             TT             FF
+=================== ============== ============== ==============
+`clk`, block        591.8 ps       461.6 ps       386.0 ps
+`apb_clk`, block    203.2 ps       151.4 ps       122.5 ps
+`clk`, tile         230.5 ps       175.4 ps       145.1 ps
+=================== ============== ============== ==============
 
-The tree paths are the `min_clock_tree_path` and `max_clock_tree_path` arcs of the block's and tile's Liberty
-written by `make views` on this build, and the means come from sign-off's clocks check. The skew of `clk` at the
-block's port registers was 60.3 ps at SS against 48.8 ps (5% of the period) in this build, on the feeder's pixel
-registers. With the pixel registers placed beside their ports on a leaf of their own it is 43.6 ps in the seventh
-route's sign-off (commit e13fb24).
+The tile's tree runs from 173.2 to 243.8 ps at SS and from 106.6 to 160.3 ps at FF (the `min_clock_tree_path` and
+`max_clock_tree_path` arcs of its Liberty). The skew of `clk` at the block's port registers is 40.9 ps at SS,
+against 48.8 ps (5% of the period), on the feeder's pixel registers, and the worst clock-pin transition at TT is
+39.8 ps in the block and 59.4 ps in the tile, against 60 ps.
 
 Port budgets
 ------------
@@ -141,24 +140,26 @@ scan chain 18             40% of the `apb_clk`   40% of the `apb_clk`
 Minimum delays are 0. `rst_n` and `apb_rst_n` are asynchronous and bounded by one period of their own clock from
 the pin to the synchronizer, with no hold check. `scan_en` and `test_mode` are static in each mode.
 
-The block's Liberty is not exact at its ports. `make check-views` compared it with the layout at the data ports
-(runs/views-check.rst). Its checks and earliest arrivals are optimistic, because the model leaves out the on-chip
-variation inside the block and has a single clock-to-output arc:
+The block's Liberty was compared with the layout by `make check-views` at SS and FF, with ideal transitions at the
+ports and with 60 ps on the clocks and 100 ps on the other inputs. A difference is the model's slack less the
+layout's, so a positive one is optimistic. At the data ports, resets and `scan_en` aside:
 
-============================ ================= =================
-arc                          SS                FF
-============================ ================= =================
-input setup and hold         optimistic by     optimistic by
-                             up to 56 ps       up to 34 ps
-earliest clock to output     optimistic by     optimistic by
-                             up to 36 ps       up to 20 ps
-latest clock to output       within 0.7 ps     within 0.7 ps
-============================ ================= =================
+============================ ======================= =======================
+arc                          SS                      FF
+============================ ======================= =======================
+input setup and hold         -0.2 to +0.1 ps         -0.1 to +0.1 ps
+latest clock to output       +0.2 to +0.7 ps         +0.2 to +0.6 ps
+earliest clock to output     +10.7 to +35.6 ps       +5.9 to +19.3 ps
+============================ ======================= =======================
 
-Until the models are corrected, the chip's timing of these ports through the Liberty must keep those margins, or time
-the block from its netlist, SPEF and SDC. The resets and `scan_en` must be constrained as the block's SDC does,
-because the model turns the resets' bound into a setup arc against the clock. The model has no setup arc at
-`scan_in[15:0]`, the chains that run through the tiles, because the tile's own model has none.
+The model's checks are tables over the clock and the input transition, from the block's own timing with its
+derates, and its clock-to-output tables take the clock transition as an index. It has one clock-to-output arc a
+pin, the latest, which a parent also takes as the earliest arrival. The chip's hold checks on the block's outputs
+through the Liberty must therefore keep 36 ps at SS and 20 ps at FF, or time the block from its netlist, SPEF and
+SDC. The resets and `scan_en` must be constrained as the block's SDC does, because the model turns the resets'
+bound into a setup arc against the clock, and its `scan_en` setup differs from the layout's by up to 174 ps. The
+model has no setup arc at `scan_in[15:0]`, the chains that run through the tiles, because the tile's own model has
+none.
 
 Resets
 ------
@@ -193,7 +194,7 @@ Restart and results after a start
 The factor is never rebuilt, so its rounding errors accumulate until software restarts the block with COMMIT = 0x3
 (the colonia-qrd design review, row R15). The host must restart every block at least once every 4,096 pixels, about
 every 3.8 ms at 1.067 Mpixel/s (one pixel a 960-cycle slot at 976 ps). The pixel index in the result beat wraps at the same count. The
-model measures the drift at about 3.6e-6 a pixel in the whitened metric, 1.50e-2 after 4,096 pixels (the colonia-qrd
+model measures the drift at about 3.7e-6 a pixel in the whitened metric, 1.50e-2 after 4,096 pixels (the colonia-qrd
 specification, section Drift bound). The worst-case bound derived there does not support the interval, which rests
 on that measurement.
 
@@ -222,7 +223,7 @@ chains         where                      clock        length
 18             the APB registers          `apb_clk`    1,687
 ============== ========================== ============ ====================
 
-The lengths are those of the build at 008db76 and change with each build, which writes them to the level's
+The lengths are those of this build and change with each build, which writes them to the level's
 scan_chains.txt. In shift mode both clocks run at 100 MHz with `scan_en` and `test_mode` high, so one load of the
 longest chain takes 5,687 cycles (56.9 us). `scan_en` switches every scan flip-flop to its scan input and opens
 every clock gate, whose test enable it drives. `test_mode` only hands each reset to its pin past its synchronizer,
@@ -230,9 +231,9 @@ so the tester controls the resets directly. In the tiles `test_mode` has no load
 `scan_en` and their reset comes synchronized from the top. Capture runs with `scan_en` low and the clock gates on
 their functional enables.
 
-`make scan-shift` shifts a pattern through every chain of both final netlists and passes on this build. Flat timing
-of this build in mode shift meets setup at SS and FF and reads hold at FF -17.5 ps inside every tile
-(runs/flat-timing.txt).
+`make scan-shift` shifts a pattern through every chain of both final netlists and passes on this build (SCAN PASS,
+19 chains). Flat timing of this build in mode shift meets setup at SS and FF, and hold with +2.3 ps at FF inside the
+tiles (runs/flat-timing.txt).
 
 Views
 -----
@@ -248,7 +249,8 @@ LEVEL.lef                       abstract with pins and obstructions; supply pins
 LEVEL.v                         the final netlist, without fill, decap and tap cells
 LEVEL_SS.spef, _FF, _TT         sign-off's parasitics of the final database at each extraction corner
 LEVEL_slow.lib, LEVEL_fast.lib  timing models at SS and FF, each written in a session of its own from the
-                                SDC without set_driving_cell, with both modes' arcs
+                                SDC without set_driving_cell, with both modes' arcs, and checks over the
+                                clock and input transition
 LEVEL.func.sdc, LEVEL.shift.sdc the constraints of each mode as the timer holds them on the final database
 =============================== ============================================================================
 
@@ -262,8 +264,10 @@ command                         what it does
 `make views-tile`               the tile's LEF and its Liberty at SS, FF and TT, from sign-off's parasitics
 `make views-top`                the top's LEF and its Liberty at SS and FF, from sign-off's parasitics
 `make views`                    both of the above and the files of both levels in VIEWS_DIR
-`make check-views`              each level's Liberty at SS and FF against the level's layout, with a record
-                                of every difference in VIEWS_DIR/check; fails on one over 5 ps
+`make check-views`              each level's Liberty at SS and FF against the level's layout, with ideal
+                                port transitions and with 60 ps on the clocks and 100 ps on the other
+                                inputs, with a record of every difference in VIEWS_DIR/check; fails on one
+                                over 5 ps
 `make check-views-negative`     the slow layout against the fast model, which must fail
 =============================== ============================================================================
 

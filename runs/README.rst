@@ -48,6 +48,10 @@ tile, threshold swap      routed, signoff   +10.1 ps   0          +3.0 ps   0   
 top, eighth route         routed, sign-off  -11.5 ps   -0.30 ns   +6.8 ps   0        0     threshold-swap tile
 top, eighth, swap         threshold swap    +10.4 ps   0          +6.8 ps   0        0     flow on sign-off SPEF
 top, eighth route         routed, signoff   +10.9 ps   0          +6.8 ps   0        0     5,887, SIGNOFF PASS
+tile, threshold swap      routed, signoff   +10.1 ps   0          +3.0 ps   0        0     again at 03678f7, PASS
+top, ninth route          routed, sign-off  -36.5 ps   -0.33 ns   +4.2 ps   0        0     corrected tile models
+top, ninth, ECO routed    routed, sign-off  -15.2 ps   -15.2 ps   +9.5 ps   0        0     one ECO, two rounds
+top, ninth, swap          threshold swap    +14.5 ps   0          +9.5 ps   0        0     flow on sign-off SPEF
 ========================= ================= ========== ========== ========= ======== ===== ===============
 
 The top's first route row is against the routed tile's views, with its slack after the tree and repair
@@ -115,6 +119,9 @@ Records:
 - qrd_tile-threshold-swap.rst: the tile with spread pins, one ECO and the threshold-swap ECO that keeps
   every wire, and its whole sign-off (SIGNOFF PASS)
 - colonia_qrd-route-8.rst: the top on the threshold-swapped tile's views, with its own threshold swap
+- tile-models.rst: the tile's models made tables over clock and input transition with the tile's own
+  derates, which the views check and flat timing of the eighth route bear out
+- colonia_qrd-route-9.rst: the top built again on the corrected tile models
 
 The ECO rows of this session (tile, ECO rounds and top, fifth route) give the ECO's reading after its
 last round, with sign-off's parasitics on every kept wire and global routes on the changed nets, before
@@ -128,3 +135,8 @@ The rows from the spread pins' route on give the flow's own timing on sign-off's
 database at the threshold-swap stage's input and output (the timer agrees with sign-off on the same
 parasitics, parasitics-agreement.rst), except the threshold swap's tile row, which gives its whole sign-off
 run at commit 554ad63, and the top's signoff row, its whole run at commit 35b089e.
+The ninth route's rows give the flow's own timing on sign-off's SPEF at its detailed route, its ECO's route and
+its threshold swap; its whole sign-off run at commit 71eef85 passes with +14.5 ps at SS and +9.5 ps at FF
+(colonia_qrd-route-9.rst). The tile's second threshold-swap row is its whole run again at 03678f7, beside the
+ninth route's build, with the figures of the first. The pictures are now those of the ninth route's top and of
+the threshold-swapped tile.

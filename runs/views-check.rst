@@ -154,3 +154,63 @@ the check failed as before, from the same causes:
 
 Not done: no fix of the models has been tried, the tile's check has not been run on views after
 008db76, and the typical corner is not checked.
+
+Corrected models
+----------------
+
+The tile's and the top's models are now written with checks as tables over the clock and the input
+transition, from each level's own derated timing, and with the clock transition as an index of the
+clock-to-output tables (tile-models.rst). `make views` and `make check-views` ran on the final databases of
+the threshold-swapped tile and the ninth top route (commit 71eef85), with the ports driven ideally and
+then with 60 ps on the clocks and 100 ps on the other inputs. Over the data ports, the resets and `scan_en`
+aside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model, transitions (clock, input)
+     - input setup and hold
+     - clock to output, max
+     - clock to output, min
+   * - tile, SS, 0 and 0 ps
+     - +0.0 ps
+     - +0.2 to +0.3 ps
+     - +11.5 to +15.4 ps
+   * - tile, SS, 60 and 100 ps
+     - -0.1 to +0.1 ps
+     - +0.3 to +0.4 ps
+     - +11.3 to +15.0 ps
+   * - tile, FF, 60 and 100 ps
+     - -0.1 to +0.1 ps
+     - +0.2 to +0.4 ps
+     - +5.3 to +8.1 ps
+   * - top, SS, 0 and 0 ps
+     - +0.0 ps
+     - +0.2 to +0.6 ps
+     - +10.8 to +35.6 ps
+   * - top, SS, 60 and 100 ps
+     - -0.2 to +0.1 ps
+     - +0.3 to +0.7 ps
+     - +10.7 to +35.5 ps
+   * - top, FF, 60 and 100 ps
+     - -0.1 to +0.1 ps
+     - +0.2 to +0.6 ps
+     - +5.9 to +19.2 ps
+
+Every run still ends in FAIL, on two causes that the corrections do not reach. The earliest clock to output
+is the model's one arc, the latest, and a second arc is dropped by the Liberty reader. In the top, `rst_n`
+(+543.2 ps at SS), `apb_rst_n` (+147.1 ps) and `scan_en` (+174.2 ps) keep their differences, because the
+model turns the resets' `set_max_delay -ignore_clock_latency` into a setup arc against the clock; why
+`scan_en` keeps its difference has not been found. The integration notes give the margins a parent must
+keep on those arcs.
+
+`make check-views-negative` on the same views ended as it must, both levels' slow layouts failing against
+their fast models:
+
+.. code-block:: text
+
+   qrd_tile slow model qrd_tile_fast.lib: 58 checks, worst difference +164.00 ps, 48 over 5.0 ps or missing: FAIL
+   colonia_qrd slow model colonia_qrd_fast.lib: 48 checks, worst difference +694.28 ps, 43 over 5.0 ps or missing: FAIL
+
+The tile's model stage took 11 to 17 minutes a corner (658 to 998 s, three corners side by side, beside
+sign-off runs), and the top's 7 minutes (411 and 416 s). The typical models are written and not checked.

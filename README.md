@@ -9,16 +9,15 @@ built in ASAP7 for a 976 ps clock as eight copies of the hardened rotation tile 
 
 ![placed top](runs/colonia_qrd_placed.png)
 
-The placed top of the eighth route (`make images`): the eight tiles, the 14 SRAMs in the spine (two bank SRAMs in
+The placed top of the ninth route (`make images`): the eight tiles, the 14 SRAMs in the spine (two bank SRAMs in
 each column and a pair of window SRAMs in each of the first three), the reserved place of a seventh window SRAM
 (dashed) and the placed cells, without the supply nets, M8 and M9.
 
-Both levels give **SIGNOFF PASS** in whole runs of the machine's `signoff` command: the tile at commit 554ad63
-(27 checks, runs/qrd_tile-threshold-swap.rst) and the top at commit 35b089e (29 checks, built on that tile's
-views, runs/colonia_qrd-route-8.rst). The design is **not yet signed off as a whole**: flat timing across the
-hierarchy, one of the project's own checks, misses setup by 19.3 ps at SS on two operand-channel paths into
-tile 3, which the top's sign-off through the tile's Liberty model does not see (section Status), and
-`make signoff` has not yet run from a clean checkout.
+Both levels give **SIGNOFF PASS** in whole runs of the machine's `signoff` command on this build: the tile at
+commit 03678f7 (27 checks, runs/qrd_tile-threshold-swap.rst) and the top at commit 71eef85 (29 checks, built on
+the tile's corrected models, runs/colonia_qrd-route-9.rst). The project's own checks pass on the same databases,
+flat timing across the hierarchy included. The design is **not yet released**: `make signoff` has not run from a
+clean checkout, and release 1.0 waits for that run (section Status).
 
 ## Targets and results
 
@@ -26,13 +25,13 @@ tile 3, which the top's sign-off through the tile's Liberty model does not see (
 |---|---|---|
 | one pixel per 1,000 cycles, sustained | 960 cycles a pixel | bench run workload, figure bench_cycles_per_pixel |
 | results bit-exact against the model | all bench runs pass at both levels, every result beat compared; gate-level runs of the synthesized and routed netlists pass (tile 8 of 8, top 22 of 22) | sign-off bench and gatesim |
-| core clock 976 ps at SS, setup uncertainty 30 ps, 5% OCV | tile +10.1 ps; top +10.9 ps (TT +115.4 ps); flat -19.3 ps on 2 endpoints (Status) | sign-off slack, tile at 554ad63, top at 35b089e; flat timing of both |
-| hold at FF, uncertainty 8 ps | tile +3.0 ps; top +6.8 ps; flat +2.1 ps at FF in mode func | sign-off slack |
-| SLVT at most 25% of cells | tile 3.25% (3,744 of 115,356 cells), top 6 cells | threshold-swap stage logs, `make check-floorplan` |
+| core clock 976 ps at SS, setup uncertainty 30 ps, 5% OCV | tile +10.1 ps; top +14.5 ps (TT +120.6 ps); flat +7.8 ps | sign-off slack, tile at 03678f7, top at 71eef85; `make flat-timing` (runs/flat-timing.txt) |
+| hold at FF, uncertainty 8 ps | tile +3.0 ps; top +9.5 ps; flat +2.3 ps at FF in mode func | sign-off slack; `make flat-timing` |
+| SLVT at most 25% of cells | tile 3.25% (3,744 of 115,356 cells), top 7 of 43,431 cells | threshold-swap stage logs |
 | tile starting utilization 58% | 58.0% at floorplan | `make check-floorplan` |
 | channels between tiles at most 10 um | 8.64 um | `make check-floorplan` |
-| no top-level wire on reserved M7 tracks | 0 shapes on 3,717 tracks of the eighth route's final top | `make reserved-tracks`, also run by `make route-top` |
-| broadcast at most 3 cycles, bank read at most 5 | 3 and 5 by construction, asserted in every bench run; flat at SS in mode func: broadcast out of the tiles +147.5 ps, into the tiles +101.4 ps, bank read stages +436.9 ps or more; hold at FF: broadcast +79.0 ps, bank read +7.6 ps | `make flat-timing` (runs/flat-timing.txt) |
+| no top-level wire on reserved M7 tracks | 0 shapes on 3,717 tracks of the ninth route's routed and ECO-routed top, and 0 tracks blocked in its abstract | `make reserved-tracks`, also run by `make route-top`; `make views-top` |
+| broadcast at most 3 cycles, bank read at most 5 | 3 and 5 by construction, asserted in every bench run; flat at SS in mode func: broadcast out of the tiles +109.4 ps, into the tiles +133.0 ps, bank read stages +436.8 ps or more; hold at FF: broadcast +73.0 ps, bank read +12.3 ps | `make flat-timing` (runs/flat-timing.txt) |
 | static IR drop 3% (1% tile, 2% top) | tile 0.09%; top 0.73% with each tile at its own run's 23.9 mW; the SRAMs' power and drop are estimates | sign-off ir |
 | port budgets 390 / 490 ps, APB 4.5 ns | in the SDC; sign-off's sdc check passes at both levels | sign-off sdc |
 | tile about 90,000 cells (limit 180,000; corrected from 25,000, specification, section Cell counts and band count) | 88,648 synthesized; sign-off size passes | sign-off size |
@@ -54,57 +53,52 @@ f52eeb7), which took the result port off the top's worst paths.
 Closed: the specification, interface manual and review table; the bit-exact reference model with its schedule
 replay (N = 40 to 52); the full RTL at N = 48; the self-checking testbench passing at both levels; sign-off's
 coverage and mutant bars at both levels; the four-state reset check; both levels' clock trees, routes (0 router
-markers) and GDS; the tile's whole sign-off (SIGNOFF PASS, 27 checks, at commit 554ad63,
-runs/qrd_tile-threshold-swap.rst); the top's whole sign-off (SIGNOFF PASS, 29 checks, at commit 35b089e,
-runs/colonia_qrd-route-8.rst), with drc at 0 markers outside the rules that stock blocks break too, clock-pin
-slew 52.0 ps, port skew 40.3 ps, the block's power 286.4 mW and its drop 0.73% with each tile at its own run's
-23.9 mW, coverage 99.0% of lines and 98.1% of branches, and the levels check on the tile's own passing run. The
-own checks on this session's final databases: scan shift through every chain of both levels (SCAN PASS), 0
-top-level shapes on the 3,717 reserved M7 tracks, the floorplan check of both levels, the four-state check
-(XCHECK PASS) and the grid stacks' deck test (`tests/grid/run.sh`, 8 passed). The whole block was compared
-with the model at N = 52 (`make -C tb sim-bands`, 264 of 264 results) in an earlier session.
+markers) and GDS; the tile's whole sign-off (SIGNOFF PASS, 27 checks, at commit 03678f7, with the same figures as
+its first passing run at 554ad63, runs/qrd_tile-threshold-swap.rst); the top's whole sign-off (SIGNOFF PASS, 29
+checks, at commit 71eef85, runs/colonia_qrd-route-9.rst), with drc at 0 markers outside the rules that stock
+blocks break too, clock-pin slew 39.8 ps, port skew 40.9 ps, the block's power 286.8 mW and its drop 0.73% with
+each tile at its own run's 23.9 mW, coverage 99.0% of lines and 98.1% of branches, and the levels check on the
+tile's own passing run. The own checks on the same final databases: flat timing across the hierarchy at SS and
+FF in both modes (runs/flat-timing.txt), scan shift through every chain of both levels (SCAN PASS), 0 top-level
+shapes on the 3,717 reserved M7 tracks, the floorplan check of both levels, the four-state check (XCHECK PASS)
+and the grid stacks' deck test (`tests/grid/run.sh`). The hand-off views of both levels build by `make views`.
 
-The closure came from two changes. The tile's pins are six M5 tracks apart (commit b1c1539), which took the
-detours out of the band under its north edge, and the last ECO of both levels swaps threshold flavours only,
-on sign-off's parasitics of the routed database (flow/common/vt_swap.tcl). A flavour swap moves no wire, so
-sign-off's parasitics stay exact, where every earlier ECO's route moved the misses it had repaired. The tile
-is now one ECO, its route and the swap (the second and third ECOs are gone), and the top is one ECO, its
-route and the swap.
+Flat timing had missed by 19.3 ps at SS on the eighth route, on operand paths into tile 3 that the top's
+sign-off read as met. The tile's model held each input check as one value at an ideal input transition, and
+without the tile's own derates, where the top's long wires bring 140 ps of transition. The models are now
+written with checks as tables over the clock and the input transition and with the level's derates, and with
+the clock transition as an index of the clock-to-output tables (runs/tile-models.rst). Through the new models
+the eighth route read what flat timing read (-18.0 ps against -19.3 ps), and the top built on them closes at
+both (runs/colonia_qrd-route-9.rst).
 
 Open:
 
-- Flat timing (runs/flat-timing.txt) of both levels' sign-off netlists and parasitics: at SS in mode func,
-  setup misses by 19.3 ps (TNS -22.4 ps, 2 endpoints) from the rotator's operand register
-  `u_rotator.opi_data[28]` into tile 3's `opi_data_q[28]`, the far end of a long operand channel. Inside every
-  tile setup is +7.9 ps or more, at the top +5.2 ps, and hold, shift mode and both fixed-latency paths meet
-  at SS and FF. The top's sign-off times the same path through the tile's Liberty model, which leaves the
-  tile's 5% OCV derate out and reads input setup about 15 ps optimistic (runs/views-check.rst), so it passes
-  there. The fix is to give the tile's models the derate, or to repair the top's paths into the tiles
-  with that much margin, and to build the top again.
+- `make signoff` has not been run from a clean checkout. This session's results come from a build folder in
+  which every stage was rebuilt from committed files, with the tile's stages 2 to 8 taken from a trial build
+  whose synthesis output was byte-identical (runs/qrd_tile-threshold-swap.rst). The run takes about five and
+  a half hours: the tile's build about two, the top's about one and a half beside the tile's sign-off, then the
+  top's sign-off and the own checks. Release 1.0 waits for it.
+- The models' earliest clock to output is their latest, because a model has one arc a pin: it reads hold on a
+  level's outputs up to 15.4 ps late in the tile and 35.6 ps in the top at SS. Hold across the tile's edge is
+  judged by flat timing, and the integration notes give the chip the margins to keep. `make check-views` fails
+  on that arc and, in the top, on `rst_n`, `apb_rst_n` and `scan_en`, whose bounds the model cannot hold
+  (runs/views-check.rst).
 - The flow's own final reports extract with the platform's OpenRCX rules, which give about half of sign-off's
   wire capacitance, so they read the routed levels far better than sign-off does on the same database. The
   ECO stages and the threshold swap time on sign-off's own SPEF, with which the timer agrees to the
   picosecond (runs/parasitics-agreement.rst).
-- Hold margins are thin: the tile's is +3.0 ps at FF in its own sign-off and +2.1 ps in flat timing, where
-  a block's inner hold has read up to 6 ps worse than the block alone.
-- The hand-off views: the tile's LEF and Liberty are written from its final database by `make views-tile`;
-  the top's views and `make check-views` have not run on this session's databases. Run by hand on the
-  seventh top route, the top's Liberty was optimistic by 16 to 52 ps in input setup and hold at SS, because
-  the model writer leaves the 5% OCV derate out (runs/views-check.rst).
+- Hold margins are thin: the tile's is +3.0 ps at FF in its own sign-off and +2.3 ps in flat timing.
 - The broadcast hop's nets cannot be held to M6 and M7: the router gives a layer range only to clock nets.
-- The factor drifts from the window covariance about linearly (3.6e-6 a pixel in the whitened metric), so
+- The factor drifts from the window covariance about linearly (3.7e-6 a pixel in the whitened metric), so
   software must restart every 4,096 pixels. The worst-case bound derived in the specification (section Drift
   bound) is about 9,000 times the measured drift and holds only under assumptions the design does not enforce,
   so the restart interval rests on the measurement (review row R15).
 - The bench takes 112 s under sign-off, beyond its 40 s aim, because the workload and fault runs must each
-  fill the 256-pixel window. CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 2292136 with an empty environment
-  and HOME in 61 minutes (3,678 s), run at low priority beside the top's whole sign-off and flat timing, so
-  the time says little; at 3e971d7, beside a trial build, it took 25 minutes, against an aim of about 20
-  minutes. The grid stacks' deck test (`tests/grid/run.sh`, about 12 minutes) runs in `make checks`, not in
-  CI.
-- `make signoff` has not been run from a clean checkout: this session's results come from a build folder in
-  which every stage was rebuilt from committed files, with the tile's stages 2 to 8 taken from a trial build
-  whose synthesis output was byte-identical (runs/qrd_tile-threshold-swap.rst). Release 1.0 is not made.
+  fill the 256-pixel window. CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 2292136
+  with an empty environment and HOME in 61 minutes (3,678 s), run at low priority beside the top's whole
+  sign-off and flat timing, so the time says little; at 3e971d7, beside a trial build, it took 25 minutes,
+  against an aim of about 20 minutes. CI has not run since; the files it runs are unchanged. The grid stacks'
+  deck test (`tests/grid/run.sh`, about 12 minutes) runs in `make checks`, not in CI.
 - The whole block is compared with the model at N = 52 over 264 pixels (`make -C tb sim-bands`, 37 s of
   simulation); it is not part of `make ci`.
 
@@ -131,7 +125,7 @@ installed with the flow.
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile through global placement, the top's synthesis, sign-off's early checks on both levels, and the floorplan check |
 | `make place-tile`, `make place-top` | synthesis, floorplan, scan, power grid and placement of a level, each stage saved as a database under build/flow/ |
 | `make route-tile`, `make views-tile`, `make route-top` | clock tree, repair, global and detailed route, fill, GDS and timing reports of a level; the tile's hand-off views |
-| `make signoff` | rebuilds every stage that is out of date from the committed files, then `signoff run` on the tile and then the top |
+| `make signoff` | rebuilds every stage that is out of date from the committed files, signs the tile off beside the top's build, then signs off the top and runs `make checks` |
 | `make checks` | the own checks on the routed levels: floorplan, reserved tracks, scan shift, flat timing, four-state reset |
 | `make scan-shift`, `make flat-timing` | the scan shift simulation of both final netlists, and flat timing of the whole block from sign-off's netlists and parasitics |
 | `make -C tb all` | every run of the top-level testbench, with times |
