@@ -37,10 +37,10 @@ top_env = LEVEL=colonia_qrd ASAP7_USE_VT="$(VT)" ROUTING_LAYER=$(TOP_LAYER) STAG
 stage = $(STAGE) $(2)/$(3) $(2)/$(4) $(5) $(COMMON_TCL) $(wildcard constraints/$(notdir $(2)).*sdc) $(6) -- \
   env $(1) STAGE_INPUT=$(2)/$(4) STAGE_OUTPUT=$(2)/$(3) $(7) $(OPENROAD) $(5)
 
-.PHONY: synth-tile place-tile route-tile views-tile synth-top place-top ci-flow check-floorplan reserved-tracks images early ci ci-model ci-signoff-tile ci-signoff-top ci-layout model
+.PHONY: synth-tile place-tile route-tile views-tile views-tile-input views-tile-slow views-tile-fast views-tile-typical synth-top place-top ci-flow check-floorplan reserved-tracks images early ci ci-model ci-signoff-tile ci-signoff-top ci-layout model
 
 # tile
-synth-tile route-tile views-tile: THREADS = $(TILE_THREADS)
+synth-tile route-tile views-tile views-tile-input views-tile-slow views-tile-fast views-tile-typical: THREADS = $(TILE_THREADS)
 place-tile: THREADS = $(TILE_PLACE_THREADS)
 synth-top place-top: THREADS = $(TOP_THREADS)
 synth-tile:
@@ -76,13 +76,16 @@ route-tile: place-tile
 # tile.
 TILE_VIEW_INPUT := build/signoff/qrd_tile-views-input
 TILE_VIEW_SPEFS := $(TILE_VIEW_INPUT)/parasitics/SS.spef $(TILE_VIEW_INPUT)/parasitics/FF.spef $(TILE_VIEW_INPUT)/parasitics/TT.spef
-views-tile: route-tile
+views-tile-input: route-tile
 	$(STAGE) $(TILE_VIEW_INPUT).json $(TILE)/final.odb signoff/qrd_tile.toml -- sh -c \
 	  'signoff run signoff/qrd_tile.toml -j $(TILE_THREADS) --only parasitics -D stage=final --out $(TILE_VIEW_INPUT) && cp $(TILE_VIEW_INPUT)/report.json $(TILE_VIEW_INPUT).json'
 	$(call stage,$(tile_eco_env),$(TILE),qrd_tile.lef,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl,VIEW=lef)
-	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_slow.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl flow/common/model_margin.tcl $(TILE_VIEW_SPEFS),VIEW=lib CORNERS=slow VIEW_SPEF_DIR=$(TILE_VIEW_INPUT)/parasitics)
-	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_fast.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl flow/common/model_margin.tcl $(TILE_VIEW_SPEFS),VIEW=lib CORNERS=fast VIEW_SPEF_DIR=$(TILE_VIEW_INPUT)/parasitics)
-	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_typical.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl flow/common/model_margin.tcl $(TILE_VIEW_SPEFS),VIEW=lib CORNERS=typical VIEW_SPEF_DIR=$(TILE_VIEW_INPUT)/parasitics)
+
+# The three corners' models take about ten minutes each and run side by side under make -j.
+views-tile-slow views-tile-fast views-tile-typical: views-tile-%: views-tile-input
+	$(call stage,$(tile_eco_env),$(TILE),qrd_tile_$*.lib,final.odb,flow/qrd_tile/views.tcl,flow/common/tree.tcl flow/common/model_margin.tcl $(TILE_VIEW_SPEFS),VIEW=lib CORNERS=$* VIEW_SPEF_DIR=$(TILE_VIEW_INPUT)/parasitics)
+
+views-tile: views-tile-slow views-tile-fast views-tile-typical
 
 include flow/qrd_tile/eco.mk
 include flow/views.mk
@@ -212,15 +215,16 @@ scan-shift-negative:
 	tests/scan/negative.sh $(TILE_NETLIST) $(TOP_NETLIST)
 
 # sign-off of both levels from the committed files: every stage that is out of date is rebuilt.
-# The tile is signed off beside the top's build, at SIGNOFF_TILE_JOBS, and the top after it.
+# The tile is signed off beside the tile's models and the top's build, at SIGNOFF_TILE_JOBS, and the
+# top after it, beside the own checks that need no sign-off output. Flat timing comes last.
 SIGNOFF_TILE_JOBS := 4
-.PHONY: signoff signoff-tile signoff-top checks
+.PHONY: signoff signoff-tile signoff-top checks layout-checks
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory route-tile || exit 1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-tile route-top || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k -j4 signoff-tile route-top || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-top layout-checks || status=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT_JOBS=2 FLAT_THREADS=8 || status=1; \
 	exit $$status
 
 signoff-tile: route-tile
@@ -232,10 +236,15 @@ signoff-top: route-top
 # the project's own checks on the routed levels
 checks:
 	@status=0; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT_JOBS=2 FLAT_THREADS=8 || status=1; \
+	exit $$status
+
+layout-checks:
+	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory reserved-tracks ODB=$(TOP)/final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory flat-timing FLAT_JOBS=2 FLAT_THREADS=8 || status=1; \
 	tests/xcheck/run.sh || status=1; \
 	tests/grid/run.sh || status=1; \
 	exit $$status

@@ -125,8 +125,8 @@ installed with the flow.
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile through global placement, the top's synthesis, sign-off's early checks on both levels, and the floorplan check |
 | `make place-tile`, `make place-top` | synthesis, floorplan, scan, power grid and placement of a level, each stage saved as a database under build/flow/ |
 | `make route-tile`, `make views-tile`, `make route-top` | clock tree, repair, global and detailed route, fill, GDS and timing reports of a level; the tile's hand-off views |
-| `make signoff` | rebuilds every stage that is out of date from the committed files, signs the tile off beside the top's build, then signs off the top and runs `make checks` |
-| `make checks` | the own checks on the routed levels: floorplan, reserved tracks, scan shift, flat timing, four-state reset |
+| `make signoff` | rebuilds every stage that is out of date from the committed files, signs the tile off beside the tile's models and the top's build, then signs off the top beside the own layout checks, and runs flat timing last |
+| `make checks` | the own checks on the routed levels: floorplan, reserved tracks, scan shift, four-state reset, the grid stacks' deck test (`make layout-checks`), then flat timing |
 | `make scan-shift`, `make flat-timing` | the scan shift simulation of both final netlists, and flat timing of the whole block from sign-off's netlists and parasitics |
 | `make -C tb all` | every run of the top-level testbench, with times |
 | `make model` | the reference model's tests and the schedule replay for N = 40 to 52 |
