@@ -73,11 +73,13 @@ both (runs/colonia_qrd-route-9.rst).
 
 Open:
 
-- `make signoff` has not been run from a clean checkout. This session's results come from a build folder in
+- `make signoff` has not yet finished from a clean checkout. This session's results come from a build folder in
   which every stage was rebuilt from committed files, with the tile's stages 2 to 8 taken from a trial build
-  whose synthesis output was byte-identical (runs/qrd_tile-threshold-swap.rst). The run takes about five and
-  a half hours: the tile's build about two, the top's about one and a half beside the tile's sign-off, then the
-  top's sign-off and the own checks. Release 1.0 waits for it.
+  whose synthesis output was byte-identical (runs/qrd_tile-threshold-swap.rst). The run takes about six hours:
+  the tile's build about three with its models, the top's about one and a half beside the tile's sign-off,
+  then the top's sign-off beside the layout checks (about 50 minutes) and flat timing (about 25 minutes). A run in a fresh clone of
+  commit 16c175d with an empty build folder was started at the end of this session and had not finished when
+  these figures were written. Release 1.0 waits for it.
 - The models' earliest clock to output is their latest, because a model has one arc a pin: it reads hold on a
   level's outputs up to 15.4 ps late in the tile and 35.6 ps in the top at SS. Hold across the tile's edge is
   judged by flat timing, and the integration notes give the chip the margins to keep. `make check-views` fails
@@ -94,10 +96,9 @@ Open:
   bound) is about 9,000 times the measured drift and holds only under assumptions the design does not enforce,
   so the restart interval rests on the measurement (review row R15).
 - The bench takes 112 s under sign-off, beyond its 40 s aim, because the workload and fault runs must each
-  fill the 256-pixel window. CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit 2292136
-  with an empty environment and HOME in 61 minutes (3,678 s), run at low priority beside the top's whole
-  sign-off and flat timing, so the time says little; at 3e971d7, beside a trial build, it took 25 minutes,
-  against an aim of about 20 minutes. CI has not run since; the files it runs are unchanged. The grid stacks'
+  fill the 256-pixel window. CI (`.ci/run`, which calls `make ci`) passed in a fresh clone of commit ad16d9f
+  with an empty environment and HOME in 29 minutes (1,758 s), at low priority beside the end of the top's whole
+  sign-off, the grid stacks' deck test and the start of a clean build, against an aim of about 20 minutes. The grid stacks'
   deck test (`tests/grid/run.sh`, about 12 minutes) runs in `make checks`, not in CI.
 - The whole block is compared with the model at N = 52 over 264 pixels (`make -C tb sim-bands`, 37 s of
   simulation); it is not part of `make ci`.
