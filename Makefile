@@ -218,6 +218,8 @@ scan-shift-negative:
 # The tile is signed off beside the tile's models and the top's build, at SIGNOFF_TILE_JOBS, and the
 # top after it, beside the own checks that need no sign-off output. Flat timing comes last.
 SIGNOFF_TILE_JOBS := 4
+# SIGNOFF_FLAGS=--release runs the release bars at both levels (every check, nothing open).
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-tile signoff-top checks layout-checks
 signoff:
 	@status=0; \
@@ -228,10 +230,10 @@ signoff:
 	exit $$status
 
 signoff-tile: route-tile
-	signoff run signoff/qrd_tile.toml -j $(SIGNOFF_TILE_JOBS) --out build/signoff/qrd_tile
+	signoff run signoff/qrd_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TILE_JOBS) --out build/signoff/qrd_tile
 
 signoff-top: route-top
-	signoff run signoff/colonia_qrd.toml -j $(TOP_THREADS) --out build/signoff/colonia_qrd
+	signoff run signoff/colonia_qrd.toml $(SIGNOFF_FLAGS) -j $(TOP_THREADS) --out build/signoff/colonia_qrd
 
 # the project's own checks on the routed levels
 checks:
