@@ -43,10 +43,15 @@ proc picked {ports} {
   return [lsort -unique [list [lindex $sorted 0] [lindex $sorted [expr {$count / 2}]] [lindex $sorted end]]]
 }
 
-proc worst_slack_of {option port delay} {
-  set paths [find_timing_paths $option [get_ports $port] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+proc worst_slack_of {args} {
+  set paths [find_timing_paths {*}$args -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
   if {![llength $paths]} { return none }
   return [format %.2f [get_property [lindex $paths 0] slack]]
+}
+
+# An input is timed against each clock that captures it, as the model gives each clock an arc.
+proc capturing_clocks {} {
+  return [lmap clock [all_clocks] { expr {[llength [get_property $clock sources]] ? [get_full_name $clock] : [continue]} }]
 }
 
 proc measure {groups} {
@@ -60,13 +65,16 @@ proc measure {groups} {
     }
     foreach port [picked $inputs] {
       set_input_delay 0 -clock $clock [get_ports $port]
-      lappend rows [list $group $port setup [worst_slack_of -from $port max]]
-      lappend rows [list $group $port hold [worst_slack_of -from $port min]]
+      foreach capture [capturing_clocks] {
+        set from [list -from [get_ports $port] -to [get_clocks $capture]]
+        lappend rows [list $group $port "setup, $capture" [worst_slack_of {*}$from -path_delay max]]
+        lappend rows [list $group $port "hold, $capture" [worst_slack_of {*}$from -path_delay min]]
+      }
     }
     foreach port [picked $outputs] {
       set_output_delay 0 -clock $clock [get_ports $port]
-      lappend rows [list $group $port "clock to output, max" [worst_slack_of -to $port max]]
-      lappend rows [list $group $port "clock to output, min" [worst_slack_of -to $port min]]
+      lappend rows [list $group $port "clock to output, max" [worst_slack_of -to [get_ports $port] -path_delay max]]
+      lappend rows [list $group $port "clock to output, min" [worst_slack_of -to [get_ports $port] -path_delay min]]
     }
   }
   return $rows

@@ -10,7 +10,7 @@
 # too. Liberty readers keep only one of two such arcs, so the spread is only reported.
 
 proc worst_path {args} {
-  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  set paths [find_timing_paths {*}$args -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
   if {![llength $paths]} { return "" }
   return [lindex $paths 0]
 }
@@ -35,11 +35,12 @@ proc write_models {output library cell clock_slews} {
   return $raws
 }
 
-# {port {check {edge {data offsets, clock offsets}}}} for every input that has a path: the slack
-# that the level's derates and each input transition in data_slews take from the worst path behind
-# the port, against the plain timing with no transition, which is the model's, and then what each
-# clock transition in clock_slews takes as well. Each edge is measured apart. The session's derates
-# are gone afterwards.
+# {port {clock pin {check {edge {data offsets, clock offsets}}}}} for every input that has a path:
+# the slack that the level's derates and each input transition in data_slews take from the worst
+# path behind the port, against the plain timing with no transition, which is the model's, and then
+# what each clock transition in clock_slews takes as well. Each capturing clock and each edge is
+# measured apart, because the model gives every clock its own arc (the top's scan_en reaches both
+# clocks' registers). The session's derates are gone afterwards.
 proc check_arc_offsets {clock_slews data_slews} {
   set clock [get_ports [clock_ports]]
   set ports {}
@@ -67,6 +68,13 @@ proc check_arc_offsets {clock_slews data_slews} {
   }
   puts "check arcs: [llength $ports] inputs, no path from [llength $unmeasured]: $unmeasured"
 
+  # {clock, its source pin}
+  set captures {}
+  foreach capture [all_clocks] {
+    set sources [get_property $capture sources]
+    if {[llength $sources]} { lappend captures $capture [get_full_name [lindex $sources 0]] }
+  }
+
   # {kind clock_slew data_slew}
   set passes {}
   foreach data_slew $data_slews { lappend passes [list derated [lindex $clock_slews 0] $data_slew] }
@@ -78,10 +86,12 @@ proc check_arc_offsets {clock_slews data_slews} {
     set_input_transition $clock_slew $clock
     set_input_transition $data_slew [get_ports $ports]
     foreach port $ports {
-      foreach {check delay} {setup max hold min} {
-        foreach edge {rise fall} {
-          set path [worst_path -${edge}_from [get_ports $port] -path_delay $delay]
-          if {$path ne ""} { dict set slack $pass $port $check $edge [get_property $path slack] }
+      foreach {capture related} $captures {
+        foreach {check delay} {setup max hold min} {
+          foreach edge {rise fall} {
+            set path [worst_path -${edge}_from [get_ports $port] -to $capture -path_delay $delay]
+            if {$path ne ""} { dict set slack $pass $port $related $check $edge [get_property $path slack] }
+          }
         }
       }
     }
@@ -89,21 +99,23 @@ proc check_arc_offsets {clock_slews data_slews} {
 
   set offsets {}
   foreach port $ports {
-    foreach check {setup hold} {
-      foreach edge {rise fall} {
-        set measured [lmap pass $passes {
-          expr {[dict exists $slack $pass $port $check $edge] ? [dict get $slack $pass $port $check $edge] : ""}
-        }]
-        if {"" in $measured} continue
-        set plain [lindex $measured end]
-        set first [lindex $measured 0]
-        if {$plain - $first < -0.5} {
-          error "check arcs: derates improve the $check slack of $port ($edge) by [expr {$first - $plain}] ps"
+    foreach {capture related} $captures {
+      foreach check {setup hold} {
+        foreach edge {rise fall} {
+          set measured [lmap pass $passes {
+            expr {[dict exists $slack $pass $port $related $check $edge] ? [dict get $slack $pass $port $related $check $edge] : ""}
+          }]
+          if {"" in $measured} continue
+          set plain [lindex $measured end]
+          set first [lindex $measured 0]
+          if {$plain - $first < -0.5} {
+            error "check arcs: derates improve the $check slack of $port ($edge, $related) by [expr {$first - $plain}] ps"
+          }
+          set data [lmap value [lrange $measured 0 [llength $data_slews]-1] { expr {$plain - $value} }]
+          set clocks [list 0.0]
+          foreach value [lrange $measured [llength $data_slews] end-1] { lappend clocks [expr {$first - $value}] }
+          dict set offsets $port $related $check $edge [list $data $clocks]
         }
-        set data [lmap value [lrange $measured 0 [llength $data_slews]-1] { expr {$plain - $value} }]
-        set clocks [list 0.0]
-        foreach value [lrange $measured [llength $data_slews] end-1] { lappend clocks [expr {$first - $value}] }
-        dict set offsets $port $check $edge [list $data $clocks]
       }
     }
   }
@@ -164,6 +176,7 @@ proc correct_model {raws output clock_slews data_slews offsets} {
 
   set result {}
   set pin ""
+  set related ""
   set type ""
   set table ""
   set templated 0
@@ -198,7 +211,8 @@ proc correct_model {raws output clock_slews data_slews offsets} {
       continue
     }
     regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin
-    if {[regexp {^\s*timing\s*\(\s*\)} $line]} { set type "" }
+    if {[regexp {^\s*timing\s*\(\s*\)} $line]} { set type ""; set related "" }
+    regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related
     regexp {timing_type\s*:\s*"?(\w+)} $line -> type
     set check ""
     regexp {^(setup|hold)_} [string map {recovery setup removal hold} $type] -> check
@@ -228,7 +242,7 @@ proc correct_model {raws output clock_slews data_slews offsets} {
     }
 
     # setup and hold
-    if {$check ne "" && [dict exists $offsets $pin $check] && [regexp {^(\s*)(rise|fall)_constraint\s*\((\w+)\)} $line -> indent edge template]} {
+    if {$check ne "" && [dict exists $offsets $pin $related $check] && [regexp {^(\s*)(rise|fall)_constraint\s*\((\w+)\)} $line -> indent edge template]} {
       if {$template ne "scalar"} { error "model corrections: $pin has a $template $check table, not a scalar" }
       lappend result "${indent}${edge}_constraint(constraint_slew) \{" [index_line "$indent  " 1 $clock_slews] \
         [index_line "$indent  " 2 $data_slews]
@@ -238,7 +252,7 @@ proc correct_model {raws output clock_slews data_slews offsets} {
     if {$table in {rise fall} && $is_values} {
       regexp {^(\s*)} $line -> indent
       set value [lindex [quoted $line] 0]
-      set edges [dict get $offsets $pin $check]
+      set edges [dict get $offsets $pin $related $check]
       lassign [dict get $edges [expr {[dict exists $edges $table] ? $table : [lindex [dict keys $edges] 0]}]] data clocks
       set rows {}
       foreach clock_offset $clocks {
