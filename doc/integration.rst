@@ -156,8 +156,10 @@ The model's checks are tables over the clock and the input transition, from the 
 derates, and its clock-to-output tables take the clock transition as an index. It has one clock-to-output arc a
 pin, the latest, which a parent also takes as the earliest arrival. The chip's hold checks on the block's outputs
 through the Liberty must therefore keep 36 ps at SS and 20 ps at FF, or time the block from its netlist, SPEF and
-SDC. The resets and `scan_en` must be constrained as the block's SDC does, because the model turns the resets'
-bound into a setup arc against the clock, and its `scan_en` setup differs from the layout's by up to 174 ps. The
+SDC. The resets, and `scan_en` where it reaches the APB registers, must be constrained as the block's SDC does.
+Those paths are bounded by `set_max_delay -ignore_clock_latency`, and the model's setup arc takes credit for the
+capturing register's insertion delay (up to 543 ps at SS on `rst_n`). The `scan_en` arcs against `clk` agree with
+the layout within 0.1 ps. The
 model has no setup arc at `scan_in[15:0]`, the chains that run through the tiles, because the tile's own model has
 none.
 

@@ -202,7 +202,7 @@ is the model's one arc, the latest, and a second arc is dropped by the Liberty r
 (+543.2 ps at SS), `apb_rst_n` (+147.1 ps) and `scan_en` (+174.2 ps) keep their differences, because the
 model turns the resets' `set_max_delay -ignore_clock_latency` into a setup arc against the clock; why
 `scan_en` keeps its difference has not been found. The integration notes give the margins a parent must
-keep on those arcs.
+keep on those arcs. (The cause of the `scan_en` difference was found afterwards: see the next section.)
 
 `make check-views-negative` on the same views ended as it must, both levels' slow layouts failing against
 their fast models:
@@ -214,3 +214,77 @@ their fast models:
 
 The tile's model stage took 11 to 17 minutes a corner (658 to 998 s, three corners side by side, beside
 sign-off runs), and the top's 7 minutes (411 and 416 s). The typical models are written and not checked.
+
+Offsets for each clock
+----------------------
+
+The top's `scan_en` reaches registers of both clocks. The corrections kept one offset a port, check and edge,
+measured on whichever path the timer listed first, and gave it to the arcs of both clocks. The view check
+likewise compared the first path listed, not the worst. For `scan_en` that path was the one to the APB register
+`u_registers.committed_signature[616]`, which the block's SDC bounds by `set_max_delay -ignore_clock_latency`
+from `clk` to `apb_clk`, so the check compared an arc whose difference is the register's `apb_clk` insertion delay
+(174.2 ps at SS) and never saw the worse `clk` path into `g_tile[7].u_tile/scan_en`. The setup arc against `clk`
+carried the APB path's derate cost (60.9 ps at SS) instead of its own (108.4 ps).
+
+Commit 582575e measures and applies the offsets for each capturing clock, keyed by the arc's related pin, and takes
+the worst path first. The view check now times each input against each clock that captures it. The check was run
+by hand, outside make, on the ninth top route's final database and the views of 71eef85, with the new check on the
+old and on the new top models written from the same database into a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc, difference at 0 ps transitions
+     - old model, SS
+     - new model, SS
+     - old model, FF
+     - new model, FF
+   * - `scan_en` setup, `clk`
+     - +47.55 ps
+     - +0.00 ps
+     - +38.62 ps
+     - +0.00 ps
+   * - `scan_en` hold, `clk`
+     - +0.00 ps
+     - +0.00 ps
+     - +0.00 ps
+     - +0.00 ps
+   * - `scan_en` setup, `apb_clk`
+     - +174.16 ps
+     - +174.16 ps
+     - +111.64 ps
+     - +111.64 ps
+   * - `rst_n` setup, `clk`
+     - +543.17 ps
+     - +543.17 ps
+     - +357.67 ps
+     - +357.67 ps
+   * - `rst_n` setup, `apb_clk`
+     - +156.63 ps
+     - +187.44 ps
+     - +94.47 ps
+     - +115.15 ps
+   * - `apb_rst_n` setup, `apb_clk`
+     - +147.12 ps
+     - +147.12 ps
+     - +97.42 ps
+     - +97.42 ps
+
+With 60 ps on the clocks and 100 ps on the other inputs the new models' `scan_en` setup against `clk` differs by
++0.00 ps at SS and -0.05 ps at FF. The data ports and outputs are unchanged. Every difference left on the resets
+and on `scan_en` against `apb_clk` is a path under `set_max_delay -ignore_clock_latency`, for which the model's
+arc takes credit for the capturing register's insertion delay, so these ports must be constrained in a parent as
+the block's own SDC does. `rst_n` against `apb_clk` reads 30.8 ps more optimistic than before because its arc had
+carried the longer `clk` path's derate cost, which was wrong in the safe direction.
+
+.. code-block:: text
+
+   colonia_qrd slow model colonia_qrd_slow.lib: 74 checks, worst difference +543.17 ps, 16 over 5.0 ps or missing: FAIL   (old model)
+   colonia_qrd slow model colonia_qrd_slow.lib: 74 checks, worst difference +543.17 ps, 15 over 5.0 ps or missing: FAIL   (new model)
+   colonia_qrd fast model colonia_qrd_fast.lib: 74 checks, worst difference +357.67 ps, 16 over 5.0 ps or missing: FAIL   (old model)
+   colonia_qrd fast model colonia_qrd_fast.lib: 74 checks, worst difference +357.67 ps, 15 over 5.0 ps or missing: FAIL   (new model)
+
+The tile has one clock, so its worst path per port was already the one measured: its slow, fast and typical
+models written with the change are byte-identical to those of 03678f7, and the top's build on them stays up to
+date. The remaining 15 differences are the earliest clock to output (11 ports) and the four latency-ignoring
+bounds above. The tile's check was not run again with the new check script in this scratch run.
