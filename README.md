@@ -16,8 +16,10 @@ each column and a pair of window SRAMs in each of the first three), the reserved
 Both levels give **SIGNOFF PASS** in whole runs of the machine's `signoff` command on this build: the tile at
 commit 03678f7 (27 checks, runs/qrd_tile-threshold-swap.rst) and the top at commit 71eef85 (29 checks, built on
 the tile's corrected models, runs/colonia_qrd-route-9.rst). The project's own checks pass on the same databases,
-flat timing across the hierarchy included. The design is **not yet released**: `make signoff` has not run from a
-clean checkout, and release 1.0 waits for that run (section Status).
+flat timing across the hierarchy included. The design is **not yet released**. A `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder is under way at commit 582575e: in it the
+tile's sign-off under the release bars ended in SIGNOFF PASS with the figures of 03678f7, and the top's build and
+sign-off had not finished when this was written (section Status).
 
 ## Targets and results
 
@@ -73,18 +75,20 @@ both (runs/colonia_qrd-route-9.rst).
 
 Open:
 
-- `make signoff` has not yet finished from a clean checkout. This session's results come from a build folder in
+- `make signoff` has not yet finished from a clean checkout. This session's figures come from a build folder in
   which every stage was rebuilt from committed files, with the tile's stages 2 to 8 taken from a trial build
-  whose synthesis output was byte-identical (runs/qrd_tile-threshold-swap.rst). The run takes about six hours:
-  the tile's build about three with its models, the top's about one and a half beside the tile's sign-off,
-  then the top's sign-off beside the layout checks (about 50 minutes) and flat timing (about 25 minutes). A run in a fresh clone of
-  commit 16c175d with an empty build folder was started at the end of this session and had not finished when
-  these figures were written. Release 1.0 waits for it.
+  whose synthesis output was byte-identical (runs/qrd_tile-threshold-swap.rst). A run in a fresh clone with an
+  empty build folder, `make signoff SIGNOFF_FLAGS=--release`, was started at 14:24 at commit 4edfaa2 and brought
+  to 582575e at 15:50, before any of its steps had read a file that 582575e changes. Its tile stages came out
+  byte-identical to this build's (final database, GDS, LEF and the three models), and the tile's sign-off under
+  the release bars passed with the same figures. Release 1.0 waits for the top's part of that run.
 - The models' earliest clock to output is their latest, because a model has one arc a pin: it reads hold on a
   level's outputs up to 15.4 ps late in the tile and 35.6 ps in the top at SS. Hold across the tile's edge is
   judged by flat timing, and the integration notes give the chip the margins to keep. `make check-views` fails
-  on that arc and, in the top, on `rst_n`, `apb_rst_n` and `scan_en`, whose bounds the model cannot hold
-  (runs/views-check.rst).
+  on that arc and, in the top, on `rst_n`, `apb_rst_n` and `scan_en` where it reaches the APB registers. Those
+  paths are bounded by `set_max_delay -ignore_clock_latency`, which no model arc can hold, so the chip must
+  constrain them as the block's SDC does. The top's `scan_en` setup against `clk` read 47.6 ps optimistic until
+  commit 582575e gave each capturing clock its own corrections (runs/views-check.rst).
 - The flow's own final reports extract with the platform's OpenRCX rules, which give about half of sign-off's
   wire capacitance, so they read the routed levels far better than sign-off does on the same database. The
   ECO stages and the threshold swap time on sign-off's own SPEF, with which the timer agrees to the
@@ -126,7 +130,7 @@ installed with the flow.
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile through global placement, the top's synthesis, sign-off's early checks on both levels, and the floorplan check |
 | `make place-tile`, `make place-top` | synthesis, floorplan, scan, power grid and placement of a level, each stage saved as a database under build/flow/ |
 | `make route-tile`, `make views-tile`, `make route-top` | clock tree, repair, global and detailed route, fill, GDS and timing reports of a level; the tile's hand-off views |
-| `make signoff` | rebuilds every stage that is out of date from the committed files, signs the tile off beside the tile's models and the top's build, then signs off the top beside the own layout checks, and runs flat timing last |
+| `make signoff` | rebuilds every stage that is out of date from the committed files, signs the tile off beside the tile's models and the top's build, then signs off the top beside the own layout checks, and runs flat timing last; with `SIGNOFF_FLAGS=--release` both levels are signed off under the release bars |
 | `make checks` | the own checks on the routed levels: floorplan, reserved tracks, scan shift, four-state reset, the grid stacks' deck test (`make layout-checks`), then flat timing |
 | `make scan-shift`, `make flat-timing` | the scan shift simulation of both final netlists, and flat timing of the whole block from sign-off's netlists and parasitics |
 | `make -C tb all` | every run of the top-level testbench, with times |
