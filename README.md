@@ -18,8 +18,9 @@ commit 03678f7 (27 checks, runs/qrd_tile-threshold-swap.rst) and the top at comm
 the tile's corrected models, runs/colonia_qrd-route-9.rst). The project's own checks pass on the same databases,
 flat timing across the hierarchy included. The design is **not yet released**. A `make signoff
 SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder is under way at commit 582575e: in it the
-tile's sign-off under the release bars ended in SIGNOFF PASS with the figures of 03678f7, and the top's build and
-sign-off had not finished when this was written (section Status).
+tile's sign-off under the release bars ended in SIGNOFF PASS with the figures of 03678f7, the top was built again
+(its floorplan differs from this build's, section Status), and the top's sign-off had not finished when this was
+written.
 
 ## Targets and results
 
@@ -81,7 +82,11 @@ Open:
   empty build folder, `make signoff SIGNOFF_FLAGS=--release`, was started at 14:24 at commit 4edfaa2 and brought
   to 582575e at 15:50, before any of its steps had read a file that 582575e changes. Its tile stages came out
   byte-identical to this build's (final database, GDS, LEF and the three models), and the tile's sign-off under
-  the release bars passed with the same figures. Release 1.0 waits for the top's part of that run.
+  the release bars passed with the same figures. The top's stages were not identical: the top's floorplan packs
+  its planned port-register groups in the order of `lsort` on the database objects, which follows their memory
+  addresses and so the process's environment. The release run's top reads +14.6 ps at SS and +1.2 ps at FF after
+  its threshold swap in the flow's own timing on sign-off's SPEF (the ninth route read +14.5 ps and +9.5 ps).
+  Release 1.0 waits for that top's sign-off.
 - The models' earliest clock to output is their latest, because a model has one arc a pin: it reads hold on a
   level's outputs up to 15.4 ps late in the tile and 35.6 ps in the top at SS. Hold across the tile's edge is
   judged by flat timing, and the integration notes give the chip the margins to keep. `make check-views` fails
