@@ -63,7 +63,8 @@ proc clock_groups {net} {
   return $groups
 }
 
-# Leaf buffers of the ungated tree under a net: those that drive a register.
+# Leaf buffers of the ungated tree under a net: those that drive a register, by name, since an
+# order by object follows the addresses and with them the names of the copies bound_leaves adds.
 proc leaf_buffers {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -75,7 +76,9 @@ proc leaf_buffers {net} {
       lappend leaves [[$net getFirstOutput] getInst]
     }
   }
-  return [lsort -unique $leaves]
+  set by_name [dict create]
+  foreach leaf $leaves { dict set by_name [$leaf getName] $leaf }
+  return [lmap name [lsort -dictionary [dict keys $by_name]] { dict get $by_name $name }]
 }
 
 proc sta_pin {iterm} {

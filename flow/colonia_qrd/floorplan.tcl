@@ -307,6 +307,14 @@ proc place_in_box {name box insts {room 0.0}} {
 
 # Cells between the given nets and the registers, tiles or ports on the far side, against or with
 # the signal's direction.
+# Instances once each, by name. An lsort of the objects themselves orders them by address, which
+# moves with the process's environment, and with it the order in which place_in_box packs them.
+proc unique_insts {insts} {
+  set by_name [dict create]
+  foreach inst $insts { dict set by_name [$inst getName] $inst }
+  return [lmap name [lsort -dictionary [dict keys $by_name]] { dict get $by_name $name }]
+}
+
 proc cone {nets direction} {
   set cells {}
   set registers {}
@@ -335,7 +343,7 @@ proc cone {nets direction} {
       }
     }
   }
-  return [list [lsort -unique $cells] [lsort -unique $registers]]
+  return [list [unique_insts $cells] [unique_insts $registers]]
 }
 
 proc pins_mean_y {patterns} {
@@ -454,7 +462,7 @@ foreach name [pin_names {s_axis_pix_tdata* s_axis_pix_tvalid s_axis_pix_tlast}] 
   lappend pixel_registers {*}[lindex [cone [list [[$block findBTerm $name] getNet]] forward] 1]
 }
 lappend pixel_registers {*}[lindex [cone [list [[$block findBTerm s_axis_pix_tready] getNet]] back] 1]
-set pixel_registers [lsort -unique $pixel_registers]
+set pixel_registers [unique_insts $pixel_registers]
 place_in_box pixel_registers [plan_box $pixel_registers 0.5 0 [pins_mean_y {s_axis_pix_*}] 1.0 $block_margin_x] $pixel_registers
 
 write_db $::env(STAGE_OUTPUT)
