@@ -52,6 +52,9 @@ tile, threshold swap      routed, signoff   +10.1 ps   0          +3.0 ps   0   
 top, ninth route          routed, sign-off  -36.5 ps   -0.33 ns   +4.2 ps   0        0     corrected tile models
 top, ninth, ECO routed    routed, sign-off  -15.2 ps   -15.2 ps   +9.5 ps   0        0     one ECO, two rounds
 top, ninth, swap          threshold swap    +14.5 ps   0          +9.5 ps   0        0     flow on sign-off SPEF
+tile, release run         routed, signoff   +10.1 ps   0          +3.0 ps   0        0     clean clone, PASS
+top, release run, swap    threshold swap    +14.6 ps   0          +1.2 ps   0        0     flow on sign-off SPEF
+top, release run          routed, signoff   met        0          met       0        0     clocks FAIL, port skew
 ========================= ================= ========== ========== ========= ======== ===== ===============
 
 The top's first route row is against the routed tile's views, with its slack after the tree and repair
@@ -122,6 +125,8 @@ Records:
 - tile-models.rst: the tile's models made tables over clock and input transition with the tile's own
   derates, which the views check and flat timing of the eighth route bear out
 - colonia_qrd-route-9.rst: the top built again on the corrected tile models
+- release-run-1.rst: `make signoff` under the release bars from a fresh clone, whose tile repeated the build
+  exactly and whose top, packed in another order by an address-ordered floorplan, missed port skew
 
 The ECO rows of this session (tile, ECO rounds and top, fifth route) give the ECO's reading after its
 last round, with sign-off's parasitics on every kept wire and global routes on the changed nets, before
@@ -140,3 +145,6 @@ its threshold swap; its whole sign-off run at commit 71eef85 passes with +14.5 p
 (colonia_qrd-route-9.rst). The tile's second threshold-swap row is its whole run again at 03678f7, beside the
 ninth route's build, with the figures of the first. The pictures are now those of the ninth route's top and of
 the threshold-swapped tile.
+The release run's rows come from a fresh clone (release-run-1.rst): the tile's is its sign-off under the release
+bars, the top's swap row the flow's own timing on sign-off's SPEF, and the top's last row its sign-off, whose slack
+check passed and whose clocks check failed on the skew at the port registers (51.0 ps against 48.8 ps).

@@ -288,3 +288,28 @@ The tile has one clock, so its worst path per port was already the one measured:
 models written with the change are byte-identical to those of 03678f7, and the top's build on them stays up to
 date. The remaining 15 differences are the earliest clock to output (11 ports) and the four latency-ignoring
 bounds above. The tile's check was not run again with the new check script in this scratch run.
+
+Release run
+-----------
+
+`make views`, `make check-views` and `make check-views-negative` ran in the fresh clone of the first release run
+(release-run-1.rst), on its tile, which is the build folder's, and on its own top, with the models of 582575e:
+
+.. code-block:: text
+
+   qrd_tile slow model qrd_tile_slow.lib: 58 checks, worst difference +15.40 ps, 11 over 5.0 ps or missing: FAIL
+   colonia_qrd slow model colonia_qrd_slow.lib: 74 checks, worst difference +568.24 ps, 15 over 5.0 ps or missing: FAIL
+   qrd_tile fast model qrd_tile_fast.lib: 58 checks, worst difference +8.33 ps, 11 over 5.0 ps or missing: FAIL
+   colonia_qrd fast model colonia_qrd_fast.lib: 74 checks, worst difference +378.63 ps, 15 over 5.0 ps or missing: FAIL
+
+The first two lines are at ideal transitions; at 60 ps on the clocks and 100 ps on the inputs the worst figures
+were +14.96, +568.26, +8.12 and +373.22 ps. Over the inputs, `scan_en` against `clk` included, the top's model is
+within 0.4 ps of its layout and the tile's within 0.2 ps, and the latest clock to output within 0.93 ps. The
+earliest clock to output reads up to 35.3 ps late in the top at SS and 18.6 ps at FF. The latency-ignoring bounds
+differ as before: `rst_n` +568.2 ps against `clk` and +185.9 ps against `apb_clk`, `apb_rst_n` +142.5 ps and
+`scan_en` against `apb_clk` +172.3 ps at SS. The negative case failed as it must:
+
+.. code-block:: text
+
+   qrd_tile slow model qrd_tile_fast.lib: 58 checks, worst difference +164.00 ps, 48 over 5.0 ps or missing: FAIL
+   colonia_qrd slow model colonia_qrd_fast.lib: 74 checks, worst difference +661.04 ps, 44 over 5.0 ps or missing: FAIL

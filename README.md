@@ -16,11 +16,11 @@ each column and a pair of window SRAMs in each of the first three), the reserved
 Both levels give **SIGNOFF PASS** in whole runs of the machine's `signoff` command on this build: the tile at
 commit 03678f7 (27 checks, runs/qrd_tile-threshold-swap.rst) and the top at commit 71eef85 (29 checks, built on
 the tile's corrected models, runs/colonia_qrd-route-9.rst). The project's own checks pass on the same databases,
-flat timing across the hierarchy included. The design is **not yet released**. A `make signoff
-SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder is under way at commit 582575e: in it the
-tile's sign-off under the release bars ended in SIGNOFF PASS with the figures of 03678f7, the top was built again
-(its floorplan differs from this build's, section Status), and the top's sign-off had not finished when this was
-written.
+flat timing across the hierarchy included. The design is **not released and not signed off from a clean
+checkout**. In `make signoff SIGNOFF_FLAGS=--release` from a fresh clone at commit 582575e the tile passed under
+the release bars with the same figures, and the top, whose floorplan came out different, failed the clocks check on
+the skew at its port registers, 51.0 ps against 48.8 ps (runs/release-run-1.rst). Commit 0e68020 removes the
+cause of the difference, and the top has not yet been built and signed off at it (section Status).
 
 ## Targets and results
 
@@ -64,7 +64,8 @@ each tile at its own run's 23.9 mW, coverage 99.0% of lines and 98.1% of branche
 tile's own passing run. The own checks on the same final databases: flat timing across the hierarchy at SS and
 FF in both modes (runs/flat-timing.txt), scan shift through every chain of both levels (SCAN PASS), 0 top-level
 shapes on the 3,717 reserved M7 tracks, the floorplan check of both levels, the four-state check (XCHECK PASS)
-and the grid stacks' deck test (`tests/grid/run.sh`). The hand-off views of both levels build by `make views`.
+and the grid stacks' deck test (`tests/grid/run.sh`). The hand-off views of both levels build by `make views`, which also ran in the release run's
+fresh clone, where `make check-views` ended as listed below and `make check-views-negative` passed.
 
 Flat timing had missed by 19.3 ps at SS on the eighth route, on operand paths into tile 3 that the top's
 sign-off read as met. The tile's model held each input check as one value at an ideal input transition, and
@@ -76,17 +77,21 @@ both (runs/colonia_qrd-route-9.rst).
 
 Open:
 
-- `make signoff` has not yet finished from a clean checkout. This session's figures come from a build folder in
-  which every stage was rebuilt from committed files, with the tile's stages 2 to 8 taken from a trial build
-  whose synthesis output was byte-identical (runs/qrd_tile-threshold-swap.rst). A run in a fresh clone with an
-  empty build folder, `make signoff SIGNOFF_FLAGS=--release`, was started at 14:24 at commit 4edfaa2 and brought
-  to 582575e at 15:50, before any of its steps had read a file that 582575e changes. Its tile stages came out
-  byte-identical to this build's (final database, GDS, LEF and the three models), and the tile's sign-off under
-  the release bars passed with the same figures. The top's stages were not identical: the top's floorplan packs
-  its planned port-register groups in the order of `lsort` on the database objects, which follows their memory
-  addresses and so the process's environment. The release run's top reads +14.6 ps at SS and +1.2 ps at FF after
-  its threshold swap in the flow's own timing on sign-off's SPEF (the ninth route read +14.5 ps and +9.5 ps).
-  Release 1.0 waits for that top's sign-off.
+- Sign-off from a clean checkout. This build's figures come from a build folder in which every stage was rebuilt
+  from committed files, with the tile's stages 2 to 8 taken from a trial build whose synthesis output was
+  byte-identical (runs/qrd_tile-threshold-swap.rst). `make signoff SIGNOFF_FLAGS=--release` ran in a fresh clone
+  with an empty build folder, made at commit 4edfaa2 and brought to 582575e at 15:50, before any of its steps had
+  read a file that 582575e changes (runs/release-run-1.rst). Its tile stages came out byte-identical to this
+  build's (final database, GDS, LEF and the three models), and the tile's sign-off under the release bars ended in
+  SIGNOFF PASS with the same figures. The top's stages did not repeat. Its floorplan packed the planned
+  port-register groups in the order of `lsort` on the database objects, which follows their memory addresses and
+  so the process's environment. That top met setup (+14.6 ps at SS after its threshold swap) and hold (+1.2 ps at
+  FF) in the flow's own timing on sign-off's SPEF, and its sign-off failed only the clocks check, on the skew of
+  `clk` at the port registers (51.0 ps against 48.8 ps; the ninth route had 40.9 ps). The flow measures that skew
+  only at the clock-tree stage. Commit 0e68020 orders the floorplan's groups and the clock-tree hook's leaves by
+  name, after which three environments gave one floorplan. The top at 0e68020 is a new layout: it must be routed
+  and signed off, and the skew at the port registers is not guarded after the clock tree. Release 1.0 waits for a
+  clean-checkout run in which both levels pass.
 - The models' earliest clock to output is their latest, because a model has one arc a pin: it reads hold on a
   level's outputs up to 15.4 ps late in the tile and 35.6 ps in the top at SS. Hold across the tile's edge is
   judged by flat timing, and the integration notes give the chip the margins to keep. `make check-views` fails
