@@ -65,20 +65,51 @@ which the flow measures only at its clock-tree stage:
    FAIL  clocks       15 of 16 items passed, 562 s
            fail port_skew/func/SS/clk: 0.051036 ns (at most 0.0488), u_feeder.beat_data_q[7]$_DFF_P_/CLK at 0.6553, mean 0.6043; 36 of 307 port registers over
 
-The ninth route had read 40.9 ps there. Every other check that had finished when this was written passed (slack,
-corners, electrical, bench, coverage, gatesim, mutants, power, IR, routing, LVS among them). The views of both
-levels were built in the same clone by `make views` and checked by `make check-views` (runs/views-check.rst).
+The whole run ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL colonia_qrd (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults
+
+The figure is the largest distance of a port register's clock arrival from the mean of all 307. The registers
+over it are the pixel stream's, on their own leaf, which the clock-tree hook delays to the other port registers'
+arrival on its placement estimates (612.1 ps after 168.2 ps of BUFx2 chain, against 610.9 ps for the others). On
+the routed layout they arrive 51.0 ps after the mean at SS, 35.6 ps at TT and 25.5 ps at FF. The ninth route's
+hook had left that leaf 8.4 ps early (594.7 ps after 150.8 ps of chain), and its sign-off read 40.9 ps. The
+other figures of the two top sign-offs:
+
+================================= ============================ ============================
+sign-off, `colonia_qrd`           ninth route                  release run
+================================= ============================ ============================
+setup, SS / TT / FF               +14.5 / +120.6 / +171.1 ps   +14.6 / +131.0 / +180.0 ps
+hold, FF / SS / TT                +9.5 / +32.5 / +20.6 ps      +1.2 / +25.4 / +8.7 ps
+port skew of `clk`, SS            40.9 ps                      51.0 ps
+worst clock-pin slew, TT          39.8 ps                      41.7 ps
+power at TT                       286.8 mW                     286.8 mW
+IR drop                           0.729%                       0.729%
+placed cells                      43,433                       43,379
+wire length                       768,696 um                   770,451 um
+================================= ============================ ============================
+
+The views of both levels were built in the same clone by `make views` and checked by `make check-views`
+(views-check.rst). `make signoff` went on to flat timing, which was stopped after 20 s and run again by hand in
+the clone with one session at a time (`make flat-timing FLAT_JOBS=1 FLAT_THREADS=4`), to leave memory for the
+top's rebuild at 0e68020 in the build folder beside it.
 
 Fix
 ---
 
 Commit 0e68020 orders the floorplan's groups and the clock-tree hook's leaf buffers by instance name. Ordered so,
-three environments gave one floorplan database, and the clock-tree stage gave the build folder's 7_cts.odb
-exactly in two. The top's floorplan at that commit differs from both earlier ones, so the top must be built and
-signed off again, and the skew at the port registers is not guarded after the clock-tree stage.
+three environments gave one floorplan database, and the clock-tree stage, run on the ninth route's placed
+database in two environments, gave that route's 7_cts.odb exactly in both. The top's floorplan at that commit differs from both earlier ones. Its clock-tree stage, in the
+build folder, put the pixel leaf where the release run had it (612.1 ps after 168.2 ps of chain, the other port
+registers at 610.7 ps, spread -15.1 to +11.1 ps at SS), so the same miss is to be expected once it is routed. The
+flow measures the port registers' skew only at the clock-tree stage. The fix that follows from this run is to
+balance the pixel leaf again on sign-off's parasitics of the routed database, in the ECO stage, and to stop the
+flow where the skew at the port registers is over the limit less a margin.
 
 Not done
 --------
 
-The release run's flat timing and the rest of its top sign-off are recorded in runs/README.rst when they end.
-Release 1.0 is not declared.
+The release run's flat timing, run again by hand, had not ended when this was written. The top at 0e68020 has not
+been routed or signed off, and release 1.0 is not declared.

@@ -89,9 +89,11 @@ Open:
   FF) in the flow's own timing on sign-off's SPEF, and its sign-off failed only the clocks check, on the skew of
   `clk` at the port registers (51.0 ps against 48.8 ps; the ninth route had 40.9 ps). The flow measures that skew
   only at the clock-tree stage. Commit 0e68020 orders the floorplan's groups and the clock-tree hook's leaves by
-  name, after which three environments gave one floorplan. The top at 0e68020 is a new layout: it must be routed
-  and signed off, and the skew at the port registers is not guarded after the clock tree. Release 1.0 waits for a
-  clean-checkout run in which both levels pass.
+  name, after which three environments gave one floorplan. The top at 0e68020 is a new layout, and its clock-tree
+  stage left the pixel stream's leaf where the release run had it, so the same miss is expected once it is
+  routed. The skew is set by the hook's delay chain on that leaf, which is sized on placement estimates, and it is
+  not guarded after the clock tree: the leaf must be balanced again on sign-off's parasitics in the ECO stage.
+  Release 1.0 waits for a clean-checkout run in which both levels pass.
 - The models' earliest clock to output is their latest, because a model has one arc a pin: it reads hold on a
   level's outputs up to 15.4 ps late in the tile and 35.6 ps in the top at SS. Hold across the tile's edge is
   judged by flat timing, and the integration notes give the chip the margins to keep. `make check-views` fails
