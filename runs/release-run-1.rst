@@ -108,8 +108,27 @@ flow measures the port registers' skew only at the clock-tree stage. The fix tha
 balance the pixel leaf again on sign-off's parasitics of the routed database, in the ECO stage, and to stop the
 flow where the skew at the port registers is over the limit less a margin.
 
+Flat timing
+-----------
+
+Flat timing of the release run's two levels, run by hand in the clone after its sign-off, met at both corners in
+both modes. The top's own hold at FF sets its hold figure, and the setup figure is the tile's path that the build
+folder's flat timing read too:
+
+.. code-block:: text
+
+   flat timing of colonia_qrd in ps, from sign-off's netlists and parasitics
+   corner mode   setup WNS setup TNS  hold WNS  hold TNS broadcast broadcast bank read bank read  run time, peak memory
+                                                             setup      hold     setup      hold
+   SS     func         7.8       0.0      23.9       0.0     116.3     172.6     436.8      52.5  522 s, 14.0 GB
+   SS     shift     4101.8       0.0      23.9       0.0    9140.3     172.6    9460.8      52.5  515 s, 14.0 GB
+   FF     func       155.2       0.0       1.2       0.0     467.2      73.9     651.6      14.4  604 s, 14.6 GB
+   FF     shift     4784.6       0.0       2.0       0.0    9491.2      73.9    9675.6      14.4  607 s, 14.5 GB
+
+The scan shift of both levels' netlists (19 chains in the top, 2 in the tile), the reserved tracks (0 shapes on
+3,717), the floorplan check, the four-state check and the grid stacks' deck test (8 passed) passed in the same run.
+
 Not done
 --------
 
-The release run's flat timing, run again by hand, had not ended when this was written. The top at 0e68020 has not
-been routed or signed off, and release 1.0 is not declared.
+The top at 0e68020 has not been routed or signed off, and release 1.0 is not declared.

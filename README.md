@@ -87,7 +87,8 @@ Open:
   port-register groups in the order of `lsort` on the database objects, which follows their memory addresses and
   so the process's environment. That top met setup (+14.6 ps at SS after its threshold swap) and hold (+1.2 ps at
   FF) in the flow's own timing on sign-off's SPEF, and its sign-off failed only the clocks check, on the skew of
-  `clk` at the port registers (51.0 ps against 48.8 ps; the ninth route had 40.9 ps). The flow measures that skew
+  `clk` at the port registers (51.0 ps against 48.8 ps; the ninth route had 40.9 ps). The run's own checks passed,
+  flat timing with +7.8 ps of setup at SS and +1.2 ps of hold at FF among them. The flow measures that skew
   only at the clock-tree stage. Commit 0e68020 orders the floorplan's groups and the clock-tree hook's leaves by
   name, after which three environments gave one floorplan. The top at 0e68020 is a new layout, and its clock-tree
   stage left the pixel stream's leaf where the release run had it, so the same miss is expected once it is
