@@ -104,9 +104,12 @@ three environments gave one floorplan database, and the clock-tree stage, run on
 database in two environments, gave that route's 7_cts.odb exactly in both. The top's floorplan at that commit differs from both earlier ones. Its clock-tree stage, in the
 build folder, put the pixel leaf where the release run had it (612.1 ps after 168.2 ps of chain, the other port
 registers at 610.7 ps, spread -15.1 to +11.1 ps at SS), so the same miss is to be expected once it is routed. The
-flow measures the port registers' skew only at the clock-tree stage. The fix that follows from this run is to
-balance the pixel leaf again on sign-off's parasitics of the routed database, in the ECO stage, and to stop the
-flow where the skew at the port registers is over the limit less a margin.
+flow measures the port registers' skew only at the clock-tree stage. The release run's leaf has nine
+BUFx2 stages in its chain (`clock_delay_pixel_*` in the final netlist) where the ninth route's has eight, about
+18.7 ps a stage, so one stage fewer would have put its registers near 32 ps after the mean. The fix that follows
+from this run is to balance the pixel leaf again on sign-off's parasitics of the routed database, in the ECO stage,
+by whole stages of its chain, and to stop the flow where the skew at the port registers is over the limit less a
+margin.
 
 Flat timing
 -----------
