@@ -6,6 +6,8 @@
 source flow/common/open.tcl
 source flow/common/tree.tcl
 source flow/common/split_gates.tcl
+source flow/colonia_qrd/clock_tree.tcl
+source flow/colonia_qrd/port_balance.tcl
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* TAPCELL*}
 
@@ -84,6 +86,15 @@ proc slow_clock_drivers {block limit} {
 
 set cells_before [placed_cells $block]
 set pins_before [net_pins $block]
+
+# The pixel leaf balanced again on sign-off's parasitics by whole stages of its delay chain
+# (port_balance.tcl), ahead of the repairs, which then time the port paths against its new clock.
+# On the top at 0e68020 the routed leaf read +63.1 to +67.0 ps about the mean at SS, with nine
+# stages of 22.9 ps where the tree's stage had estimated 18.7. The chain is changed ahead of the
+# whole global route: a stage taken out during the incremental route below crashed its end
+# (signal 11), as taking one out in the global-route stage's balance had stopped it.
+report_port_offsets $block "port registers before the ECO"
+balance_pixel_leaf $block
 remove_fillers
 # Clock nets that the ECO changes stay on the layers of the route stage (CLOCK_LAYERS): the session
 # opens with clock nets allowed down to M2, where a 75 um leaf net of the tree came out 234 ps slow.
@@ -233,6 +244,7 @@ puts "after the ECO, estimated on changed nets:"
 report_stage $block
 
 source flow/common/eco_round.tcl
+report_port_offsets $block "port registers after the ECO rounds, changed nets from global route"
 
 # the fillers and decaps that the route stage placed, again around the moved cells
 set fillers {}

@@ -57,13 +57,21 @@ define top_eco
 	$(call stage,$(top_env),$(TOP),9_named.odb,9_route.odb,flow/colonia_qrd/net_names.tcl,$(TILE_VIEWS))
 	$(STAGE) $(TOP_ECO_INPUT).json $(TOP)/9_named.odb signoff/colonia_qrd.toml $(TILE_VIEWS) -- sh -c \
 	  'signoff run signoff/colonia_qrd.toml -j $(TOP_THREADS) --only parasitics -D stage=9_named --out $(TOP_ECO_INPUT) && cp $(TOP_ECO_INPUT)/report.json $(TOP_ECO_INPUT).json'
-	$(call stage,$(top_env),$(TOP),10_eco.odb,9_named.odb,flow/colonia_qrd/eco.tcl,$(TILE_VIEWS) flow/common/tree.tcl flow/common/split_gates.tcl flow/common/eco_round.tcl $(TOP_ECO_SPEFS) $(SRAM_TYPICAL_LIBS),$(TOP_ECO_ENV))
+	$(call stage,$(top_env),$(TOP),10_eco.odb,9_named.odb,flow/colonia_qrd/eco.tcl,$(TILE_VIEWS) flow/common/tree.tcl flow/common/split_gates.tcl flow/common/eco_round.tcl flow/colonia_qrd/clock_tree.tcl flow/colonia_qrd/port_balance.tcl $(TOP_ECO_SPEFS) $(SRAM_TYPICAL_LIBS),$(TOP_ECO_ENV))
 	$(call stage,$(top_env),$(TOP),11_eco_route.odb,10_eco.odb,flow/qrd_tile/eco_route.tcl,$(TILE_VIEWS),ECO_REROUTE=all CLOCK_LAYERS=M4-M7 GRT_ADJUSTMENT="M2 0.45 M3 0.45 M4 0.45 M5 0.45 M6 0 M7 0")
 endef
+
+# The port registers of the ECO's routed database against the mean clock arrival, on sign-off's
+# parasitics (flow/colonia_qrd/port_guard.tcl): the flow stops where one is further off than 5% of
+# the period less the margin, which allows for the threshold swap and sign-off's extraction of the
+# final database.
+TOP_GUARD_ENV = ECO_SPEF_DIR=$(TOP_SWAP_INPUT)/parasitics CORNERS="slow fast typical" PORT_MARGIN=5 \
+  MACRO_LIBS_TYPICAL="$(SRAM_TYPICAL_LIBS) $(TILE)/qrd_tile_typical.lib"
 
 define top_swap
 	$(STAGE) $(TOP_SWAP_INPUT).json $(TOP)/11_eco_route.odb signoff/colonia_qrd.toml $(TILE_VIEWS) -- sh -c \
 	  'signoff run signoff/colonia_qrd.toml -j $(TOP_THREADS) --only parasitics -D stage=11_eco_route --out $(TOP_SWAP_INPUT) && cp $(TOP_SWAP_INPUT)/report.json $(TOP_SWAP_INPUT).json'
+	$(call stage,$(top_env),$(TOP),11_eco_route.ports.rpt,11_eco_route.odb,flow/colonia_qrd/port_guard.tcl,$(TILE_VIEWS) flow/common/tree.tcl flow/colonia_qrd/clock_tree.tcl flow/colonia_qrd/port_balance.tcl $(TOP_SWAP_SPEFS) $(SRAM_TYPICAL_LIBS),$(TOP_GUARD_ENV))
 	$(STAGE) $(TOP)/12_vt_swap.odb $(TOP)/11_eco_route.odb flow/common/vt_swap.sh flow/common/vt_swap.tcl $(COMMON_TCL) \
 	  $(wildcard constraints/colonia_qrd.*sdc) $(TILE_VIEWS) flow/common/tree.tcl $(TOP_SWAP_SPEFS) $(SRAM_TYPICAL_LIBS) -- \
 	  env $(top_eco_env) STAGE_INPUT=$(TOP)/11_eco_route.odb STAGE_OUTPUT=$(TOP)/12_vt_swap.odb $(TOP_SWAP_ENV) flow/common/vt_swap.sh
