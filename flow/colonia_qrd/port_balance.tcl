@@ -25,15 +25,27 @@ proc pixel_stage {block corner} {
   return [expr {([clock_arrival [sta_pin $leaf] $corner] - [clock_arrival [sta_pin $first] $corner]) / [llength $chain]}]
 }
 
+# The registers on the pixel leaf, which its chain moves, and the other registers on clk's port
+# paths. Every port of the streams and of the core scan chains counts, bit 18 of the pixel and
+# result words included, which the clock-tree hook's list leaves out; only the APB scan chain's
+# ports (index 18) are left out, since that chain shifts on apb_clk.
+proc port_groups {block} {
+  set leaf [clock_sinks [[[$block findInst clock_pixel] findITerm Y] getNet]]
+  set names [dict create]
+  foreach iterm $leaf { dict set names [[$iterm getInst] getName] 1 }
+  set others {}
+  foreach iterm [port_registers $block {^(s_axis_pix_|m_axis_res_|scan_in\[|scan_out\[)} {^scan_(in|out)\[18\]$}] {
+    if {![dict exists $names [[$iterm getInst] getName]]} { lappend others $iterm }
+  }
+  return [list $leaf $others]
+}
+
 # Port registers' clock against the mean of every register of clk at a corner: a dict of the mean,
-# the register count, and the least and greatest offset of the pixel registers and of the others.
+# the register count, and the least and greatest offset of the pixel leaf's registers and of the
+# other port registers.
 proc port_offsets {block corner} {
   set mean [mean_clock_arrival clk $corner]
-  set pixel [port_registers $block {^s_axis_pix_}]
-  set others {}
-  foreach iterm [port_registers $block] {
-    if {[lsearch -exact $pixel $iterm] < 0} { lappend others $iterm }
-  }
+  lassign [port_groups $block] pixel others
   set result [dict create mean $mean registers [llength [all_registers -clock clk -clock_pins]]]
   foreach {key group} [list pixel $pixel others $others] {
     if {![llength $group]} { error "no $key port registers" }
@@ -48,7 +60,7 @@ proc report_port_offsets {block title} {
     set offsets [port_offsets $block $corner]
     lassign [dict get $offsets pixel] pixels pixel_low pixel_high
     lassign [dict get $offsets others] others other_low other_high
-    puts [format "%s, %s: mean of clk's registers %.1f ps; %d pixel port registers %+.1f to %+.1f ps, %d other port registers %+.1f to %+.1f ps" \
+    puts [format "%s, %s: mean of clk's registers %.1f ps; %d registers on the pixel leaf %+.1f to %+.1f ps, %d other port registers %+.1f to %+.1f ps" \
       $title $corner [dict get $offsets mean] $pixels $pixel_low $pixel_high $others $other_low $other_high]
   }
 }

@@ -21,8 +21,8 @@ foreach corner $corners {
   set offsets [port_offsets $block $corner]
   foreach key {pixel others} {
     lassign [dict get $offsets $key] count low high
-    set line [format "%s %s port registers: %d, %+.1f to %+.1f ps about the mean of %.1f ps" \
-      $corner $key $count $low $high [dict get $offsets mean]]
+    set line [format "%s, %s: %d, %+.1f to %+.1f ps about the mean of %.1f ps" $corner \
+      [dict get {pixel "registers on the pixel leaf" others "other port registers"} $key] $count $low $high [dict get $offsets mean]]
     puts $line
     puts $report $line
   }

@@ -31,11 +31,15 @@ TOP_GDS = $(STAGE) $(TOP)/final.gds $(TOP)/final.odb $(TILE)/final.gds flow/comm
 # every net along a fresh global route with the route stage's layers and adjustments, as the
 # tile's, since the router converged badly from kept wires (runs/qrd_tile-eco-second.rst). The ECO
 # times three corners, so the SRAMs' one view is read under a third name as well.
+# Its hold margins are set by what the ECO's detailed route of every net takes from hold at FF, on
+# sign-off's parasitics, against the ECO's last reading: 13.9 ps in the first release run (+15.1 to
+# +1.2 ps) and 16.2 ps at f4f4ef4 (+12.0 to -4.2 ps, a scan path from column 1's window SRAM
+# addresses into column 0's). At 10 and 15 ps the second read as a miss; 30 ps leaves about 14.
 TOP_ECO_INPUT := build/signoff/colonia_qrd-eco-input
 TOP_ECO_SPEFS := $(TOP_ECO_INPUT)/parasitics/SS.spef $(TOP_ECO_INPUT)/parasitics/FF.spef $(TOP_ECO_INPUT)/parasitics/TT.spef
 SRAM_TYPICAL_LIBS := $(TOP)/views/fakeram_256x128_typical.lib $(TOP)/views/fakeram7_256x32_typical.lib
-TOP_ECO_ENV = ECO_SPEF_DIR=$(TOP_ECO_INPUT)/parasitics CORNERS="slow fast typical" SETUP_MARGIN=5 HOLD_MARGIN=10 CLOCK_LAYERS=M4-M7 \
-  ECO_ROUNDS=3 ROUND_SETUP_MARGIN=10 ROUND_HOLD_MARGIN=15 ROUND_SLEW_MARGIN=20 \
+TOP_ECO_ENV = ECO_SPEF_DIR=$(TOP_ECO_INPUT)/parasitics CORNERS="slow fast typical" SETUP_MARGIN=5 HOLD_MARGIN=30 CLOCK_LAYERS=M4-M7 \
+  ECO_ROUNDS=3 ROUND_SETUP_MARGIN=10 ROUND_HOLD_MARGIN=30 ROUND_SLEW_MARGIN=20 \
   GRT_ADJUSTMENT="M2 0.45 M3 0.45 M4 0.45 M5 0.45 M6 0 M7 0" \
   MACRO_LIBS_TYPICAL="$(SRAM_TYPICAL_LIBS) $(TILE)/qrd_tile_typical.lib"
 
