@@ -55,6 +55,9 @@ top, ninth, swap          threshold swap    +14.5 ps   0          +9.5 ps   0   
 tile, release run         routed, signoff   +10.1 ps   0          +3.0 ps   0        0     clean clone, PASS
 top, release run, swap    threshold swap    +14.6 ps   0          +1.2 ps   0        0     flow on sign-off SPEF
 top, release run          routed, signoff   met        0          met       0        0     clocks FAIL, port skew
+top, pixel balance ECO    ECO, 3 rounds     +1.4 ps    0          +12.0 ps  0        open  pixel leaf -3 ps, f4f4ef4
+top, pixel balance routed threshold swap    +12.6 ps   0          -4.2 ps   0        0     clocks pass, 27.4 ps skew
+top, ECO hold 30 ps       ECO, 3 rounds     +1.4 ps    0          +24.3 ps  0        open  555 hold buffers, 11bff7e
 ========================= ================= ========== ========== ========= ======== ===== ===============
 
 The top's first route row is against the routed tile's views, with its slack after the tree and repair
@@ -127,6 +130,8 @@ Records:
 - colonia_qrd-route-9.rst: the top built again on the corrected tile models
 - release-run-1.rst: `make signoff` under the release bars from a fresh clone, whose tile repeated the build
   exactly and whose top, packed in another order by an address-ordered floorplan, missed port skew
+- colonia_qrd-pixel-balance.rst: the pixel leaf balanced again in the top's ECO on sign-off's parasitics, the
+  port guard after the ECO's route, and the ECO's hold margins set from what its route took from hold
 
 The ECO rows of this session (tile, ECO rounds and top, fifth route) give the ECO's reading after its
 last round, with sign-off's parasitics on every kept wire and global routes on the changed nets, before
@@ -148,3 +153,6 @@ the threshold-swapped tile.
 The release run's rows come from a fresh clone (release-run-1.rst): the tile's is its sign-off under the release
 bars, the top's swap row the flow's own timing on sign-off's SPEF, and the top's last row its sign-off, whose slack
 check passed and whose clocks check failed on the skew at the port registers (51.0 ps against 48.8 ps).
+The pixel balance rows are the top at 0e68020's floorplan in the build folder: the ECO rows give the ECO's
+reading after its last round, the routed row the flow's own timing on sign-off's SPEF at the threshold swap and
+sign-off's clocks check alone on the final database.
