@@ -20,7 +20,10 @@ flat timing across the hierarchy included. The design is **not released and not 
 checkout**. In `make signoff SIGNOFF_FLAGS=--release` from a fresh clone at commit 582575e the tile passed under
 the release bars with the same figures, and the top, whose floorplan came out different, failed the clocks check on
 the skew at its port registers, 51.0 ps against 48.8 ps (runs/release-run-1.rst). Commit 0e68020 removes the
-cause of the difference, and the top has not yet been built and signed off at it (section Status).
+cause of the difference, and commits f4f4ef4 and 11bff7e balance the pixel stream's clock leaf again in the top's
+ECO on sign-off's parasitics, stop the flow where a port register is over the limit less 5 ps, and set the ECO's
+hold margin from what its route takes (runs/colonia_qrd-pixel-balance.rst). A second release run from a fresh
+clone at 11bff7e is under way (runs/release-run-2.rst).
 
 ## Targets and results
 
@@ -90,11 +93,17 @@ Open:
   `clk` at the port registers (51.0 ps against 48.8 ps; the ninth route had 40.9 ps). The run's own checks passed,
   flat timing with +7.8 ps of setup at SS and +1.2 ps of hold at FF among them. The flow measures that skew
   only at the clock-tree stage. Commit 0e68020 orders the floorplan's groups and the clock-tree hook's leaves by
-  name, after which three environments gave one floorplan. The top at 0e68020 is a new layout, and its clock-tree
-  stage left the pixel stream's leaf where the release run had it, so the same miss is expected once it is
-  routed. The skew is set by the hook's delay chain on that leaf, which is sized on placement estimates, and it is
-  not guarded after the clock tree: the leaf must be balanced again on sign-off's parasitics in the ECO stage.
-  Release 1.0 waits for a clean-checkout run in which both levels pass.
+  name, after which three environments gave one floorplan. The top at 0e68020 is a new layout, and routed
+  its pixel leaf read +63.1 to +67.0 ps about `clk`'s mean at SS on sign-off's parasitics: the leaf's chain of
+  nine BUFx2 stages came out 22.9 ps a stage where the tree's stage had estimated 18.7. The ECO now takes whole
+  stages out of that chain on sign-off's parasitics (three here), and a stage after its route stops the flow
+  where a port register is over 43.8 ps from the mean. Routed so, sign-off's clocks check passed with 27.4 ps at
+  SS, but hold at FF came out at -4.2 ps after the ECO's route of every net, which took 16.2 ps from the ECO's
+  last reading (13.9 ps in the first release run). The ECO repairs hold 30 ps over the SDC's since 11bff7e, which
+  was not routed in this build folder before the second release run (runs/colonia_qrd-pixel-balance.rst). Bit 18
+  of the pixel and result words is left out of the clock-tree hook's list of port registers, so its registers are
+  not on the pixel leaf; the guard counts them. Release 1.0 waits for a clean-checkout run in which both levels
+  pass.
 - The models' earliest clock to output is their latest, because a model has one arc a pin: it reads hold on a
   level's outputs up to 15.4 ps late in the tile and 35.6 ps in the top at SS. Hold across the tile's edge is
   judged by flat timing, and the integration notes give the chip the margins to keep. `make check-views` fails
