@@ -58,6 +58,9 @@ top, release run          routed, signoff   met        0          met       0   
 top, pixel balance ECO    ECO, 3 rounds     +1.4 ps    0          +12.0 ps  0        open  pixel leaf -3 ps, f4f4ef4
 top, pixel balance routed threshold swap    +12.6 ps   0          -4.2 ps   0        0     clocks pass, 27.4 ps skew
 top, ECO hold 30 ps       ECO, 3 rounds     +1.4 ps    0          +24.3 ps  0        open  555 hold buffers, 11bff7e
+tile, second release      routed, signoff   +10.1 ps   0          +3.0 ps   0        0     clean clone, PASS
+top, second release, swap threshold swap    +15.3 ps   0          +14.0 ps  0        0     flow on sign-off SPEF
+top, second release       routed, signoff   +15.3 ps   0          +14.0 ps  0        0     record FAIL, cell area
 ========================= ================= ========== ========== ========= ======== ===== ===============
 
 The top's first route row is against the routed tile's views, with its slack after the tree and repair
@@ -130,6 +133,9 @@ Records:
 - colonia_qrd-route-9.rst: the top built again on the corrected tile models
 - release-run-1.rst: `make signoff` under the release bars from a fresh clone, whose tile repeated the build
   exactly and whose top, packed in another order by an address-ordered floorplan, missed port skew
+- release-run-2.rst: `make signoff` under the release bars from a fresh clone at 11bff7e: the tile passed, the
+  top passed every design check (port skew 31.1 ps) and failed the record check on its cell area, which the
+  ECO's hold margin had raised by 7%
 - colonia_qrd-pixel-balance.rst: the pixel leaf balanced again in the top's ECO on sign-off's parasitics, the
   port guard after the ECO's route, and the ECO's hold margins set from what its route took from hold
 
@@ -156,3 +162,5 @@ check passed and whose clocks check failed on the skew at the port registers (51
 The pixel balance rows are the top at 0e68020's floorplan in the build folder: the ECO rows give the ECO's
 reading after its last round, the routed row the flow's own timing on sign-off's SPEF at the threshold swap and
 sign-off's clocks check alone on the final database.
+The second release run's rows come from its fresh clone (release-run-2.rst): the tile's and the top's last rows
+are their sign-off runs under the release bars, the top's swap row the flow's own timing on sign-off's SPEF.

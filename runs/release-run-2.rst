@@ -11,7 +11,12 @@ Tile
 ----
 
 Every tile stage from synthesis to the final database came out byte-identical to the build folder's (9_route
-8ed6bdc2, 10_eco 4a5f5ee5, 11_eco_route 44192154, 12_vt_swap 4ce6ea22, final 437705d4).
+8ed6bdc2, 10_eco 4a5f5ee5, 11_eco_route 44192154, 12_vt_swap 4ce6ea22, final 437705d4). Its sign-off under the
+release bars passed with the figures of its whole run at 03678f7:
+
+.. code-block:: text
+
+   SIGNOFF PASS qrd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 Top
 ---
@@ -47,4 +52,44 @@ TT                 setup +133.7 ps, hold +25.2  setup +133.7 ps, hold +25.2
 The ECO's route took 10.3 ps from the ECO's last hold reading at FF this time (16.2 ps at 10 ps of margin), and the
 added hold buffers and the route cost setup, which the swaps then recovered.
 
-The run was still going when this record was written: the top's whole sign-off and flat timing had not ended.
+The top's sign-off under the release bars passed every check of the design and failed the record check alone:
+
+.. code-block:: text
+
+   SIGNOFF FAIL colonia_qrd (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+   record: cell_area_um2 6315.9, recorded as 5908.9 (within 118)
+
+================================ ============== ==============
+sign-off figure                  first release  second release
+================================ ============== ==============
+setup, SS                        +14.6 ps       +15.3 ps
+hold, FF                         +1.2 ps        +14.0 ps
+hold, TT                         +8.7 ps        +25.2 ps
+port skew of clk, SS             51.0 ps (fail) 31.1 ps
+clock-pin slew, TT               41.7 ps        40.5 ps
+power, TT                        286.8 mW       286.9 mW
+IR drop                          0.729%         0.729%
+placed cells                     43,379         49,012
+cell area                        5,902.6 um2    6,315.9 um2
+wire length                      770,451 um     773,693 um
+drc, router markers              0, 0           0, 0
+================================ ============== ==============
+
+The record check holds the run's main figures within 2% of runs/signoff.csv, which still held the ninth route's
+cell area. The ECO's hold repair at 30 ps over the SDC's found 5,078 endpoints under that margin in its first
+round, and the final netlist holds 12,999 hold buffers against 7,474 in the first release run (5,592 more BUFx2 in
+all), which is 7.0% more cell area. The figure was renewed by `signoff run --only placement --record` on the same
+final database (6,315.92 um2) and committed; the other recorded figures lie within their bars. A whole sign-off of
+both levels at that commit is still to be run, so neither this run nor any other is yet a clean-checkout SIGNOFF
+PASS of the top.
+
+The hold margin that the ECO repairs to is broad: it buffers every endpoint under 30 ps at FF, most of them scan
+paths, to cover a loss of 10 to 16 ps that the route takes on a few. A margin set endpoint by endpoint, or hold
+repaired after the ECO's route, would cost less area; this is left for the next run.
+
+The own checks in the same run: scan shift of both final netlists (SCAN PASS, 2 chains in the tile, 19 in the top),
+0 top-level shapes on the 3,717 reserved M7 tracks after the route, the ECO's route and in the final database, the
+floorplan check of both levels (all rules hold), the four-state check (XCHECK PASS) and the grid stacks' deck test
+(8 passed). Flat timing at SS in mode func, run by hand beside the sign-off from the same netlists and parasitics,
+read +7.8 ps of setup and +23.9 ps of hold, the broadcast hop at +87.5 ps or more and the bank read at +436.8 ps or more;
+`make signoff`'s own flat timing was still running when this record was written.

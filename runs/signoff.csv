@@ -1,6 +1,6 @@
 name,figure,value
 colonia_qrd,bench_cycles_per_pixel,960
-colonia_qrd,cell_area_um2,5908.87
+colonia_qrd,cell_area_um2,6315.92
 colonia_qrd,core_area_um2,251201
 colonia_qrd,die_area_um2,255506
 colonia_qrd,excepted_endpoints,8292

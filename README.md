@@ -22,8 +22,12 @@ the release bars with the same figures, and the top, whose floorplan came out di
 the skew at its port registers, 51.0 ps against 48.8 ps (runs/release-run-1.rst). Commit 0e68020 removes the
 cause of the difference, and commits f4f4ef4 and 11bff7e balance the pixel stream's clock leaf again in the top's
 ECO on sign-off's parasitics, stop the flow where a port register is over the limit less 5 ps, and set the ECO's
-hold margin from what its route takes (runs/colonia_qrd-pixel-balance.rst). A second release run from a fresh
-clone at 11bff7e is under way (runs/release-run-2.rst).
+hold margin from what its route takes (runs/colonia_qrd-pixel-balance.rst). In the second release run, a fresh
+clone at 11bff7e (runs/release-run-2.rst), the tile passed again under the release bars, and the top passed every
+check of the design (setup +15.3 ps at SS, hold +14.0 ps at FF, port skew 31.1 ps, 286.9 mW, drop 0.729%, 0 drc
+and router markers) but failed the record check: its cell area (6,315.9 um2) was 7% over the figure recorded in
+runs/signoff.csv, because the ECO's 30 ps hold margin buffered 5,078 endpoints. The figure has been renewed from
+that run's final database; a whole sign-off of both levels at the commit that holds it has not yet been run.
 
 ## Targets and results
 
@@ -99,11 +103,13 @@ Open:
   stages out of that chain on sign-off's parasitics (three here), and a stage after its route stops the flow
   where a port register is over 43.8 ps from the mean. Routed so, sign-off's clocks check passed with 27.4 ps at
   SS, but hold at FF came out at -4.2 ps after the ECO's route of every net, which took 16.2 ps from the ECO's
-  last reading (13.9 ps in the first release run). The ECO repairs hold 30 ps over the SDC's since 11bff7e, which
-  was not routed in this build folder before the second release run (runs/colonia_qrd-pixel-balance.rst). Bit 18
+  last reading (13.9 ps in the first release run). The ECO repairs hold 30 ps over the SDC's since 11bff7e; in the
+  second release run its route then took 10.3 ps, and the top's sign-off read +14.0 ps at FF, at the cost of
+  5,592 more BUFx2 (7% of the cell area) against the first release run (runs/colonia_qrd-pixel-balance.rst,
+  runs/release-run-2.rst). A margin set endpoint by endpoint would cost less. Bit 18
   of the pixel and result words is left out of the clock-tree hook's list of port registers, so its registers are
   not on the pixel leaf; the guard counts them. Release 1.0 waits for a clean-checkout run in which both levels
-  pass.
+  pass, and for the views and the integration notes' figures rebuilt from it.
 - The models' earliest clock to output is their latest, because a model has one arc a pin: it reads hold on a
   level's outputs up to 15.4 ps late in the tile and 35.6 ps in the top at SS. Hold across the tile's edge is
   judged by flat timing, and the integration notes give the chip the margins to keep. `make check-views` fails
