@@ -92,4 +92,17 @@ The own checks in the same run: scan shift of both final netlists (SCAN PASS, 2 
 floorplan check of both levels (all rules hold), the four-state check (XCHECK PASS) and the grid stacks' deck test
 (8 passed). Flat timing at SS in mode func, run by hand beside the sign-off from the same netlists and parasitics,
 read +7.8 ps of setup and +23.9 ps of hold, the broadcast hop at +87.5 ps or more and the bank read at +436.8 ps or more;
-`make signoff`'s own flat timing was still running when this record was written.
+`make signoff`'s own flat timing then ran and met at both corners in both modes; the hold figure at FF is the
+tile's own path, as in the ninth route's flat timing:
+
+.. code-block:: text
+
+   flat timing of colonia_qrd in ps, from sign-off's netlists and parasitics
+   corner mode   setup WNS setup TNS  hold WNS  hold TNS broadcast broadcast bank read bank read  run time, peak memory
+                                                             setup      hold     setup      hold
+   SS     func         7.8       0.0      23.9       0.0      87.5     151.2     436.8      52.7  741 s, 13.9 GB
+   SS     shift     4250.4       0.0      23.9       0.0    9111.5     151.2    9460.8      52.7  726 s, 14.1 GB
+   FF     func       162.4       0.0       2.3       0.0     435.1      69.7     656.3      10.9  728 s, 14.5 GB
+   FF     shift     4835.2       0.0       2.3       0.0    9459.2      69.7    9680.3      10.9  710 s, 14.6 GB
+
+`make signoff` ended with an error, from the top's sign-off verdict alone. The run took from 21:47 to 05:04.
