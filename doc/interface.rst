@@ -61,7 +61,8 @@ on the last beat of every pixel and low on every other beat.
 The core works in slots of 960 cycles of `clk`, counted from the end of the core reset, and starts at most one pixel
 at each slot boundary. The block therefore takes at most one pixel every 960 cycles (1.067 Mpixel/s at 976 ps). A
 pixel starts at a boundary if it is complete in the staging register, the factor is initialized, no start is
-pending, and the result queue has room for it (see Result beat).
+pending, and the result queue has room for it (see Result beat). A pixel counts as complete from the second cycle
+after its last beat, so a pixel whose last beat is taken in the last cycle before a boundary waits for the next one.
 
 The feeder collects a pixel in the staging register and accepts it only once its last beat has arrived with `tlast`
 in the right place. A beat with `tlast` high before the last beat ends that pixel, which is dropped, and sets
@@ -118,9 +119,11 @@ Registers
 ---------
 
 The registers sit on `apb_clk`. A transfer is answered in its setup phase, so reads and writes take no wait state.
-The exception is a write to COMMIT while STATUS.busy is high, which waits (`apb_pready` low) until the transfer in
-progress has ended. An access to an address that is not listed ends with `apb_pslverr` high, reads 0 and changes
-nothing.
+There are two exceptions. A write to COMMIT while STATUS.busy is high waits (`apb_pready` low) until the transfer
+in progress has ended. An access during an APB reset waits until the synchronized reset has risen, at the second
+rising edge of `apb_clk` after `apb_rst_n` rises (see Resets), so an access that begins just after the pin rises
+takes one or two wait states. An access to an address that is not listed ends with `apb_pslverr` high, reads 0 and
+changes nothing.
 
 ========= ======== ===== ============ ====== ======== =========================================================
 offset    register bits  field        access reset    meaning
@@ -168,18 +171,26 @@ starts. d0 acts only when an initialization begins.
 STATUS.busy stays high until the core has taken the set and the handshake has returned. The core reaches a slot
 boundary within 960 cycles of `clk`, and each of the four crossings takes up to three cycles of the receiving clock,
 so a transfer ends within about 1 us (100 cycles of `apb_clk`). A COMMIT written while STATUS.busy is high holds the
-APB bus for up to that long. Software that must not stall the bus polls STATUS.busy before it writes COMMIT.
+APB bus for up to that long. The bound holds only while `clk` runs, because the core takes a set only at a slot
+boundary. Software that must not stall the bus polls STATUS.busy before it writes COMMIT.
+
+While the APB side sees the core in reset, it abandons the transfer in progress and holds STATUS.busy low, and it
+sends the committed set again once the core has left reset. A COMMIT written during a core reset therefore ends at
+once, and STATUS.busy stays low until the core leaves reset and the transfer begins. After a core reset the set has
+reached the core once STATUS.core_ready is high.
 
 Starts
 ~~~~~~
 
 A start re-initializes the factor to d0 I, empties the window, clears the degraded state and restarts the pixel index
 at 0. It is requested by COMMIT = 0x3, and it happens by itself when the first set reaches the core after a core
-reset. No pixel starts after the request. The core finishes the pixels in flight and then initializes the factor
-banks, which takes 256 writes a bank. `s_axis_pix_tready` and STATUS.core_ready fall as the initialization begins,
-and the factor is ready 273 cycles after it begins. The next pixel starts at the following slot boundary as
-pixel 0. At N = 48 a start taken while the stream runs at full rate leaves two slots without a pixel start. Pixels
-arriving meanwhile wait in the stream.
+reset. The request takes effect at the slot boundary at which the core takes the set. Pixels can still start
+between the write of COMMIT and that boundary, and from that boundary no pixel starts until the initialization has
+finished. The core finishes the pixels in flight and then initializes the factor banks, which takes 256 writes a
+bank. `s_axis_pix_tready` and STATUS.core_ready fall as the initialization begins, and the factor is ready 273
+cycles after it begins. The next pixel starts at the following slot boundary as pixel 0. At N = 48 a start taken
+while the stream runs at full rate leaves two slots without a pixel start. Pixels arriving meanwhile wait in the
+stream.
 
 Software keeps d0 positive and at most 28,000 (0x6D60_0000), and restarts at least once every 4,096 pixels. The
 truncating arithmetic lets the factor drift from the window covariance about linearly with the pixel count, and the
@@ -219,12 +230,16 @@ reset           minimum length     clears                                       
 A core reset (`rst_n` low) leaves the window store and the factor banks as they are, because the start that follows
 every core reset re-initializes them. A result beat that was waiting is withdrawn without being taken. When the
 core leaves reset, the APB side sends its committed set again (if STATUS.committed is high) and the core starts with
-it. Until then the core accepts no pixel, and the first pixel after the reset is dropped (see Pixel stream).
+it. Until then the core accepts no pixel, and the first pixel after the reset is dropped (see Pixel stream). The
+first slot boundary falls in the first cycle out of reset, before the set can arrive, so the core takes the set at
+the second boundary, 960 cycles after the synchronized reset rises, and `s_axis_pix_tready` rises 1,235 cycles
+after it.
 
 An APB reset (`apb_rst_n` low) returns the APB registers to their reset values and abandons a transfer in progress.
 It starts no transfer, so the core keeps working with its last set until software commits again. The committed copy
 of the set is not cleared, because the core may be taking it. An access that is still in its access phase when the
-reset ends is answered then, and a write takes effect. After both resets the core waits for a first commit.
+synchronized reset rises is answered then, and a write takes effect. After both resets the core waits for a first
+commit.
 
 Note that an APB reset clears STATUS.committed although the core keeps its set. A core reset that follows an APB
 reset before the next commit therefore leaves the core waiting for a commit, with `s_axis_pix_tready` low.
@@ -242,8 +257,9 @@ working register write during a transfer         the write ends at once and chan
 COMMIT while a transfer is in progress           COMMIT waits in its access phase until the transfer has ended,
                                                  also when the transfer is the one sent after a core reset
 set arrival and a slot boundary in one cycle     the set applies from the pixel that starts at that boundary
-start request and pixels in flight               no pixel starts after the request, and the pixels in flight
-                                                 finish under the old factor and the set they started with
+start request and pixels in flight               no pixel starts from the slot boundary that takes the set, and
+                                                 the pixels in flight finish under the old factor and the set
+                                                 they started with
 start request and a staged or partial pixel      beats are accepted until the staging register holds a
                                                  complete pixel or the initialization begins, a partial pixel
                                                  is completed after the initialization, and the pixel becomes
@@ -273,15 +289,19 @@ factor bank accesses of one word                 each pixel reads a factor word 
                                                  (the colonia-qrd specification, section Recurrences and
                                                  budgets)
 APB access during an APB reset                   no transfer ends (`apb_pready` low), and an access still in its
-                                                 access phase when the reset ends is answered then
+                                                 access phase when the synchronized reset rises is answered
+                                                 then
 APB access during a core reset                   registers work normally
-COMMIT during a core reset                       the working set becomes the committed set at once, and its
-                                                 transfer starts when the core leaves reset, with a start
+COMMIT during a core reset                       COMMIT ends at once and copies the working set into the
+                                                 committed set, STATUS.busy reads 0 until the core leaves reset,
+                                                 and the transfer then starts, with a start
 core reset during a transfer                     the core receives the committed set again after it leaves
                                                  reset, with a start
 APB reset during a transfer                      the transfer is dropped, and the core keeps the set it holds,
-                                                 which is the new set only if a slot boundary had already
-                                                 taken it
+                                                 which is the new set if a slot boundary took it by the third
+                                                 rising edge of `apb_clk` after the pin fell (or up to three
+                                                 cycles of `clk` later), as one can for a COMMIT that ended at
+                                                 that edge
 core reset and a waiting result beat             the beat is withdrawn, `m_axis_res_tvalid` falling without a
                                                  transfer
 core reset and a pixel in the stream             the rest of the cut pixel is dropped, or the whole next pixel
@@ -302,7 +322,7 @@ port                dir   width clock   function
 =================== ===== ===== ======= ==========================================================================
 `clk`               in    1             core clock
 `rst_n`             in    1     `clk`   synchronous reset, active low
-`tile_id`           in    3     static  tile index t, the tile holds columns j = t + 8i, i = 0 to C-1
+`tile_id`           in    3     static  tile index t, the tile holds columns j = t + 8i, i = 0 to ceil(N/8) - 1
 `cmd_valid`         in    1     `clk`   scheduler command valid
 `cmd_kind`          in    2     `clk`   0 INIT, 1 LOAD, 2 STEP, 3 REDUCE
 `cmd_ctx`           in    2     `clk`   pixel context 0 to 2
