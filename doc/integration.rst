@@ -6,10 +6,11 @@ tile `qrd_tile`, 14 SRAMs and the spine logic, runs on two asynchronous clocks (
 and has one supply pair, VDD and VSS. The chip sees only the block's own views. The ports, registers and result
 format are in the colonia-qrd interface manual, and the design and its floorplan in the colonia-qrd specification.
 
-Figures below come from the build at commit 71eef85: the threshold-swapped tile (runs/qrd_tile-threshold-swap.rst,
-its whole sign-off run at 03678f7) and the ninth route of the top on the tile's corrected
-models (runs/colonia_qrd-route-9.rst), unless another run is named. The README says what is signed off and what is
-open.
+Figures below come from release 1.0, unless another run is named. Its layout was built by `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder (runs/release-run-2.rst), and its sign-off and
+views were made in that clone at commit 7edb8ee (runs/release-1.0.rst). Its tile is byte-identical to the
+threshold-swapped tile of runs/qrd_tile-threshold-swap.rst. The README and the release
+note (doc/release.rst) say what is signed off and what is open.
 
 Outline and pins
 ----------------
@@ -20,7 +21,7 @@ span of the west or east edge, from y = 130.79 to 227.23 um, in regions that the
 pins within a region are placed by the flow, so the LEF of each build is the reference for their positions.
 
 =============================== ====== ========== ==================== ==========================
-ports                           edge   layer      region (y, um)       placed on the ninth route
+ports                           edge   layer      region (y, um)       placed (y, um)
 =============================== ====== ========== ==================== ==========================
 `s_axis_pix_*`, `scan_*`,       west   M4         130.79 to 175.01     130.81 to 174.97
 `test_mode`
@@ -29,7 +30,7 @@ ports                           edge   layer      region (y, um)       placed on
 `m_axis_res_*`                  east   M4         130.79 to 227.23     175.93 to 182.17
 =============================== ====== ========== ==================== ==========================
 
-On the ninth route 20 APB pins are on M6 (18 bits of `apb_pwdata`, `apb_pwrite` and `apb_rst_n`) and every other
+In release 1.0, 20 APB pins are on M6 (18 bits of `apb_pwdata`, `apb_pwrite` and `apb_rst_n`) and every other
 pin is on M4. An M4 pin is 0.084 x 0.024 um and an M6 pin 0.069 x 0.032 um, each at the outline.
 
 Routing over the block
@@ -42,9 +43,9 @@ strip of 96 nm open along each of them (the 32 nm wire and 32 nm of spacing eith
 M1 to M9.
 
 The top's router is kept off these tracks by obstructions, and no via stack of the grid stands on them. Two counts
-show them clear. `make reserved-tracks` counted 0 top-level shapes on the 3,717 tracks after the ninth route and
-again after its ECO route, and the views stage counted 0 of the 3,717 tracks blocked in the written abstract, against
-all 3,717 in the abstract as the writer first gives it.
+show them clear. `make reserved-tracks` counted 0 top-level shapes on the 3,717 tracks after the route, after the
+ECO's route and in the final database, and the views stage counted 0 of the 3,717 tracks blocked in the written
+abstract, against all 3,717 in the abstract as the writer first gives it.
 
 Power
 -----
@@ -74,8 +75,8 @@ level          limit   VDD                    VSS
 The top's drop is an estimate, because it takes each SRAM's power from the table in its limits (2 mW a bank, 5 mW a
 window macro) and each tile's from the tile's own run.
 
-Power at TT under the sustained workload (sign-off's power check of both whole runs, activity from a run without cell
-delays, so glitch power is left out):
+Power at TT under the sustained workload (sign-off's power check of both levels' runs, activity from a run without
+cell delays, so glitch power is left out):
 
 =============================== ============ ==============================================================
 part                            power        basis
@@ -83,14 +84,14 @@ part                            power        basis
 one tile                        23.88 mW     its own run: 13.98 mW internal, 9.79 mW switching, 0.11 mW
                                              leakage; the clock network takes 5.58 mW of it
 eight tiles                     191.0 mW     eight times the tile's own run
-14 SRAMs                        86.5 mW      the macros' 277.5 mW less the tiles', from the SRAMs' models
-                                             and the table above, so an estimate
-top's own cells                 9.3 mW
-block                           286.8 mW     estimate, because it holds the SRAMs' figure
+14 SRAMs                        86.5 mW      40.5 mW from the SRAMs' models and 46 mW from the table
+                                             above, so an estimate
+top's own cells                 9.4 mW       49,012 placed cells, 12,999 of them hold buffers
+block                           286.9 mW     estimate, because it holds the SRAMs' figure
 =============================== ============ ==============================================================
 
-Sign-off's drc of the top's whole run finds no marker outside the 19 rules that stock blocks break too, so the
-grid's M5-to-M8 via stacks are clean. The SRAMs have no layout in the kit, so they stand in the GDS as empty cells.
+Sign-off's drc of the top finds no marker outside the 19 rules that stock blocks break too, so the grid's M5-to-M8
+via stacks are clean. The SRAMs have no layout in the kit, so they stand in the GDS as empty cells.
 
 Clocks
 ------
@@ -103,21 +104,23 @@ every crossing goes through a two-flip-flop synchronizer or a transfer held stil
 The top balances each column to one block-wide target (the colonia-qrd specification, section Clocking). A tile's
 registers count as its clock pin's arrival plus the tile's insertion delay from its Liberty, midway between the
 shortest and longest tree path at SS. Chains of BUFx2 delay the early tiles, the early register groups and the
-early columns, and each SRAM's clock pin has a buffer of its own. The mean clock arrival at each level's port
-registers, from sign-off's clocks check, is:
+early columns, and each SRAM's clock pin has a buffer of its own. The top's ECO then balances the pixel stream's
+leaf on sign-off's parasitics by whole stages of its chain. The mean clock arrival over each level's registers,
+the reference from which sign-off's clocks check measures the skew at the port registers, is:
 
 =================== ============== ============== ==============
 clock               SS             TT             FF
 =================== ============== ============== ==============
-`clk`, block        591.8 ps       461.6 ps       386.0 ps
-`apb_clk`, block    203.2 ps       151.4 ps       122.5 ps
+`clk`, block        614.9 ps       481.7 ps       404.2 ps
+`apb_clk`, block    204.8 ps       151.4 ps       121.7 ps
 `clk`, tile         230.5 ps       175.4 ps       145.1 ps
 =================== ============== ============== ==============
 
 The tile's tree runs from 173.2 to 243.8 ps at SS and from 106.6 to 160.3 ps at FF (the `min_clock_tree_path` and
-`max_clock_tree_path` arcs of its Liberty). The skew of `clk` at the block's port registers is 40.9 ps at SS,
-against 48.8 ps (5% of the period), on the feeder's pixel registers, and the worst clock-pin transition at TT is
-39.8 ps in the block and 59.4 ps in the tile, against 60 ps.
+`max_clock_tree_path` arcs of its Liberty). The skew of `clk` at the block's 307 port registers is 31.1 ps at SS,
+28.3 ps at TT and 26.6 ps at FF, against 48.8 ps (5% of the period), on the feeder's register of bit 18 of the pixel word,
+which is not on the pixel leaf; the 42 registers on the leaf lie within -3.4 to +1.2 ps of the mean at SS. The
+worst clock-pin transition at TT is 40.5 ps in the block and 59.4 ps in the tile, against 60 ps, in both modes.
 
 Port budgets
 ------------
@@ -147,18 +150,18 @@ layout's, so a positive one is optimistic. At the data ports, resets and `scan_e
 ============================ ======================= =======================
 arc                          SS                      FF
 ============================ ======================= =======================
-input setup and hold         -0.2 to +0.1 ps         -0.1 to +0.1 ps
-latest clock to output       +0.2 to +0.7 ps         +0.2 to +0.6 ps
-earliest clock to output     +10.7 to +35.6 ps       +5.9 to +19.3 ps
+input setup and hold         -0.4 to +0.3 ps         -0.2 to +0.2 ps
+latest clock to output       +0.3 to +0.9 ps         +0.2 to +0.7 ps
+earliest clock to output     +10.5 to +39.7 ps       +6.1 to +21.1 ps
 ============================ ======================= =======================
 
 The model's checks are tables over the clock and the input transition, from the block's own timing with its
 derates, and its clock-to-output tables take the clock transition as an index. It has one clock-to-output arc a
 pin, the latest, which a parent also takes as the earliest arrival. The chip's hold checks on the block's outputs
-through the Liberty must therefore keep 36 ps at SS and 20 ps at FF, or time the block from its netlist, SPEF and
+through the Liberty must therefore keep 40 ps at SS and 22 ps at FF, or time the block from its netlist, SPEF and
 SDC. The resets, and `scan_en` where it reaches the APB registers, must be constrained as the block's SDC does.
 Those paths are bounded by `set_max_delay -ignore_clock_latency`, and the model's setup arc takes credit for the
-capturing register's insertion delay (up to 543 ps at SS on `rst_n`). The `scan_en` arcs against `clk` agree with
+capturing register's insertion delay (up to 571 ps at SS on `rst_n`). The `scan_en` arcs against `clk` agree with
 the layout within 0.1 ps. The
 model has no setup arc at `scan_in[15:0]`, the chains that run through the tiles, because the tile's own model has
 none.
@@ -225,7 +228,7 @@ chains         where                      clock        length
 18             the APB registers          `apb_clk`    1,687
 ============== ========================== ============ ====================
 
-The lengths are those of this build and change with each build, which writes them to the level's
+The lengths are those of release 1.0 and change with each build, which writes them to the level's
 scan_chains.txt. In shift mode both clocks run at 100 MHz with `scan_en` and `test_mode` high, so one load of the
 longest chain takes 5,687 cycles (56.9 us). `scan_en` switches every scan flip-flop to its scan input and opens
 every clock gate, whose test enable it drives. `test_mode` only hands each reset to its pin past its synchronizer,
@@ -233,8 +236,8 @@ so the tester controls the resets directly. In the tiles `test_mode` has no load
 `scan_en` and their reset comes synchronized from the top. Capture runs with `scan_en` low and the clock gates on
 their functional enables.
 
-`make scan-shift` shifts a pattern through every chain of both final netlists and passes on this build (SCAN PASS,
-19 chains). Flat timing of this build in mode shift meets setup at SS and FF, and hold with +2.3 ps at FF inside the
+`make scan-shift` shifts a pattern through every chain of both final netlists and passes in release 1.0 (SCAN PASS,
+19 chains). Flat timing in mode shift meets setup at SS and FF, and hold with +2.3 ps at FF inside the
 tiles (runs/flat-timing.txt).
 
 Views
@@ -274,4 +277,5 @@ command                         what it does
 =============================== ============================================================================
 
 `make views` rebuilds every stage that is out of date before it, up to both routed levels. `make check-views`
-fails on the views of this build, as the section Port budgets describes.
+fails on the views of release 1.0, as the section Port budgets describes, on 11 checks of the tile and 15 of the
+block, and `make check-views-negative` passes.

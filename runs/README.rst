@@ -61,6 +61,8 @@ top, ECO hold 30 ps       ECO, 3 rounds     +1.4 ps    0          +24.3 ps  0   
 tile, second release      routed, signoff   +10.1 ps   0          +3.0 ps   0        0     clean clone, PASS
 top, second release, swap threshold swap    +15.3 ps   0          +14.0 ps  0        0     flow on sign-off SPEF
 top, second release       routed, signoff   +15.3 ps   0          +14.0 ps  0        0     record FAIL, cell area
+tile, release 1.0         routed, signoff   +10.1 ps   0          +3.0 ps   0        0     same clone, PASS
+top, release 1.0          routed, signoff   +15.3 ps   0          +14.0 ps  0        0     PASS, release bars
 ========================= ================= ========== ========== ========= ======== ===== ===============
 
 The top's first route row is against the routed tile's views, with its slack after the tree and repair
@@ -136,6 +138,8 @@ Records:
 - release-run-2.rst: `make signoff` under the release bars from a fresh clone at 11bff7e: the tile passed, the
   top passed every design check (port skew 31.1 ps) and failed the record check on its cell area, which the
   ECO's hold margin had raised by 7%
+- release-1.0.rst: `make signoff` under the release bars again in the second release run's clone at 7edb8ee, with
+  every stage up to date, and the views built and checked there
 - colonia_qrd-pixel-balance.rst: the pixel leaf balanced again in the top's ECO on sign-off's parasitics, the
   port guard after the ECO's route, and the ECO's hold margins set from what its route took from hold
 
@@ -164,3 +168,5 @@ reading after its last round, the routed row the flow's own timing on sign-off's
 sign-off's clocks check alone on the final database.
 The second release run's rows come from its fresh clone (release-run-2.rst): the tile's and the top's last rows
 are their sign-off runs under the release bars, the top's swap row the flow's own timing on sign-off's SPEF.
+The release 1.0 rows are the sign-off runs under the release bars in the same clone at 7edb8ee, on the same
+databases (release-1.0.rst). colonia_qrd_placed.png and colonia_qrd_routed.png now show release 1.0's top.

@@ -313,3 +313,27 @@ differ as before: `rst_n` +568.2 ps against `clk` and +185.9 ps against `apb_clk
 
    qrd_tile slow model qrd_tile_fast.lib: 58 checks, worst difference +164.00 ps, 48 over 5.0 ps or missing: FAIL
    colonia_qrd slow model colonia_qrd_fast.lib: 74 checks, worst difference +661.04 ps, 44 over 5.0 ps or missing: FAIL
+
+Release 1.0
+-----------
+
+`make views`, `make check-views` and `make check-views-negative` ran in release 1.0's clone (release-1.0.rst), on
+its tile, which is byte-identical to the build folder's, and on the top of release-run-2.rst:
+
+.. code-block:: text
+
+   qrd_tile slow model qrd_tile_slow.lib: 58 checks, worst difference +15.40 ps, 11 over 5.0 ps or missing: FAIL
+   colonia_qrd slow model colonia_qrd_slow.lib: 74 checks, worst difference +570.83 ps, 15 over 5.0 ps or missing: FAIL
+   qrd_tile fast model qrd_tile_fast.lib: 58 checks, worst difference +8.33 ps, 11 over 5.0 ps or missing: FAIL
+   colonia_qrd fast model colonia_qrd_fast.lib: 74 checks, worst difference +391.68 ps, 15 over 5.0 ps or missing: FAIL
+
+The tile's figures are those of the first release run. Over the top's data ports the model is within 0.4 ps of
+the layout on the input checks and within 0.9 ps on the latest clock to output, at either set of transitions. The
+earliest clock to output reads up to 39.7 ps late at SS and 21.1 ps at FF, 4.4 ps more than in the first release
+run, and the latency-ignoring bounds read `rst_n` +570.8 ps against `clk` and +186.7 ps against `apb_clk`,
+`apb_rst_n` +143.2 ps and `scan_en` against `apb_clk` +170.0 ps at SS. The negative case failed as it must:
+
+.. code-block:: text
+
+   qrd_tile slow model qrd_tile_fast.lib: 58 checks, worst difference +164.00 ps, 48 over 5.0 ps or missing: FAIL
+   colonia_qrd slow model colonia_qrd_fast.lib: 74 checks, worst difference +658.95 ps, 46 over 5.0 ps or missing: FAIL
