@@ -91,7 +91,7 @@ Known limits
 - The flow's own final reports extract with the platform's rules, which give about half of sign-off's wire
   capacitance; the ECO stages and the threshold swap time on sign-off's own parasitics.
 - The bench's runs take 146 s in the tile's sign-off and 185 s in the top's, against their 40 s aim, because the workload and fault runs
-  must each fill the 256-pixel window, and CI takes 24 to 30 minutes against about 20.
+  must each fill the 256-pixel window, and CI takes 24 to 33 minutes against about 20.
 - The top's sign-off passes the mutant bar in control logic at its floor: 14 of 20 caught (70%). The six
   survivors are listed, each with the reason it does not show at the ports, in the colonia-qrd verification
   document, section Mutants.

@@ -88,9 +88,19 @@ abstract again with 0 of the 3,717 reserved tracks blocked. `make check-views` e
 failing on the models' earliest clock to output and the latency-ignoring bounds alone (11 checks of the tile, 15 of
 the top), and `make check-views-negative` passed.
 
-What was not run
-----------------
+Release commit
+--------------
 
-CI was not run by hand on this commit. It passed on the landing of 7edb8ee in 1,819 s, and on the three landings
-before it in 1,420 to 1,475 s. The tile's stages were not rebuilt in
-this run, because they were up to date from release-run-2.rst, which built them from an empty build folder.
+The README, the integration notes and the release note were written from this run and committed as 3181548, which
+changes against 7edb8ee only documents, run records, flat-timing.txt and the layout pictures. In the clone brought
+to 3181548, `STAGE_DRY=1 make signoff SIGNOFF_FLAGS=--release` and `STAGE_DRY=1 make views` found each of their
+stages up to date (49 and every one of the views'), and every committed file that either sign-off lists among its
+inputs in report.json (41 at each level) has the same SHA-256 at 3181548 as the run read; the other inputs (3 in
+the tile, 8 in the top) are stage outputs of the build folder. A `make signoff SIGNOFF_FLAGS=--release` at 3181548
+was started in the same clone at 09:28 and had not ended when this record was written.
+
+CI, `.ci/run` with an empty environment and HOME in a fresh clone of 6549bfc (CI's files are those of the release
+commit), passed in 1,987 s, beside the STAGE_DRY runs and, for its last minute, the start of that sign-off. It
+passed on the landing of 7edb8ee in 1,819 s, and on the three landings before it in 1,420 to 1,475 s. The tile's
+stages were not rebuilt in this run, because they were up to date from release-run-2.rst, which built them from an
+empty build folder.

@@ -99,8 +99,10 @@ Open, and the known limits of release 1.0:
   are in doc/verification.rst.
 - The bench's runs take 146 s in the tile's sign-off and 185 s in the top's, beyond their 40 s aim, because the workload and fault runs must
   each fill the 256-pixel window, and the mutant check, which repeats the bench for each mutant, is CI's longest
-  step. CI (`.ci/run`, which calls `make ci`) passed on the landing of 7edb8ee in 1,819 s, and on the three before
-  it in 1,420 to 1,475 s, against an aim of about 20 minutes. The grid
+  step. CI (`.ci/run`, which calls `make ci`) passed in a fresh clone with an empty environment and HOME in 1,987 s
+  (runs/release-1.0.rst), on the landing of 7edb8ee in 1,819 s, and on the three before it in 1,420 to 1,475 s,
+  against an aim of about 20 minutes. Its longest step is the tile's placement (global placement 1,051 s and
+  detailed placement 505 s beside the function checks), then the top's mutant check (1,407 s). The grid
   stacks' deck test (`tests/grid/run.sh`, about 12 minutes) runs in `make checks` and `make signoff`, not in CI.
 - The whole block is compared with the model at N = 52 over 264 pixels (`make -C tb sim-bands`, 37 s of
   simulation); it is not part of `make ci`.
