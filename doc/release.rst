@@ -1,7 +1,7 @@
 colonia-qrd release 1.0
 =======================
 
-Release 1.0 of colonia-qrd is the commit that adds this note. It holds the RTL at N = 48 bands, the constraints
+Release 1.0 of colonia-qrd is commit 3181548, which added this note. It holds the RTL at N = 48 bands, the constraints
 of both levels, the flow that hardens the tile `qrd_tile` and the top `colonia_qrd`, the scripts that write the
 hand-off views, and the records of the runs.
 

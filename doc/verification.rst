@@ -74,8 +74,9 @@ tile 106     downdated row written on every lane write                as top 108
 Coverage
 --------
 
-Sign-off measured 99.0% of lines and 98.1% of branches at the top, and 98.3% and 97.2% in the tile (whole runs
-of the tile at commit 554ad63 and of the top at 35b089e, as at e13fb24; at 008db76 they read 99.3% and 98.2% at
+Sign-off measured 99.0% of lines and 98.1% of branches at the top, and 98.3% and 97.2% in the tile (release
+1.0's sign-off of both levels, as in the whole runs of the tile at commit 554ad63 and of the top at 35b089e and
+e13fb24; at 008db76 they read 99.3% and 98.2% at
 the top, 98.9% and 97.4% in the tile).
 Not reached in the reports of 008db76 (those of e13fb24 have not been read item by item):
 the gain saturation (unreachable for operands in range), the multiplier's default operation, queue branches that

@@ -13,14 +13,14 @@ The placed top of release 1.0 (`make images`): the eight tiles, the 14 SRAMs in 
 column and a pair of window SRAMs in each of the first three), the reserved place of a seventh window SRAM (dashed)
 and the placed cells, without the supply nets, M8 and M9.
 
-**Release 1.0 is signed off.** Both levels give **SIGNOFF PASS** under the release bars in one
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout: the tile with 28 checks passed and the top with 30,
-none open (runs/release-1.0.rst). The command ran at commit 7edb8ee in a fresh clone whose build folder had been
-filled, from empty, by the same command at earlier commits with the same stage inputs (runs/release-run-2.rst), so
-at 7edb8ee every stage was up to date and every result comes from committed files. The project's own checks and flat timing passed in the same run, on the same
-databases. Release 1.0 is the commit that adds doc/release.rst, the release note; the commits after 7edb8ee change
-only documents, run records and the layout pictures, which no stage or check reads. The figures below, in the
-integration notes and in the release note come from that run.
+**Release 1.0 is signed off.** Both levels give **SIGNOFF PASS** under the release bars in one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout: the tile with 28 checks passed and the top with 30, none open
+(runs/release-1.0.rst). The command ran at commit 7edb8ee in a fresh clone whose build folder had been filled, from
+empty, by the same command at earlier commits with the same stage inputs (runs/release-run-2.rst), so at 7edb8ee
+every stage was up to date and every result comes from committed files. The project's own checks and flat timing
+passed in the same run, on the same databases. Release 1.0 is commit 3181548, which added doc/release.rst, the
+release note; the commits after 7edb8ee change only documents, run records and the layout pictures, which no stage
+or check reads. The figures below, in the integration notes and in the release note come from that run.
 
 ## Targets and results
 
