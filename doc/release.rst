@@ -1,9 +1,10 @@
 colonia-qrd release 1.0
 =======================
 
-Release 1.0 of colonia-qrd is commit 3181548, which added this note. It holds the RTL at N = 48 bands, the constraints
-of both levels, the flow that hardens the tile `qrd_tile` and the top `colonia_qrd`, the scripts that write the
-hand-off views, and the records of the runs.
+The release candidate for colonia-qrd 1.0 is commit 3181548, which added this note. It holds the RTL at N = 48
+bands, the constraints of both levels, the flow that hardens the tile `qrd_tile` and the top `colonia_qrd`, the
+scripts that write the hand-off views, and the records of the runs. Release 1.0 is not declared, because the
+sign-off at 3181548 did not repeat the passing run below (section Sign-off at the candidate commit).
 
 Its figures come from `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder
 (runs/release-run-2.rst for the layout, runs/release-1.0.rst for the sign-off). Every stage of both levels was built
@@ -15,7 +16,8 @@ check reads.
 Sign-off
 --------
 
-The machine's `signoff` command signed both levels off under the release bars, under which nothing may be open.
+At 7edb8ee the machine's `signoff` command signed both levels off under the release bars, under which nothing may
+be open.
 
 ============= ============= =========== =========== =========== ========== ========== ============
 level         verdict       checks      setup, SS   hold, FF    power, TT  IR drop    clock slew
@@ -44,6 +46,22 @@ floorplan                       every rule holds at both levels
 four-state reset                XCHECK PASS
 grid stacks' deck test          8 passed
 =============================== ==============================================================================
+
+Sign-off at the candidate commit
+--------------------------------
+
+`make signoff SIGNOFF_FLAGS=--release` ran again in the same clone at 3181548, with every stage up to date, and the
+tile's sign-off failed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL qrd_tile (not signed off): 25 passed; failed: power, ir, record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   power: run the workload test=workload fails on the final netlist: no verdict after 40 minutes
+
+The power check's gate-level run of the workload on the final netlist gave no verdict within the tool's 40-minute
+time-out, so power and ir could not be judged and the record check missed the power figure. It had ended in time
+in every whole run before, on the same databases. The top's sign-off was stopped. The time-out is to be lengthened
+with the tool's `patience` setting for the tile, and release 1.0 declared at a commit whose `make signoff` passes.
 
 Views
 -----

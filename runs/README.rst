@@ -63,6 +63,7 @@ top, second release, swap threshold swap    +15.3 ps   0          +14.0 ps  0   
 top, second release       routed, signoff   +15.3 ps   0          +14.0 ps  0        0     record FAIL, cell area
 tile, release 1.0         routed, signoff   +10.1 ps   0          +3.0 ps   0        0     same clone, PASS
 top, release 1.0          routed, signoff   +15.3 ps   0          +14.0 ps  0        0     PASS, release bars
+tile, release candidate   routed, signoff   +10.1 ps   0          +3.0 ps   0        0     FAIL, power time-out
 ========================= ================= ========== ========== ========= ======== ===== ===============
 
 The top's first route row is against the routed tile's views, with its slack after the tree and repair
@@ -169,4 +170,5 @@ sign-off's clocks check alone on the final database.
 The second release run's rows come from its fresh clone (release-run-2.rst): the tile's and the top's last rows
 are their sign-off runs under the release bars, the top's swap row the flow's own timing on sign-off's SPEF.
 The release 1.0 rows are the sign-off runs under the release bars in the same clone at 7edb8ee, on the same
-databases (release-1.0.rst). colonia_qrd_placed.png and colonia_qrd_routed.png now show release 1.0's top.
+databases, and the release candidate row the tile's sign-off at 3181548, which failed on the power check's
+40-minute time-out (release-1.0.rst). colonia_qrd_placed.png and colonia_qrd_routed.png now show release 1.0's top.

@@ -96,8 +96,29 @@ changes against 7edb8ee only documents, run records, flat-timing.txt and the lay
 to 3181548, `STAGE_DRY=1 make signoff SIGNOFF_FLAGS=--release` and `STAGE_DRY=1 make views` found each of their
 stages up to date (49 and every one of the views'), and every committed file that either sign-off lists among its
 inputs in report.json (41 at each level) has the same SHA-256 at 3181548 as the run read; the other inputs (3 in
-the tile, 8 in the top) are stage outputs of the build folder. A `make signoff SIGNOFF_FLAGS=--release` at 3181548
-was started in the same clone at 09:28 and had not ended when this record was written.
+the tile, 8 in the top) are stage outputs of the build folder. `make signoff SIGNOFF_FLAGS=--release` then ran in the same clone at 3181548 from 09:28, and the tile's sign-off
+failed at 11:05 on a time-out:
+
+.. code-block:: text
+
+   SIGNOFF FAIL qrd_tile (not signed off): 25 passed; failed: power, ir, record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   power: run the workload test=workload fails on the final netlist: no verdict after 40 minutes
+   record: 1 recorded figures were not measured: power_mw
+
+The power check builds the workload's bench on the final netlist (09:32 to 09:55 here) and runs it for the
+activity, and that run (test=workload, 256 pixels through 115,358 cells) gave no output within 40 minutes under the
+sign-off's four cores. In the passing run at 7edb8ee the check ended at 5,788 s into the sign-off, so the same run
+had finished within the time-out, beside `make views` at 12 threads. Every other check passed with the figures
+above. The top's sign-off, which had started, was stopped, because its levels check reads the tile's verdict.
+
+The tool's `patience` setting lengthens its time-outs. A trial that set it in signoff/qrd_tile.toml was stopped
+within a minute, because that file is an input of the tile's parasitics stages: the stage of the ECO's input
+restarted and emptied its folder. That stage's folder and record, and the ECO's stage record, were then copied
+from the build folder, where the same command had run on the byte-identical routed tile and the ECO had written
+the byte-identical database, and `STAGE_DRY=1 make signoff SIGNOFF_FLAGS=--release` found every stage of the clone
+up to date again. With `patience` set,
+the next sign-off needs the tile rebuilt from its ECO and the top after it, about 6.5 hours in a fresh clone, and
+release 1.0 is not declared until a `make signoff` at that commit passes.
 
 CI, `.ci/run` with an empty environment and HOME in a fresh clone of 6549bfc (CI's files are those of the release
 commit), passed in 1,987 s, beside the STAGE_DRY runs and, for its last minute, the start of that sign-off. It

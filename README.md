@@ -13,14 +13,16 @@ The placed top of release 1.0 (`make images`): the eight tiles, the 14 SRAMs in 
 column and a pair of window SRAMs in each of the first three), the reserved place of a seventh window SRAM (dashed)
 and the placed cells, without the supply nets, M8 and M9.
 
-**Release 1.0 is signed off.** Both levels give **SIGNOFF PASS** under the release bars in one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout: the tile with 28 checks passed and the top with 30, none open
-(runs/release-1.0.rst). The command ran at commit 7edb8ee in a fresh clone whose build folder had been filled, from
-empty, by the same command at earlier commits with the same stage inputs (runs/release-run-2.rst), so at 7edb8ee
-every stage was up to date and every result comes from committed files. The project's own checks and flat timing
-passed in the same run, on the same databases. Release 1.0 is commit 3181548, which added doc/release.rst, the
-release note; the commits after 7edb8ee change only documents, run records and the layout pictures, which no stage
-or check reads. The figures below, in the integration notes and in the release note come from that run.
+**Release 1.0 is not yet declared.** Both levels gave **SIGNOFF PASS** under the release bars in `make signoff
+SIGNOFF_FLAGS=--release` at commit 7edb8ee, in a fresh clone whose build folder the same command had filled from
+empty at earlier commits with the same stage inputs (runs/release-run-2.rst, runs/release-1.0.rst): the tile with
+28 checks passed and the top with 30, none open, and the project's own checks and flat timing passed on the same
+databases. The release candidate, commit 3181548, adds only documents, run records and the layout pictures to
+7edb8ee. The same command at 3181548, on the same databases, failed the tile's sign-off: the workload's gate-level
+activity run on the final netlist gave no verdict within the tool's 40-minute time-out, so the power and ir checks
+errored and the record check missed power_mw, and the top's sign-off was stopped. Release 1.0 waits for a `make
+signoff` that passes at the commit that removes this time-out. The figures below, in the integration notes and in
+the release note come from the passing run at 7edb8ee.
 
 ## Targets and results
 
@@ -59,16 +61,22 @@ f52eeb7), which took the result port off the top's worst paths.
 
 ## Status
 
-Closed at release 1.0: the specification, interface manual and review table; the bit-exact reference model with
-its schedule replay (N = 40 to 52); the full RTL at N = 48; the self-checking testbench passing at both levels;
+Closed in the release candidate: the specification, interface manual and review table; the bit-exact reference
+model with its schedule replay (N = 40 to 52); the full RTL at N = 48; the self-checking testbench passing at both levels;
 sign-off's coverage and mutant bars at both levels; both levels' whole sign-off under the release bars from a
-clean checkout (above); the own checks on the same final databases, namely flat timing across the hierarchy at
+clean checkout at 7edb8ee (above); the own checks on the same final databases, namely flat timing across the hierarchy at
 SS and FF in both modes, scan shift through every chain of both levels (SCAN PASS), 0 top-level shapes on the
 3,717 reserved M7 tracks, the floorplan check of both levels, the four-state check (XCHECK PASS) and the grid
 stacks' deck test; the hand-off views of both levels by `make views`, with `make check-views` ending as listed
 below and `make check-views-negative` passing; the integration notes and the release note.
 
-Open, and the known limits of release 1.0:
+Open, and the known limits of the release candidate:
+
+- The tile's sign-off at 3181548 failed on a time-out: its power check's gate-level workload run of the final
+  netlist (115,358 cells, 256 pixels) gave no verdict within 40 minutes under the sign-off's four cores, where it
+  had ended in time in every whole run before. The tool's `patience` setting lengthens the time-out, but
+  signoff/qrd_tile.toml is an input of the tile's parasitics stages, so setting it there rebuilds the tile from its
+  ECO and the top after it, about 6.5 hours in a fresh clone.
 
 - The models' earliest clock to output is their latest, because a model has one arc a pin: a parent reads hold on
   a level's outputs up to 15.4 ps late in the tile and 39.7 ps in the top at SS. Hold across the tile's edge is
