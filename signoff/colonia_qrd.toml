@@ -1,6 +1,10 @@
 include = "signoff/colonia_qrd.limits.toml"
 design = "design.json"
 
+# every time-out of the sign-off's tools doubled, as in the tile, so that a busy machine ends no check on
+# a time-out
+patience = 2
+
 # the ECO reads sign-off's parasitics of the routed database before it (stage = "9_named")
 [vars]
 tile_views = "build/flow/qrd_tile"

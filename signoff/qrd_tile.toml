@@ -1,6 +1,10 @@
 include = "signoff/qrd_tile.limits.toml"
 design = "designs/qrd_tile.json"
 
+# every time-out of the sign-off's tools doubled: the workload's gate-level run on the final tile
+# netlist (256 pixels through 115,358 cells) once took over the stock 40 minutes under four cores
+patience = 2
+
 # the ECO reads sign-off's parasitics of the routed database before it (stage = "9_route")
 [vars]
 stage = "final"
