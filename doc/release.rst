@@ -1,10 +1,11 @@
 colonia-qrd release 1.0
 =======================
 
-The release candidate for colonia-qrd 1.0 is commit 3181548, which added this note. It holds the RTL at N = 48
-bands, the constraints of both levels, the flow that hardens the tile `qrd_tile` and the top `colonia_qrd`, the
-scripts that write the hand-off views, and the records of the runs. Release 1.0 is not declared, because the
-sign-off at 3181548 did not repeat the passing run below (section Sign-off at the candidate commit).
+The release candidate for colonia-qrd 1.0 is commit b3e7a1e. It holds the RTL at N = 48 bands, the constraints of
+both levels, the flow that hardens the tile `qrd_tile` and the top `colonia_qrd`, the scripts that write the
+hand-off views, and the records of the runs. Release 1.0 is not declared, because the sign-off at the first
+candidate, 3181548, did not repeat the passing run below, and the sign-off at b3e7a1e has not ended (section
+Sign-off at the candidate commit).
 
 Its figures come from `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder
 (runs/release-run-2.rst for the layout, runs/release-1.0.rst for the sign-off). Every stage of both levels was built
@@ -60,8 +61,12 @@ tile's sign-off failed:
 
 The power check's gate-level run of the workload on the final netlist gave no verdict within the tool's 40-minute
 time-out, so power and ir could not be judged and the record check missed the power figure. It had ended in time
-in every whole run before, on the same databases. The top's sign-off was stopped. The time-out is to be lengthened
-with the tool's `patience` setting for the tile, and release 1.0 declared at a commit whose `make signoff` passes.
+in every whole run before, on the same databases. The top's sign-off was stopped.
+
+Commit b3e7a1e doubles every time-out of the sign-off at both levels with the tool's `patience` setting. The
+sign-off's configuration is an input of the tile's parasitics stages, so its `make signoff` builds both levels
+again, in a fresh clone with an empty build folder (runs/release-run-3.rst). The tile's stages it has built are
+byte-identical to those of the passing run. Release 1.0 is declared once that `make signoff` passes.
 
 Views
 -----

@@ -1,0 +1,52 @@
+Third release run
+=================
+
+The tile's sign-off at the release candidate 3181548 failed on the power check's 40-minute time-out
+(release-1.0.rst). Commit b3e7a1e sets `patience = 2` in signoff/qrd_tile.toml and signoff/colonia_qrd.toml,
+which doubles every time-out of the sign-off's tools and changes nothing else. The second release run's clone and
+build folder were no longer on the machine, so `make signoff SIGNOFF_FLAGS=--release` was started at b3e7a1e in a
+fresh clone (/work/release3) with an empty build folder, at the pinned thread counts, at 20:02 on 2026-12-27.
+
+Tile
+----
+
+Every tile stage came out byte-identical to the second release run's, so the flow repeats exactly on this
+machine as well. The tile reached its final database at 00:58, after 4 h 56 min:
+
+================ ============================== ==========
+stage            output                         run time
+================ ============================== ==========
+1_synth.v        88,648 cells, as before        180 s
+5_global_place                                  872 s
+6_place          -38.1 ps, TNS -14.97 ns (SS)   596 s
+7_cts                                           233 s
+7_repair                                        622 s
+8_grt                                           465 s
+9_route          SHA-256 8ed6bdc2               4,050 s
+10_eco           SHA-256 4a5f5ee5               3,923 s
+11_eco_route     SHA-256 44192154               4,964 s
+12_vt_swap       SHA-256 4ce6ea22               847 s
+final            SHA-256 437705d4               39 s
+================ ============================== ==========
+
+The three parasitics stages (the ECO's input, the threshold swap's and the views') are the only stages whose
+inputs b3e7a1e changed. They took 264 s, 276 s and 430 s, and the ECO and the threshold swap, which read the
+first two, wrote the same databases as in the second run.
+
+State when this record was written
+----------------------------------
+
+At 01:40 the run had not ended, and no verdict of this run is known. The tile's sign-off under the release bars had
+been running since 00:58 beside the tile's three timing models, which had been running for about 30 minutes
+beside it, and its power check had not yet ended. The top's synthesis had ended (72 s), and its floorplan waited
+for the tile's models. The run stops with the working session, and the folder holds each stage that has ended.
+
+What this run shows
+-------------------
+
+The tile's flow repeats bit for bit on another machine, at the same thread counts. Built from empty, `make
+signoff` takes longer than one working session: the tile alone took 4 h 56 min to its final database, and the
+top's build, the tile's sign-off beside it, the top's sign-off and flat timing come after it, about 7 h 17 min in
+all in the second release run. Release 1.0 is declared only at a commit whose `make signoff` passes, so the next
+run goes on in this clone from the stages already built where its build folder is still there, which takes about
+3 h 20 min, and otherwise starts again from empty.

@@ -17,12 +17,15 @@ and the placed cells, without the supply nets, M8 and M9.
 SIGNOFF_FLAGS=--release` at commit 7edb8ee, in a fresh clone whose build folder the same command had filled from
 empty at earlier commits with the same stage inputs (runs/release-run-2.rst, runs/release-1.0.rst): the tile with
 28 checks passed and the top with 30, none open, and the project's own checks and flat timing passed on the same
-databases. The release candidate, commit 3181548, adds only documents, run records and the layout pictures to
-7edb8ee. The same command at 3181548, on the same databases, failed the tile's sign-off: the workload's gate-level
-activity run on the final netlist gave no verdict within the tool's 40-minute time-out, so the power and ir checks
-errored and the record check missed power_mw, and the top's sign-off was stopped. Release 1.0 waits for a `make
-signoff` that passes at the commit that removes this time-out. The figures below, in the integration notes and in
-the release note come from the passing run at 7edb8ee.
+databases. The first release candidate, commit 3181548, added only documents, run records and the layout pictures
+to 7edb8ee. The same command at 3181548, on the same databases, failed the tile's sign-off: the workload's
+gate-level activity run on the final netlist gave no verdict within the tool's 40-minute time-out, so the power and
+ir checks errored and the record check missed power_mw, and the top's sign-off was stopped. Commit b3e7a1e doubles
+every time-out of the sign-off at both levels (`patience = 2`). The sign-off's configuration is an input of the
+tile's parasitics stages, so both levels are built again: `make signoff SIGNOFF_FLAGS=--release` runs at b3e7a1e
+in a fresh clone with an empty build folder (runs/release-run-3.rst), and every tile stage that it has built is
+byte-identical to the second release run's. Release 1.0 waits for that run's verdicts. The figures below, in the
+integration notes and in the release note come from the passing run at 7edb8ee.
 
 ## Targets and results
 
@@ -74,9 +77,10 @@ Open, and the known limits of the release candidate:
 
 - The tile's sign-off at 3181548 failed on a time-out: its power check's gate-level workload run of the final
   netlist (115,358 cells, 256 pixels) gave no verdict within 40 minutes under the sign-off's four cores, where it
-  had ended in time in every whole run before. The tool's `patience` setting lengthens the time-out, but
-  signoff/qrd_tile.toml is an input of the tile's parasitics stages, so setting it there rebuilds the tile from its
-  ECO and the top after it, about 6.5 hours in a fresh clone.
+  had ended in time in every whole run before. Commit b3e7a1e doubles the sign-off's time-outs with the tool's
+  `patience` setting. That file is an input of the tile's parasitics stages, so both levels are being built again
+  from empty, which takes longer than one working session. The tile's stages came out byte-identical to the
+  passing run's, and its sign-off at b3e7a1e had not ended when this was written (runs/release-run-3.rst).
 
 - The models' earliest clock to output is their latest, because a model has one arc a pin: a parent reads hold on
   a level's outputs up to 15.4 ps late in the tile and 39.7 ps in the top at SS. Hold across the tile's edge is
