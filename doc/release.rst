@@ -65,8 +65,8 @@ in every whole run before, on the same databases. The top's sign-off was stopped
 
 Commit b3e7a1e doubles every time-out of the sign-off at both levels with the tool's `patience` setting. The
 sign-off's configuration is an input of the tile's parasitics stages, so its `make signoff` builds both levels
-again, in a fresh clone with an empty build folder (runs/release-run-3.rst). The tile's stages it has built are
-byte-identical to those of the passing run. Release 1.0 is declared once that `make signoff` passes.
+again, in a fresh clone with an empty build folder (runs/release-run-3.rst). The tile's routed, ECO and final databases it has
+built are byte-identical to those of the passing run. Release 1.0 is declared once that `make signoff` passes.
 
 Views
 -----

@@ -142,7 +142,8 @@ Records:
 - release-1.0.rst: `make signoff` under the release bars again in the second release run's clone at 7edb8ee, with
   every stage up to date, and the views built and checked there
 - release-run-3.rst: `make signoff` under the release bars from a fresh clone at b3e7a1e, which doubles the
-  sign-off's time-outs: every tile stage byte-identical to the second release run's; no verdict yet
+  sign-off's time-outs: the tile's routed, ECO and final databases byte-identical
+  to the second release run's; no verdict yet
 - colonia_qrd-pixel-balance.rst: the pixel leaf balanced again in the top's ECO on sign-off's parasitics, the
   port guard after the ECO's route, and the ECO's hold margins set from what its route took from hold
 

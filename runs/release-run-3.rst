@@ -10,8 +10,9 @@ fresh clone (/work/release3) with an empty build folder, at the pinned thread co
 Tile
 ----
 
-Every tile stage came out byte-identical to the second release run's, so the flow repeats exactly on this
-machine as well. The tile reached its final database at 00:58, after 4 h 56 min:
+The tile's routed, ECO, threshold-swap and final databases came out byte-identical to the second release run's
+(the hashes that its record gives), and its synthesis and placement gave the same cell count and slack, so the flow
+repeats exactly on this machine as well. The tile reached its final database at 00:58, after 4 h 56 min:
 
 ================ ============================== ==========
 stage            output                         run time
@@ -44,7 +45,7 @@ for the tile's models. The run stops with the working session, and the folder ho
 What this run shows
 -------------------
 
-The tile's flow repeats bit for bit on another machine, at the same thread counts. Built from empty, `make
+The tile's flow repeats bit for bit on this machine, at the same thread counts. Built from empty, `make
 signoff` takes longer than one working session: the tile alone took 4 h 56 min to its final database, and the
 top's build, the tile's sign-off beside it, the top's sign-off and flat timing come after it, about 7 h 17 min in
 all in the second release run. Release 1.0 is declared only at a commit whose `make signoff` passes, so the next

@@ -23,8 +23,8 @@ gate-level activity run on the final netlist gave no verdict within the tool's 4
 ir checks errored and the record check missed power_mw, and the top's sign-off was stopped. Commit b3e7a1e doubles
 every time-out of the sign-off at both levels (`patience = 2`). The sign-off's configuration is an input of the
 tile's parasitics stages, so both levels are built again: `make signoff SIGNOFF_FLAGS=--release` runs at b3e7a1e
-in a fresh clone with an empty build folder (runs/release-run-3.rst), and every tile stage that it has built is
-byte-identical to the second release run's. Release 1.0 waits for that run's verdicts. The figures below, in the
+in a fresh clone with an empty build folder (runs/release-run-3.rst), and the tile's routed, ECO and final databases
+that it has built are byte-identical to the second release run's. Release 1.0 waits for that run's verdicts. The figures below, in the
 integration notes and in the release note come from the passing run at 7edb8ee.
 
 ## Targets and results
@@ -79,8 +79,8 @@ Open, and the known limits of the release candidate:
   netlist (115,358 cells, 256 pixels) gave no verdict within 40 minutes under the sign-off's four cores, where it
   had ended in time in every whole run before. Commit b3e7a1e doubles the sign-off's time-outs with the tool's
   `patience` setting. That file is an input of the tile's parasitics stages, so both levels are being built again
-  from empty, which takes longer than one working session. The tile's stages came out byte-identical to the
-  passing run's, and its sign-off at b3e7a1e had not ended when this was written (runs/release-run-3.rst).
+  from empty, which takes longer than one working session. The tile's routed, ECO and final databases came out
+  byte-identical to the passing run's, and its sign-off at b3e7a1e had not ended when this was written (runs/release-run-3.rst).
 
 - The models' earliest clock to output is their latest, because a model has one arc a pin: a parent reads hold on
   a level's outputs up to 15.4 ps late in the tile and 39.7 ps in the top at SS. Hold across the tile's edge is
