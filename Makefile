@@ -172,24 +172,24 @@ model:
 	python3 model/schedule.py --bands 40 41 42 43 44 45 46 47 48 49 50 51 52
 
 # flat timing
-# Both levels' netlists are timed as one design, with the tile's parasitics read for each copy.
-# FLAT_SOURCE=placed is a development run on the placed databases, with no parasitics and ideal
-# clocks. Sign-off judges timing, so negative slack fails the target only with FLAT_STRICT=1.
+# Both levels' netlists are timed as one design, with the tile's parasitics read for each copy, and
+# any negative slack fails the target. FLAT_SOURCE=placed is a development run on the placed
+# databases, with no parasitics and ideal clocks, which reports negative slack and passes.
 FLAT_SOURCE ?= signoff
 FLAT_SIGNOFF ?= build/signoff
-FLAT_STRICT ?= 0
 FLAT_JOBS ?= 1
 FLAT_THREADS ?= 4
 FLAT_FIXTURE := build/flat/negative/signoff
 
 .PHONY: flat-timing flat-timing-negative
 flat-timing:
-	env FLAT_SOURCE=$(FLAT_SOURCE) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_STRICT=$(FLAT_STRICT) ASAP7_USE_VT="$(TILE_ECO_VT)" \
+	env FLAT_SOURCE=$(FLAT_SOURCE) FLAT_SIGNOFF=$(FLAT_SIGNOFF) ASAP7_USE_VT="$(TILE_ECO_VT)" \
 	  FLAT_JOBS=$(FLAT_JOBS) FLAT_THREADS=$(FLAT_THREADS) \
 	  flow/flat/run.sh
 
 # The fixture is a sign-off layout made from the placed databases, with parasitics estimated at
-# placement. The target must fail on it without the tile's SPEF, and without the registers' names.
+# placement. The target must fail on it without the tile's SPEF, and without the registers' names,
+# and on a met report of tests/cases/flat_slack given one negative slack.
 flat-timing-negative:
 	mkdir -p $(FLAT_FIXTURE)/qrd_tile/parasitics $(FLAT_FIXTURE)/colonia_qrd/parasitics
 	env $(tile_env) CORNERS=slow SPEF=$(FLAT_FIXTURE)/qrd_tile/parasitics/SS.spef \

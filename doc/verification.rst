@@ -102,8 +102,9 @@ chains and all 19 chains of the routed top with the ECO'd tile's netlist shift w
 
 `make flat-timing` times the whole block flat in OpenSTA from sign-off's netlists and parasitics of both levels,
 at SS and FF in both modes, and reports the broadcast hop and the bank read to the lane apart, stage by stage in
-every tile copy. `make flat-timing-negative` shows it failing without a tile's parasitics and with a path group
-that selects nothing.
+every tile copy. It fails on any negative slack at any corner and mode, of all paths or of either fixed-latency
+path, and on a missing input or an incomplete report. `make flat-timing-negative` shows it failing without a
+tile's parasitics, with a path group that selects nothing, and on a met report given one negative slack.
 
 Band count 52
 -------------

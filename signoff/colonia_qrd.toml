@@ -61,12 +61,12 @@ reason = "test mode takes each reset straight from its pin, and both are held wh
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_feeder.framing_pulse", "u_registers.commit_request", "u_scheduler.factor_ready", "u_score.degraded", "u_set_transfer.commit_ack", "u_set_transfer.has_set"]
-reason = "handshake and status bits, each into a two-flop synchronizer of the other clock; the bench holds each level for longer than three destination cycles"
+reason = "handshake and status bits, each into a two-flop synchronizer of the other clock. The request, the acknowledge and has_set are levels that wait for the other side to answer, and the framing report is stretched so that apb_clk sees every rise. u_score.degraded and u_scheduler.factor_ready are status bits only (STATUS.degraded and STATUS.core_ready), and factor_ready can pulse for one or two cycles of clk when a start request meets an initialization"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage2"]
-reason = "the synchronized core reset enters the APB side's own reset synchronizer, so the committed set learns that the core was reset"
+reason = "the synchronized core reset enters a bit synchronizer of the register block (u_registers.u_sync_reset), which can miss a core reset of the minimum length (8 cycles of clk, shorter than one cycle of apb_clk). The APB side then learns of the reset from has_set, which the core reset clears, and sends the committed set again"
 
 [[crossing]]
 scheme = "qualified"

@@ -22,6 +22,33 @@ check() {
   fi
 }
 
+# a met report passes, and fails once its bank read hold is negative
+rm -rf "$out/slack_met" "$out/slack_negative"
+mkdir -p "$out/slack_met" "$out/slack_negative"
+cp tests/cases/flat_slack/flat_SS_func.rpt "$out/slack_met/"
+sed 's/^bank_read_hold_ps .*/bank_read_hold_ps -1.5/' tests/cases/flat_slack/flat_SS_func.rpt \
+  > "$out/slack_negative/flat_SS_func.rpt"
+if python3 flow/flat/summary.py --source signoff --out "$out/slack_met" --corners SS --modes func \
+    > "$out/slack_met.log" 2>&1; then
+  echo "case slack_met: passed as expected"
+else
+  sed 's/^/  /' "$out/slack_met.log"
+  echo "case slack_met: failed on a met report"
+  failed=1
+fi
+echo "case slack_negative: expected to fail"
+python3 flow/flat/summary.py --source signoff --out "$out/slack_negative" --corners SS --modes func \
+  > "$out/slack_negative.log" 2>&1
+status=$?
+sed 's/^/  /' "$out/slack_negative.log"
+if [ $status -ne 0 ] && grep -qF "SS func bank_read_hold_ps -1.5" "$out/slack_negative.log" \
+    && grep -qx "flat timing: negative slack" "$out/slack_negative.log"; then
+  echo "case slack_negative: failed as expected (exit $status)"
+else
+  echo "case slack_negative: exit $status, not the expected failure"
+  failed=1
+fi
+
 # one level's netlists and parasitics without the tile's SPEF
 rm -rf "$out/no_tile_spef"
 for level in colonia_qrd qrd_tile; do
