@@ -203,11 +203,14 @@ model measures the drift at about 3.7e-6 a pixel in the whitened metric, 1.50e-2
 specification, section Drift bound). The worst-case bound derived there does not support the interval, which rests
 on that measurement.
 
-A start lets the pixels in flight finish under the old factor and set, initializes the factor to d0 I in 273
-cycles, and then starts the next pixel at a slot boundary as pixel 0. From the schedule (a slot of 960 cycles and a
-schedule latency of 2,370 cycles, seen as 2,458 cycles from a pixel's first beat to its result beat at N = 48) a start taken at a slot boundary leaves the next two slots empty, so the stream stalls
-for about two pixels and the block catches up at 40 cycles a pixel, about 48 pixels later. These figures are derived
-from the specification and were not measured by the testbench, whose restart run checks only the results.
+A start lets the pixels in flight finish under the old factor and set, initializes the factor to d0 I in 273 cycles,
+and then starts the next pixel at a slot boundary as pixel 0. The schedule has a slot of 960 cycles and a latency of
+2,370 cycles, seen at the ports as 2,458 cycles from the slot boundary at which a pixel starts to its result beat at
+N = 48 (the colonia-qrd interface manual, section Result beat). At full rate a pixel waits about a slot in the
+staging register before that boundary. From these figures a start taken at a slot boundary leaves the next two slots
+empty, so the stream stalls for about two pixels and the block catches up at 40 cycles a pixel, about 48 pixels
+later. These figures are derived from the specification and were not measured by the testbench, whose restart run
+checks only the results.
 
 The first 256 pixels after a start are not downdated and carry `warm` = 1. Pixel n of them is whitened against
 d0^2 I and pixels 0 to n only, so its score rests on a partial background and is not comparable with the score of a

@@ -67,8 +67,8 @@ after its last beat, so a pixel whose last beat is taken in the last cycle befor
 The feeder collects a pixel in the staging register and accepts it only once its last beat has arrived with `tlast`
 in the right place. A beat with `tlast` high before the last beat ends that pixel, which is dropped, and sets
 STATUS.framing. A last beat without `tlast` also drops the pixel and sets STATUS.framing, and every further beat is
-dropped up to and including the next beat with `tlast`. A dropped pixel never reaches the window store and takes no
-pixel index.
+dropped up to and including the next beat with `tlast`, without a further drop report. A dropped pixel never reaches
+the window store and takes no pixel index.
 
 After every core reset the feeder drops the beats up to and including the first beat with `tlast`, so that a pixel
 cut by the reset never joins the next one. Note that this also drops the first whole pixel sent after the reset,
@@ -89,14 +89,16 @@ Result beat
 One beat leaves for every pixel that starts, in the order the pixels arrived. With the queue empty,
 `m_axis_res_tvalid` rises 2,458 cycles after the slot boundary at which the pixel starts (N = 48), and 45 cycles
 later for each further band or earlier for each band fewer. A beat offered with `m_axis_res_tvalid` high stays
-unchanged until it is taken, unless a core reset withdraws it.
+unchanged until it is taken, unless a core reset withdraws it. A queued beat is offered in the cycle after the beat
+ahead of it is taken.
 
 ======= ============ ================================================================================
 bits    field        meaning
 ======= ============ ================================================================================
 63      `target`     1 when (w.z)^2 >= tau (w.w)(z.z)
 62      `fault`      1 when a downdate of this pixel went non-positive (the row was left undowndated)
-61      `degraded`   1 when any pixel since the last start, this one included, had a fault
+61      `degraded`   1 when any pixel since the last start, this one included, had a fault (for a pixel in
+                     flight when a start is taken, since the start before it started)
 60      `warm`       1 when the window was not yet full, so this pixel was not downdated
 59:48   `index`      pixel index since the last start, modulo 4096 (the first pixel is 0)
 47:32   `wz`         w.z, signed, 12 fraction bits, saturated
@@ -154,19 +156,20 @@ from 0x200 up.
 
 STATUS.core_ready and STATUS.degraded are the core's own flags behind a two-flip-flop synchronizer. They lag the
 core by up to three cycles of `apb_clk`, and after an APB reset they show the core's state again within three
-cycles. STATUS.framing is set within about 0.1 us of the beat that caused the drop, and a write of 1 to bit 4 clears
-it. The core reports drops as pulses of 32 cycles of `clk`, low for at least 33 cycles between them, and the drops
-that occur during one pulse and the 33 cycles after it make one further pulse. Software that clears STATUS.framing
-can therefore see it set again by a drop that occurred before the clear.
+cycles. STATUS.framing is set within 66 cycles of `clk` plus 4 cycles of `apb_clk` after the beat that caused the
+drop, and a write of 1 to bit 4 clears it. The core reports drops as pulses of 32 cycles of `clk`, low for at least
+33 cycles between them, and the drops that occur during one pulse and the 33 cycles after it make one further pulse.
+Software that clears STATUS.framing can therefore see it set again by a drop that occurred before the clear.
 
 Register set and commit
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 TAU, D0 and SIG are working registers. A write of COMMIT[0] = 1 copies the whole working set into the committed set
-in the APB domain and transfers the committed set to the core. The core takes the set at the next slot boundary, so
-the pixel that starts at that boundary and every later pixel use all of it, and every earlier pixel uses all of the
-previous set. A pixel never sees part of a set. tau and the signature act per pixel and are taken when the pixel
-starts. d0 acts only when an initialization begins.
+in the APB domain and transfers the committed set to the core. The set reaches the core 2 or 3 cycles of `clk` after
+the rising edge of `apb_clk` at which `apb_pready` rises for COMMIT, and the core takes it at the first slot
+boundary from then. The pixel that starts at that boundary and every later pixel use all of it, and every earlier
+pixel uses all of the previous set. A pixel never sees part of a set. tau and the signature act per pixel and are
+taken when the pixel starts. d0 acts only when an initialization begins.
 
 STATUS.busy stays high until the core has taken the set and the handshake has returned. The core reaches a slot
 boundary within 960 cycles of `clk`, and each of the four crossings takes up to three cycles of the receiving clock,
@@ -174,10 +177,12 @@ so a transfer ends within about 1 us (100 cycles of `apb_clk`). A COMMIT written
 APB bus for up to that long. The bound holds only while `clk` runs, because the core takes a set only at a slot
 boundary. Software that must not stall the bus polls STATUS.busy before it writes COMMIT.
 
-While the APB side sees the core in reset, it abandons the transfer in progress and holds STATUS.busy low, and it
-sends the committed set again once the core has left reset. A COMMIT written during a core reset therefore ends at
-once, and STATUS.busy stays low until the core leaves reset and the transfer begins. After a core reset the set has
-reached the core once STATUS.core_ready is high.
+The APB side sees the core in reset from 2 or 3 rising edges of `apb_clk` after the synchronized core reset falls to
+2 or 3 after it rises. While it does, it abandons the transfer in progress and holds STATUS.busy low, and it sends
+the committed set again once the core has left reset. A COMMIT written then ends at once, and STATUS.busy stays low
+until the core leaves reset and the transfer begins. A core reset shorter than one period of `apb_clk` can pass
+unseen, and the core still receives the committed set again, with a start. After a core reset the set has reached
+the core once STATUS.core_ready is high.
 
 Starts
 ~~~~~~
@@ -187,8 +192,12 @@ at 0. It is requested by COMMIT = 0x3, and it happens by itself when the first s
 reset. The request takes effect at the slot boundary at which the core takes the set. Pixels can still start
 between the write of COMMIT and that boundary, and from that boundary no pixel starts until the initialization has
 finished. The core finishes the pixels in flight and then initializes the factor banks, which takes 256 writes a
-bank. `s_axis_pix_tready` and STATUS.core_ready fall as the initialization begins, and the factor is ready 273
-cycles after it begins. The next pixel starts at the following slot boundary as pixel 0. At N = 48 a start taken
+bank. The initialization begins in the cycle after the slot boundary that takes the start or, with pixels in flight,
+when the result of the last of them has reached the queue, 2,458 cycles after that pixel started (N = 48, 45 cycles
+more for each further band). STATUS.core_ready falls as the initialization begins, and the factor is ready 273
+cycles after it begins. `s_axis_pix_tready` falls 2 cycles after the initialization begins and rises 274 cycles
+after it begins (3 and 275 cycles after the slot boundary with no pixel in flight), unless a complete pixel waits in
+the staging register. The next pixel starts at the following slot boundary as pixel 0. At N = 48 a start taken
 while the stream runs at full rate leaves two slots without a pixel start. Pixels arriving meanwhile wait in the
 stream.
 
@@ -200,14 +209,15 @@ bound).
 Resets
 ------
 
-Each domain has its own active-low reset. Its pin enters a two-flip-flop synchronizer on the domain's clock, and
-the synchronized reset is applied synchronously, so a reset acts only while its clock runs. The synchronized reset
-falls at the second rising edge after the pin falls and rises at the second after the pin rises, and the registers
-take their reset values at the third edge. The outputs that a reset holds low (`s_axis_pix_tready`,
-`m_axis_res_tvalid`, `apb_pready`) are registered, so they are low from the third rising edge after the pin falls to
-at least the third after it rises. An access whose access phase ends at or before that third edge after the pin
-falls ends normally, and a write that it made to a working register is then undone by the reset. In test mode
-(`test_mode` high) each reset follows its pin without the synchronizer.
+Each domain has its own active-low reset. Its pin enters a two-flip-flop synchronizer on the domain's clock, and the
+synchronized reset is applied synchronously, so a reset acts only while its clock runs. Either clock may stop
+between two of its edges and restart, and the block goes on where it stopped, except that a drop report made while
+`apb_clk` is stopped can be lost. The synchronized reset falls at the second rising edge after the pin falls and
+rises at the second after the pin rises, and the registers take their reset values at the third edge. The outputs
+that a reset holds low (`s_axis_pix_tready`, `m_axis_res_tvalid`, `apb_pready`) are registered, so they are low from
+the third rising edge after the pin falls to at least the third after it rises. An access whose access phase ends at
+or before that third edge after the pin falls ends normally, and a write that it made to a working register is then
+undone by the reset. In test mode (`test_mode` high) each reset follows its pin without the synchronizer.
 
 One cycle of the synchronized reset clears a domain, because every control flip-flop has a synchronous reset and
 every clock gate in front of a flip-flop with a reset is held open while its domain's reset is asserted. The tiles
@@ -238,8 +248,11 @@ after it.
 An APB reset (`apb_rst_n` low) returns the APB registers to their reset values and abandons a transfer in progress.
 It starts no transfer, so the core keeps working with its last set until software commits again. The committed copy
 of the set is not cleared, because the core may be taking it. An access that is still in its access phase when the
-synchronized reset rises is answered then, and a write takes effect. After both resets the core waits for a first
-commit.
+synchronized reset rises is answered then (`apb_pready` high, `apb_pslverr` low for a listed address), and a write
+of a working register takes effect. A write of COMMIT that was on the bus while the reset was asserted commits
+nothing. The working registers keep their reset values and are not copied into the committed set, STATUS.committed
+and STATUS.busy stay 0, and no transfer starts. A COMMIT written after the synchronized reset has risen commits the
+working set as usual, even if it holds the reset values. After both resets the core waits for a first commit.
 
 Note that an APB reset clears STATUS.committed although the core keeps its set. A core reset that follows an APB
 reset before the next commit therefore leaves the core waiting for a commit, with `s_axis_pix_tready` low.
@@ -290,7 +303,8 @@ factor bank accesses of one word                 each pixel reads a factor word 
                                                  budgets)
 APB access during an APB reset                   no transfer ends (`apb_pready` low), and an access still in its
                                                  access phase when the synchronized reset rises is answered
-                                                 then
+                                                 then, which takes effect for a write of a working register but
+                                                 commits nothing for a COMMIT
 APB access during a core reset                   registers work normally
 COMMIT during a core reset                       COMMIT ends at once and copies the working set into the
                                                  committed set, STATUS.busy reads 0 until the core leaves reset,
@@ -301,7 +315,8 @@ APB reset during a transfer                      the transfer is dropped, and th
                                                  which is the new set if a slot boundary took it by the third
                                                  rising edge of `apb_clk` after the pin fell (or up to three
                                                  cycles of `clk` later), as one can for a COMMIT that ended at
-                                                 that edge
+                                                 that edge, and a COMMIT waiting for the transfer is answered
+                                                 when the synchronized reset rises and commits nothing
 core reset and a waiting result beat             the beat is withdrawn, `m_axis_res_tvalid` falling without a
                                                  transfer
 core reset and a pixel in the stream             the rest of the cut pixel is dropped, or the whole next pixel
