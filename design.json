@@ -77,6 +77,7 @@
       "+test=apb_reset",
       "+test=both_resets",
       "+test=commit",
+      "+test=commit_reset",
       "+test=restart",
       "+test=framing",
       "+test=fault",

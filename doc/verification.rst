@@ -18,6 +18,8 @@ core_reset     a core reset alone at 8 cycles in the middle of a pixel, a beat i
 apb_reset      an APB reset alone at 4 cycles in mid-traffic, an access in the first cycle after it
 both_resets    both resets together at their minimum lengths, started at 16 points of a commit transfer
 commit         tau and the whole signature rewritten and committed mid-stream, one switch under whole sets
+commit_reset   a COMMIT (0x1, then 0x3) waiting behind a transfer and held through a minimum APB reset ends
+               without an error and commits nothing, and the results follow the set that the core kept
 restart        COMMIT with start mid-stream, index and warm state restarting
 framing        misplaced and missing `tlast`, STATUS.framing read and cleared
 fault          faults on three consecutive pixels (one a context), degraded after them, a turned

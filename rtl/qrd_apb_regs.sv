@@ -101,11 +101,21 @@ module qrd_apb_regs #(
   logic commit_fire;
   logic committed;
   logic resend;
+  logic reset_access;
+
+  // An access that was on the bus while the reset was asserted is answered when the reset is released,
+  // but its COMMIT fires nothing, because the working set it would commit holds the reset values.
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n)
+      reset_access <= apb_psel;
+    else if (!apb_psel || apb_pready)
+      reset_access <= 1'b0;
+  end
 
   assign busy        = commit_request | ack_seen;
   assign stall       = start & apb_pwrite & is_commit & busy;
   assign answer      = start & !stall & apb_rst_n;
-  assign commit_fire = write_access & is_commit & apb_pwdata[0];
+  assign commit_fire = write_access & is_commit & apb_pwdata[0] & !reset_access;
   assign resend      = committed && !busy && !reset_seen && !has_set_seen && !(start && apb_pwrite && is_commit);
 
   always_ff @(posedge apb_clk) begin

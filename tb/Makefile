@@ -8,7 +8,7 @@ RTL := $(wildcard $(RTL_DIR)/*.sv)
 MODELS := $(wildcard $(RTL_DIR)/models/*.sv) $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv
 BENCH := $(ROOT)/tb/colonia_qrd_tb.sv
 
-RUNS := workload backpressure stalls core_reset apb_reset both_resets commit restart framing fault registers
+RUNS := workload backpressure stalls core_reset apb_reset both_resets commit commit_reset restart framing fault registers
 RUN ?= workload
 PERIOD_NS ?= 0.976
 THREADS ?= 4

@@ -297,6 +297,21 @@ module colonia_qrd_tb;
     end
   end
 
+  // at full rate tready rises at every slot boundary, in the cycle after the pixel start
+  int pixel_starts;
+  logic tready_before;
+
+  initial begin
+    pixel_starts = 0;
+    tready_before = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (pix_tready === 1'b1 && tready_before !== 1'b1)
+      pixel_starts++;
+    tready_before = pix_tready;
+  end
+
   // result monitor and scoreboard
   int sb_kind;
   int sb_base;
@@ -1046,6 +1061,128 @@ module colonia_qrd_tb;
     check_quiet("commit");
   endtask
 
+  // A new working set is committed just after a slot boundary, and a second COMMIT waits behind its transfer. The
+  // master holds that access through a minimum APB reset, so the transfer is dropped long before the next boundary
+  // and the core keeps the set it had. The waiting COMMIT must then end without committing the cleared working set.
+  task automatic commit_through_reset(input logic [31:0] data, input int held, input int reset_cycles,
+                                      input int rewrite_words);
+    automatic string what = $sformatf("COMMIT 0x%0h through an APB reset", data);
+    automatic realtime deadline;
+    automatic int starts;
+    automatic longint unsigned aligned;
+    automatic int waits;
+    automatic int edges;
+    automatic logic [31:0] status;
+    automatic int reads;
+
+    write_set(1, 1'b1, 1'b1, rewrite_words);
+    starts = pixel_starts;
+    deadline = $realtime + 2.0 * SLOT_CYCLES * period_ns;
+    while (pixel_starts == starts && $realtime < deadline)
+      @(posedge clk);
+    if (pixel_starts == starts)
+      fail($sformatf("%s: no pixel start within two slots", what));
+    starts = pixel_starts;
+    aligned = cycle;
+    commit(1'b0);
+
+    // second commit, held on the bus
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b1;
+    apb_paddr <= ADDR_COMMIT;
+    apb_pwdata <= data;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    for (waits = 0; waits < held; waits++) begin
+      @(posedge apb_clk);
+      if (apb_pready === 1'b1) begin
+        fail($sformatf("%s: answered after %0d wait states, before the reset, with a transfer in progress",
+                       what, waits));
+        break;
+      end
+    end
+
+    // minimum reset, access kept in its access phase
+    $display("%s: reset of %0d apb_clk cycles after %0d wait states, %0d beats and %0d results", what,
+             reset_cycles, waits, feed_position, sb_position);
+    apb_rst_n <= 1'b0;
+    for (int i = 1; i <= reset_cycles; i++) begin
+      @(posedge apb_clk);
+      if (apb_pready !== 1'b0)
+        fail($sformatf("%s: apb_pready is %b in cycle %0d of the reset", what, apb_pready, i));
+    end
+    apb_rst_n <= 1'b1;
+
+    // answered once the synchronized reset has risen, with a cycle in hand
+    edges = 0;
+    do begin
+      @(posedge apb_clk);
+      edges++;
+    end while (apb_pready !== 1'b1 && edges < 4);
+    if (apb_pready !== 1'b1)
+      fail($sformatf("%s: no apb_pready within %0d cycles of the reset's end", what, edges));
+    if (apb_pslverr !== 1'b0)
+      fail($sformatf("%s: answered with apb_pslverr %b", what, apb_pslverr));
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    if (pixel_starts != starts || cycle - aligned >= SLOT_CYCLES - 8)
+      fail($sformatf("%s: answered %0d cycles after a pixel start, past the next slot boundary", what,
+                     cycle - aligned));
+
+    // nothing committed, nothing in transfer, the core keeps its set
+    read_status(status);
+    if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_COMMITTED] !== 1'b0)
+      fail($sformatf("%s: STATUS 0x%08h after the answer, busy and committed must be 0", what, status));
+    wait_status(STATUS_CORE_READY, 1'b1, 20, what, reads);
+  endtask
+
+  task automatic run_commit_reset();
+    automatic int reset_cycles = parameter_word(2);
+    automatic int rewrite_words = parameter_word(3);
+    automatic int after = parameter_word(4);
+    automatic int lower;
+    automatic int upper;
+    automatic int last;
+    automatic logic [31:0] status;
+    accept_forbidden = 1'b1;
+    power_up(1'b0);
+    start_stream(int'(plan[PLAN_BEATS]));
+
+    // first set, then COMMIT = 0x1 through the reset
+    write_set(0, 1'b1, 1'b1, BANDS);
+    accept_forbidden = 1'b0;
+    expect_pair(0, 1);
+    commit(1'b0);
+    wait_transfer("first set");
+    commit_through_reset(32'h1, parameter_word(0), reset_cycles, rewrite_words);
+
+    // second set after the reset, then COMMIT = 0x3 through another
+    write_set(2, 1'b1, 1'b1, BANDS);
+    commit(1'b0);
+    wait_transfer("second set");
+    lower = results_before(beats_at_commit);
+    upper = results_by(beats_at_transfer_end);
+    $display("second set committed after %0d beats, transfer ended after %0d beats: the switch must fall in results %0d to %0d",
+             beats_at_commit, beats_at_transfer_end, lower, upper);
+    commit_through_reset(32'h3, parameter_word(1), reset_cycles, rewrite_words);
+    last = results_by(feed_position);
+    $display("%0d results from pixels accepted after the second reset", table_length(1) - last);
+    if (table_length(1) - last < after)
+      fail($sformatf("only %0d results from pixels after the second reset, %0d needed", table_length(1) - last, after));
+
+    wait_results(table_length(0), 40.0, "commit_reset");
+    close_table("commit_reset", table_length(0));
+    if (sb_switch < 0)
+      fail("no result used the second set");
+    else if (sb_switch < lower || sb_switch > upper)
+      fail($sformatf("the second set applied from result %0d, outside %0d to %0d", sb_switch, lower, upper));
+    read_status(status);
+    if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_COMMITTED] !== 1'b0 || status[STATUS_CORE_READY] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h at the end, only core_ready expected", status));
+    check_quiet("commit_reset");
+  endtask
+
   task automatic run_restart();
     automatic int trigger = parameter_word(0);
     automatic int lower;
@@ -1272,6 +1409,7 @@ module colonia_qrd_tb;
       "apb_reset": run_apb_reset();
       "both_resets": run_both_resets();
       "commit": run_commit();
+      "commit_reset": run_commit_reset();
       "restart": run_restart();
       "framing": run_framing();
       "fault": run_fault();

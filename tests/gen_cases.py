@@ -310,6 +310,57 @@ def commit():
     return case
 
 
+def commit_reset():
+    # Set 1 is written over set 0 and over set 2 (TAU, D0 and its first SIG words) and committed, and a second
+    # COMMIT then waits through an APB reset. The core never takes set 1, so each table follows one set that the
+    # core holds, and set 1 over either must differ from it in every result.
+    rng = np.random.default_rng(112)
+    case = Case("commit_reset", watchdog_us=200)
+    rewrite_words = 8
+    first = RegisterSet(tau=0x0800, d0=16 << 16, sig=signature(rng))
+    rewrite = RegisterSet(tau=0x3800, d0=70 << 16, sig=signature(rng))
+    second = RegisterSet(tau=0x1400, d0=36 << 16, sig=signature(rng))
+    case.add_set(first)
+    case.add_set(rewrite)
+    case.add_set(second)
+    count = 9
+    pixels = scene(rng, count + 1)
+    case.add_pixel(pixels[0], counted=False)
+    for p in pixels[1:]:
+        case.add_pixel(p)
+
+    def run(*sets):
+        block = qrd.Block(BANDS)
+        for register_set in sets:
+            register_set.commit(block)
+        return beats_of(run_model(block, pixels[1:]))
+
+    def over(base):
+        return RegisterSet(rewrite.tau, rewrite.d0, rewrite.sig[:rewrite_words] + base.sig[rewrite_words:])
+
+    held_first = run(first)
+    held_second = run(first, second)
+    pairs = [("set 0", held_first, "set 1 over set 0", run(first, over(first))),
+             ("set 2", held_second, "set 1 over set 2", run(first, over(second))),
+             ("set 0", held_first, "set 2", held_second)]
+    for name, beats, other_name, other in pairs:
+        if any(a == b for a, b in zip(beats, other)):
+            raise RuntimeError("%s and %s give one equal result" % (name, other_name))
+    case.add_table(0, held_first)
+    case.add_table(1, held_second)
+    case.plan["min_compared"] = count
+    case.plan["p0"] = 4
+    case.plan["p1"] = 7
+    case.plan["p2"] = 4
+    case.plan["p3"] = rewrite_words
+    case.plan["p4"] = 3
+    case.notes.append("p0, p1: wait states of COMMIT = 0x1 and 0x3 before the APB reset; p2: reset length in apb_clk")
+    case.notes.append("p3: SIG words of set 1 written with its TAU and D0; p4: results needed from pixels that start "
+                      "after the second reset")
+    case.notes.append("table 0 is the stream under set 0, table 1 the same stream under set 2, taken without a start")
+    return case
+
+
 def restart():
     rng = np.random.default_rng(108)
     case = Case("restart", watchdog_us=200)
@@ -478,6 +529,7 @@ RUNS = {
     "apb_reset": apb_reset,
     "both_resets": both_resets,
     "commit": commit,
+    "commit_reset": commit_reset,
     "restart": restart,
     "framing": framing,
     "fault": fault,
