@@ -49,8 +49,9 @@ the first review of the plan, rows R12 to R17 from a second one. No requirement 
      - An APB reset alone pushed the reset values (zero signature) into the core, so every pixel became a target.
      - serious
      - An APB reset starts no transfer and the core keeps its set. The committed copy is not cleared by the APB
-       reset, so a transfer that the core is capturing stays stable.
-     - Bench runs apb_reset and both_resets.
+       reset, so a transfer that the core is capturing stays stable. A COMMIT that was on the bus while the APB
+       reset was asserted is answered when the reset is released and commits nothing.
+     - Bench runs apb_reset, both_resets and commit_reset.
    * - R7
      - Flip-flops behind a closed clock gate never see the synchronous reset.
      - serious
