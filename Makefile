@@ -37,7 +37,7 @@ top_env = LEVEL=colonia_qrd ASAP7_USE_VT="$(VT)" ROUTING_LAYER=$(TOP_LAYER) STAG
 stage = $(STAGE) $(2)/$(3) $(2)/$(4) $(5) $(COMMON_TCL) $(wildcard constraints/$(notdir $(2)).*sdc) $(6) -- \
   env $(1) STAGE_INPUT=$(2)/$(4) STAGE_OUTPUT=$(2)/$(3) $(7) $(OPENROAD) $(5)
 
-.PHONY: synth-tile place-tile route-tile views-tile views-tile-input views-tile-slow views-tile-fast views-tile-typical synth-top place-top ci-flow check-floorplan reserved-tracks images early ci ci-model ci-signoff-tile ci-signoff-top ci-layout model
+.PHONY: synth-tile place-tile route-tile views-tile views-tile-input views-tile-slow views-tile-fast views-tile-typical synth-top place-top ci-flow check-floorplan check-supply check-supply-negative reserved-tracks images early ci ci-model ci-signoff-tile ci-signoff-top ci-layout model
 
 # tile
 synth-tile route-tile views-tile views-tile-input views-tile-slow views-tile-fast views-tile-typical: THREADS = $(TILE_THREADS)
@@ -123,6 +123,16 @@ check-floorplan:
 	    $(OPENROAD) flow/check_floorplan.tcl || exit 1; \
 	done
 
+# supply and ground pins of the placed levels, or of the one database that ODB names
+check-supply:
+	@for level in $(LEVELS); do \
+	  env LEVEL=$$level STAGE_INPUT=$(or $(ODB),$(BUILD)/$$level/6_place.odb) $(OPENROAD) flow/check_supply.tcl || exit 1; \
+	done
+
+# must pass on the placed tile with its supplies connected and fail with four supply pins cut
+check-supply-negative:
+	tests/supply/negative.sh $(or $(ODB),$(TILE)/6_place.odb)
+
 reserved-tracks:
 	env STAGE_INPUT=$(or $(ODB),$(TOP)/6_place.odb) $(OPENROAD) flow/colonia_qrd/count_reserved.tcl
 
@@ -165,6 +175,7 @@ ci-layout:
 	$(MAKE) synth-top
 	$(MAKE) early
 	$(MAKE) check-floorplan LEVELS=qrd_tile
+	$(MAKE) check-supply LEVELS=qrd_tile
 
 # reference model tests and the schedule replay over the accepted band counts
 model:

@@ -88,6 +88,11 @@ Open, and the known limits of the release candidate:
   on that arc and, in the top, on `rst_n`, `apb_rst_n` and `scan_en` where it reaches the APB registers. Those
   paths are bounded by `set_max_delay -ignore_clock_latency`, which no model arc can hold, so the chip must
   constrain them as the block's SDC does (runs/views-check.rst).
+- CI fails on the supply check. In the placed tile 38,674 supply pins of 19,337 cells, nearly all of them buffers
+  that placement added after the power grid stage, are on no net. The flow runs `global_connect` only in the power
+  grid, route, ECO and final stages, and the database's own global connection rules connect every one of those
+  pins (doc/verification.rst, section Gate level and layout). The placement stages must connect the cells that they
+  add, which changes the tile's placed database and every stage after it.
 - Hold margins are thin inside the tile: +3.0 ps at FF in its sign-off and +2.3 ps in flat timing.
 - The top's ECO repairs hold 30 ps over the SDC's at every endpoint, because its route of every net took 10 to
   16 ps of hold on a few paths. That buffered 5,078 endpoints and added 5,592 BUFx2, 7% of the top's cell area
@@ -140,7 +145,7 @@ installed with the flow.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile through global placement, the top's synthesis, sign-off's early checks on both levels, and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile through global placement, the top's synthesis, sign-off's early checks on both levels, and the tile's floorplan and supply checks |
 | `make place-tile`, `make place-top` | synthesis, floorplan, scan, power grid and placement of a level, each stage saved as a database under build/flow/ |
 | `make route-tile`, `make views-tile`, `make route-top` | clock tree, repair, global and detailed route, fill, GDS and timing reports of a level; the tile's hand-off views |
 | `make signoff` | rebuilds every stage that is out of date from the committed files, signs the tile off beside the tile's models and the top's build, then signs off the top beside the own layout checks, and runs flat timing last; with `SIGNOFF_FLAGS=--release` both levels are signed off under the release bars |
@@ -150,6 +155,7 @@ installed with the flow.
 | `make model` | the reference model's tests and the schedule replay for N = 40 to 52 |
 | `tests/xcheck/run.sh` | four-state Icarus run: no control output unknown after reset |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
+| `make check-supply`, `make check-supply-negative` | every supply and ground pin of the placed levels on its own supply net, and the check failing on a copy of the placed tile with four supply pins cut |
 | `make views`, `make views-top`, `make check-views` | the hand-off views of both levels, and their Liberty held to each level's layout |
 | `make images` | the layout pictures of the run records, without the supply nets, M8 and M9 |
 | `tests/grid/run.sh` | the grid's via stacks on a test die against the flow's KLayout deck, failing on the fourth route's stacks |
