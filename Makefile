@@ -123,10 +123,11 @@ check-floorplan:
 	    $(OPENROAD) flow/check_floorplan.tcl || exit 1; \
 	done
 
-# supply and ground pins of the placed levels, or of the one database that ODB names
+# supply and ground pins of each level's database of SUPPLY_STAGE, or of the one database that ODB names
+SUPPLY_STAGE ?= 6_place
 check-supply:
 	@for level in $(LEVELS); do \
-	  env LEVEL=$$level STAGE_INPUT=$(or $(ODB),$(BUILD)/$$level/6_place.odb) $(OPENROAD) flow/check_supply.tcl || exit 1; \
+	  env LEVEL=$$level STAGE_INPUT=$(or $(ODB),$(BUILD)/$$level/$(SUPPLY_STAGE).odb) $(OPENROAD) flow/check_supply.tcl || exit 1; \
 	done
 
 # must pass on the placed tile with its supplies connected and fail with four supply pins cut
@@ -256,6 +257,7 @@ checks:
 layout-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-supply SUPPLY_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory reserved-tracks ODB=$(TOP)/final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	tests/xcheck/run.sh || status=1; \

@@ -116,28 +116,11 @@ without both a power and a ground pin. CI runs it on the placed tile after the f
 on which the check must pass, and then cuts four supply pins of that copy (a tap cell's VDD and a cell's VSS left
 on no net, a VDD moved to a signal net and a VSS moved to VDD), on which it must fail and name each of them.
 
-The placed tile fails this check. The supply pins are connected by `global_connect`, which the flow runs in the
-power grid, route, ECO and final stages. Cells added in between (global placement's timing repair, placement's
-port buffers and repair, the clock tree and its repair) keep their supply pins on no net until the route stage,
-and the scan-enable tree's buffers until the final stage, because `global_connect` skips dont_touch cells. In the
-tile of the third release run (final database 437705d4) the check counts:
-
-==================== ============================ ===========================================
-stage                supply pins off their supply cells
-==================== ============================ ===========================================
-4_pdn                0 of 181,938
-5_global_place       36,918 of 208,060            buffers of the timing repair
-6_place              38,674 of 209,816            19,337 cells of 26 kinds, all but 6 buffers
-7_cts                41,644 of 212,786
-7_repair, 8_grt      49,912 of 221,054
-9_route              1,116 of 434,720             558 dont_touch scan-enable buffers
-10_eco to 12_vt_swap 1,116 of 444,394             the same
-final                0 of 444,394
-==================== ============================ ===========================================
-
-Every pin that is open in the placed tile is connected by the database's own rules, as the negative case's
-connected copy shows, so the rules are complete and the connection is made late. CI fails on this check until
-the placement stages connect the cells that they add.
+Every stage that adds cells after the power grid (global placement's timing repair, placement's port buffers and
+repair, the clock tree and its repair, global route, the detailed route's fill, the ECO) connects their supply
+pins by the database's own rules before it saves its database, releasing the scan-enable tree's dont_touch
+buffers for the connection. `make layout-checks` runs the check on both levels' final databases as well
+(runs/supply-check.rst).
 
 Band count 52
 -------------

@@ -1,4 +1,4 @@
-# Fails on every supply or ground pin of a placed level that is on no net, on a signal net or on the
+# Fails on every supply or ground pin of a level's database that is on no net, on a signal net or on the
 # supply of the other polarity, and on a database in which there is nothing to count.
 set level $::env(LEVEL)
 read_db $::env(STAGE_INPUT)

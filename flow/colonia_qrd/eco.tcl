@@ -254,6 +254,6 @@ foreach vt $vt_list {
     DECAPx1_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 filler_placement $fillers
-global_connect
+connect_supplies
 check_placement -verbose
 write_db $::env(STAGE_OUTPUT)

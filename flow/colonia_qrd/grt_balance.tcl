@@ -191,4 +191,5 @@ if {$::env(GRT_REPAIR)} {
   report_stage $block
 }
 write_guides [file rootname $::env(STAGE_OUTPUT)].guide
+connect_supplies
 write_db $::env(STAGE_OUTPUT)

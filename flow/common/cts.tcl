@@ -36,4 +36,5 @@ detailed_placement
 estimate_parasitics -placement
 constrain_with_tree
 report_stage $block
+connect_supplies
 write_db $::env(STAGE_OUTPUT)

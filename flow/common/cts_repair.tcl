@@ -21,4 +21,5 @@ check_placement -verbose
 estimate_parasitics -placement
 puts "after repair:"
 report_stage $block
+connect_supplies
 write_db $::env(STAGE_OUTPUT)

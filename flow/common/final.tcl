@@ -45,18 +45,7 @@ foreach vt $vt_list {
 }
 filler_placement $fillers
 
-# global_connect skips a dont_touch cell (ODB-0383), which would leave the scan-enable tree's
-# buffers with their supply pins on no net.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend held $inst
-  }
-}
-global_connect
-foreach inst $held { $inst setDoNotTouch 1 }
-puts "dont_touch cells connected to the supplies: [llength $held]"
+connect_supplies
 check_placement -verbose
 
 set output [file rootname $::env(STAGE_OUTPUT)]

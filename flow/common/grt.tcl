@@ -39,4 +39,5 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
 }
 
 write_guides [file rootname $::env(STAGE_OUTPUT)].guide
+connect_supplies
 write_db $::env(STAGE_OUTPUT)

@@ -46,3 +46,19 @@ set_wire_rc -clock -layer M5
 if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
   set_routing_layers -signal M2-$::env(ROUTING_LAYER)
 }
+
+# supply pins of every cell onto the nets of the level's connection rules, run by each stage that adds
+# cells. global_connect skips a dont_touch cell (ODB-0383), so those cells are released for it and held
+# again.
+proc connect_supplies {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held { $inst setDoNotTouch 1 }
+  puts "supplies connected, with [llength $held] dont_touch cells"
+}

@@ -37,4 +37,5 @@ foreach inst [$block getInsts] {
 }
 puts "cells by threshold: $vt_count"
 
+connect_supplies
 write_db $::env(STAGE_OUTPUT)

@@ -11,7 +11,7 @@ foreach vt $vt_list {
     DECAPx1_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 filler_placement $fillers
-global_connect
+connect_supplies
 check_placement -verbose
 
 detailed_route -output_drc [file rootname $::env(STAGE_OUTPUT)].drc.rpt \

@@ -88,11 +88,11 @@ Open, and the known limits of the release candidate:
   on that arc and, in the top, on `rst_n`, `apb_rst_n` and `scan_en` where it reaches the APB registers. Those
   paths are bounded by `set_max_delay -ignore_clock_latency`, which no model arc can hold, so the chip must
   constrain them as the block's SDC does (runs/views-check.rst).
-- CI fails on the supply check. In the placed tile 38,674 supply pins of 19,337 cells, nearly all of them buffers
-  that placement added after the power grid stage, are on no net. The flow runs `global_connect` only in the power
-  grid, route, ECO and final stages, and the database's own global connection rules connect every one of those
-  pins (doc/verification.rst, section Gate level and layout). The placement stages must connect the cells that they
-  add, which changes the tile's placed database and every stage after it.
+- Every stage that adds cells connects their supply pins before it saves its database, and CI fails on any
+  supply pin of the placed tile on no net (`make check-supply`). The layout whose figures are given here was built
+  before that change: its placed, routed and ECO databases have supply pins on no net, and its final databases
+  have none (runs/supply-check.rst). The change leaves placement as it was (the tile placed at -38.1 ps with the
+  same wirelength), but a layout at the commit that carries it has not yet been built and signed off.
 - Hold margins are thin inside the tile: +3.0 ps at FF in its sign-off and +2.3 ps in flat timing.
 - The top's ECO repairs hold 30 ps over the SDC's at every endpoint, because its route of every net took 10 to
   16 ps of hold on a few paths. That buffered 5,078 endpoints and added 5,592 BUFx2, 7% of the top's cell area
