@@ -258,10 +258,8 @@ proc delay_tiles {tiles delay name} {
 
 # Clock pins of the registers on clk's port paths: those that the pixel and result streams and the
 # core scan chains reach through logic alone, from an input or back from an output. Ports whose
-# names match skip are left out. The clock-tree hook leaves out every port with the index 18, which
-# takes bit 18 of the pixel and result words along with the APB scan chain's ports; port_balance.tcl
-# leaves out only the latter.
-proc port_registers {block {ports {^(s_axis_pix_|m_axis_res_|scan_in\[|scan_out\[)}} {skip {\[18\]}}} {
+# names match skip are left out, by default the APB scan chain's (index 18), which shifts on apb_clk.
+proc port_registers {block {ports {^(s_axis_pix_|m_axis_res_|scan_in\[|scan_out\[)}} {skip {^scan_(in|out)\[18\]$}}} {
   set apb [dict create]
   foreach iterm [clock_sinks [$block findNet apb_clk]] { dict set apb [[$iterm getInst] getName] 1 }
   set found [dict create]

@@ -26,8 +26,7 @@ proc pixel_stage {block corner} {
 }
 
 # The registers on the pixel leaf, which its chain moves, and the other registers on clk's port
-# paths. Every port of the streams and of the core scan chains counts, bit 18 of the pixel and
-# result words included, which the clock-tree hook's list leaves out; only the APB scan chain's
+# paths. Every port of the streams and of the core scan chains counts, and only the APB scan chain's
 # ports (index 18) are left out, since that chain shifts on apb_clk.
 proc port_groups {block} {
   set leaf [clock_sinks [[[$block findInst clock_pixel] findITerm Y] getNet]]
