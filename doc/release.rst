@@ -1,18 +1,19 @@
 colonia-qrd release 1.0
 =======================
 
-The release candidate for colonia-qrd 1.0 is commit b3e7a1e. It holds the RTL at N = 48 bands, the constraints of
-both levels, the flow that hardens the tile `qrd_tile` and the top `colonia_qrd`, the scripts that write the
-hand-off views, and the records of the runs. Release 1.0 is not declared, because the sign-off at the first
-candidate, 3181548, did not repeat the passing run below, and the sign-off at b3e7a1e has not ended (section
-Sign-off at the candidate commit).
+Release 1.0 of colonia-qrd is not declared. It will hold the RTL at N = 48 bands, the constraints of both levels,
+the flow that hardens the tile `qrd_tile` and the top `colonia_qrd`, the scripts that write the hand-off views,
+and the records of the runs, at a commit whose `make signoff SIGNOFF_FLAGS=--release` passes at both levels. No
+commit has that yet. The last passing run of both levels is the one at 7edb8ee described below. Since then the RTL
+has changed once, the APB register mend of commit ce92b47 (section Changes since the passing run), and the flow
+twice, so that run no longer stands for the design.
 
-Its figures come from `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder
+The passing run's figures come from `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder
 (runs/release-run-2.rst for the layout, runs/release-1.0.rst for the sign-off). Every stage of both levels was built
 in that clone, from synthesis to the final databases, at commits whose stage inputs are those of commit 7edb8ee.
 The sign-off of both levels, the project's own checks and flat timing then ran at 7edb8ee, with every stage up to
-date. The commits after 7edb8ee change only documents, run records and the layout pictures, which no stage and no
-check reads.
+date. The commits from 7edb8ee to 3181548 change only documents, run records and the layout pictures, which no
+stage and no check reads.
 
 Sign-off
 --------
@@ -48,8 +49,8 @@ four-state reset                XCHECK PASS
 grid stacks' deck test          8 passed
 =============================== ==============================================================================
 
-Sign-off at the candidate commit
---------------------------------
+Sign-off at 3181548
+-------------------
 
 `make signoff SIGNOFF_FLAGS=--release` ran again in the same clone at 3181548, with every stage up to date, and the
 tile's sign-off failed:
@@ -63,10 +64,25 @@ The power check's gate-level run of the workload on the final netlist gave no ve
 time-out, so power and ir could not be judged and the record check missed the power figure. It had ended in time
 in every whole run before, on the same databases. The top's sign-off was stopped.
 
-Commit b3e7a1e doubles every time-out of the sign-off at both levels with the tool's `patience` setting. The
-sign-off's configuration is an input of the tile's parasitics stages, so its `make signoff` builds both levels
-again, in a fresh clone with an empty build folder (runs/release-run-3.rst). The tile's routed, ECO and final databases it has
-built are byte-identical to those of the passing run. Release 1.0 is declared once that `make signoff` passes.
+Commit b3e7a1e doubles every time-out of the sign-off at both levels with the tool's `patience` setting. Under it
+the tile's sign-off at ce92b47 passed on the same tile databases, with its power check inside the time-out
+(runs/release-run-4.rst).
+
+Changes since the passing run
+-----------------------------
+
+- Commit ce92b47 mends the APB register block: a COMMIT that was on the bus while the APB reset was asserted is
+  answered when the reset is released and commits nothing. At 7edb8ee it copied the cleared working set into the
+  core, which then reported every pixel as a target (design review row R6, bench run commit_reset). The tile is
+  unchanged. The top built from it stopped at the flow's port guard, on the register of bit 18 of the pixel word at
+  49.2 ps after the mean clock arrival at SS (runs/release-run-4.rst).
+- Flat timing fails on any negative slack in `make signoff` and `make checks`.
+- Every stage that adds cells connects their supply pins before it saves its database, and CI fails on any supply
+  pin of the placed tile on no net (runs/supply-check.rst). This changes every stage of both levels after the power
+  grid.
+- The top's clock-tree stage puts bit 18 of the pixel word on the pixel leaf.
+
+No layout carries the last two changes yet.
 
 Views
 -----
@@ -105,8 +121,9 @@ Known limits
 - The top's ECO repairs hold 30 ps over the SDC's at every endpoint, to cover the 10 to 16 ps that its route of
   every net takes on a few; this buffered 5,078 endpoints and costs about 7% of the top's cell area (12,999 hold
   buffers). A margin set endpoint by endpoint would cost less.
-- Bit 18 of the pixel and result words is left out of the clock-tree stage's list of port registers, so its
-  registers are not on the pixel leaf. They set the block's port skew (31.1 ps at SS, within the 48.8 ps limit).
+- In the layout of 7edb8ee, bit 18 of the pixel and result words is left out of the clock-tree stage's list of
+  port registers, so its registers are not on the pixel leaf. They set the block's port skew (31.1 ps at SS,
+  within the 48.8 ps limit).
 - Nothing in the scheduler keeps a pixel from starting in the cycle of a start's restart pulse, where it would
   carry the old index and `warm` flag. By the scheduler's fixed timing (read from the RTL, not simulated at each
   N) that pulse never falls on a slot boundary at N = 40 to 52, so the design depends on that timing for it.

@@ -64,6 +64,10 @@ top, second release       routed, signoff   +15.3 ps   0          +14.0 ps  0   
 tile, release 1.0         routed, signoff   +10.1 ps   0          +3.0 ps   0        0     same clone, PASS
 top, release 1.0          routed, signoff   +15.3 ps   0          +14.0 ps  0        0     PASS, release bars
 tile, release candidate   routed, signoff   +10.1 ps   0          +3.0 ps   0        0     FAIL, power time-out
+tile, APB mend            routed, signoff   +10.1 ps   0          +3.0 ps   0        0     ce92b47, PASS
+top, APB mend route       routed, sign-off  -16.8 ps   -0.64 ns   -2.9 ps   0        0     ce92b47, 29,562 cells
+top, APB mend ECO         ECO, 2 rounds     +10.9 ps   0          +27.4 ps  0        open  151 hold buffers
+top, APB mend ECO routed  port guard        not read   not read   not read  0        0     bit 18 at +49.2 ps
 ========================= ================= ========== ========== ========= ======== ===== ===============
 
 The top's first route row is against the routed tile's views, with its slack after the tree and repair
@@ -143,7 +147,10 @@ Records:
   every stage up to date, and the views built and checked there
 - release-run-3.rst: `make signoff` under the release bars from a fresh clone at b3e7a1e, which doubles the
   sign-off's time-outs: the tile's routed, ECO and final databases byte-identical
-  to the second release run's; no verdict yet
+  to the second release run's; stopped with the working session, without a verdict
+- release-run-4.rst: `make signoff` under the release bars at ce92b47 with the APB register mend: the tile passed
+  on the third release run's databases, and the top's flow stopped at the port guard on bit 18 of the pixel word
+- supply-check.rst: supply pins on no net after each stage, before every stage that adds cells connected them
 - colonia_qrd-pixel-balance.rst: the pixel leaf balanced again in the top's ECO on sign-off's parasitics, the
   port guard after the ECO's route, and the ECO's hold margins set from what its route took from hold
 
@@ -175,3 +182,7 @@ are their sign-off runs under the release bars, the top's swap row the flow's ow
 The release 1.0 rows are the sign-off runs under the release bars in the same clone at 7edb8ee, on the same
 databases, and the release candidate row the tile's sign-off at 3181548, which failed on the power check's
 40-minute time-out (release-1.0.rst). colonia_qrd_placed.png and colonia_qrd_routed.png now show release 1.0's top.
+The APB mend rows come from release-run-4.rst: the tile's is its sign-off under the release bars at ce92b47 on the
+third release run's databases, the top's route row the flow's own timing on sign-off's SPEF at the ECO's input,
+its ECO row the ECO's reading after its last round, and its last row the port guard on sign-off's SPEF of the
+ECO's routed database, which stopped the flow before the threshold swap and sign-off.

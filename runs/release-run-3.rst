@@ -34,13 +34,15 @@ The three parasitics stages (the ECO's input, the threshold swap's and the views
 inputs b3e7a1e changed. They took 264 s, 276 s and 430 s, and the ECO and the threshold swap, which read the
 first two, wrote the same databases as in the second run.
 
-State when this record was written
-----------------------------------
+How the run ended
+-----------------
 
-At 01:40 the run had not ended, and no verdict of this run is known. The tile's sign-off under the release bars had
-been running since 00:58 beside the tile's three timing models, which had been running for about 30 minutes
-beside it, and its power check had not yet ended. The top's synthesis had ended (72 s), and its floorplan waited
-for the tile's models. The run stops with the working session, and the folder holds each stage that has ended.
+The run stopped with the working session at about 02:00 on 2026-12-28, during the tile's sign-off and the tile's
+timing models, and gave no verdict. Its build folder survived on the machine. In the next session the tile's
+sign-off under the release bars ran again on those databases at 6c0d9cf (documents only over b3e7a1e), in a clone
+whose build folder was that folder, and passed lock, size, placement, design, structure, equiv, grid, lvs and bench
+before it was stopped, after 43 minutes, for the run at ce92b47 (release-run-4.rst). That run signed off the same
+tile databases, copied into its own build folder.
 
 What this run shows
 -------------------

@@ -26,6 +26,8 @@ complete and the connection came late.
 
 Each stage that adds cells now calls `connect_supplies` (flow/common/open.tcl) before it saves its database: the
 global and detailed placement, the clock tree and its repair, global route, the detailed route and the ECO, with
-the dont_touch cells released for the connection. The placed databases before this change are not rebuilt by
-it: the layout signed off at ce92b47 was built without it, and its final databases have every supply pin
-connected.
+the dont_touch cells released for the connection. With the change, the tile built to global route at f30f9d7
+(`make route-tile` stopped before the detailed route) has every supply pin of its placed database on its net
+(209,816) and reads the same as the third release run's at placement (-38.1 ps, TNS -14.97 ns, the same
+wirelength) and at global route (-115.6 ps at SS, -49.9 ps of hold at FF, 633,969 um). The layouts signed off so
+far were built without it, and their final databases have every supply pin connected.

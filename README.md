@@ -13,38 +13,42 @@ The placed top of release 1.0 (`make images`): the eight tiles, the 14 SRAMs in 
 column and a pair of window SRAMs in each of the first three), the reserved place of a seventh window SRAM (dashed)
 and the placed cells, without the supply nets, M8 and M9.
 
-**Release 1.0 is not yet declared.** Both levels gave **SIGNOFF PASS** under the release bars in `make signoff
-SIGNOFF_FLAGS=--release` at commit 7edb8ee, in a fresh clone whose build folder the same command had filled from
-empty at earlier commits with the same stage inputs (runs/release-run-2.rst, runs/release-1.0.rst): the tile with
-28 checks passed and the top with 30, none open, and the project's own checks and flat timing passed on the same
-databases. The first release candidate, commit 3181548, added only documents, run records and the layout pictures
-to 7edb8ee. The same command at 3181548, on the same databases, failed the tile's sign-off: the workload's
-gate-level activity run on the final netlist gave no verdict within the tool's 40-minute time-out, so the power and
-ir checks errored and the record check missed power_mw, and the top's sign-off was stopped. Commit b3e7a1e doubles
-every time-out of the sign-off at both levels (`patience = 2`). The sign-off's configuration is an input of the
-tile's parasitics stages, so both levels are built again: `make signoff SIGNOFF_FLAGS=--release` runs at b3e7a1e
-in a fresh clone with an empty build folder (runs/release-run-3.rst), and the tile's routed, ECO and final databases
-that it has built are byte-identical to the second release run's. Release 1.0 waits for that run's verdicts. The figures below, in the
-integration notes and in the release note come from the passing run at 7edb8ee.
+**Release 1.0 is not yet declared, and the design at this commit is not signed off.** Commit ce92b47 mends the
+APB register block (design review row R6): a COMMIT that waits through an APB reset is answered when the reset is
+released and commits nothing, where it had moved the cleared working set into the core. `make signoff
+SIGNOFF_FLAGS=--release` at ce92b47 signed the tile off (**SIGNOFF PASS**, 28 checks, on the databases of the third
+release run, whose stage inputs ce92b47 leaves unchanged), and stopped in the top's flow before its sign-off: the
+top's port guard read the register of bit 18 of the pixel word 49.2 ps after the mean clock arrival at SS, against
+43.8 ps (runs/release-run-4.rst). Two flow changes made since are not yet in a built layout: every stage that adds
+cells now connects their supply pins (runs/supply-check.rst), which changes each stage of both levels after the
+power grid, and bit 18 of the pixel word now goes on the top's pixel clock leaf. A `make signoff`
+from the floorplan on takes longer than one working session, so release 1.0 waits for a run that spans sessions.
+
+The last layout of both levels signed off together is release 1.0's run at commit 7edb8ee, whose RTL lacks the APB
+register mend. Its top figures below, in the integration notes and in the release note are that run's; the tile's
+figures are those of that run and of the tile's sign-off at ce92b47, which are the same.
 
 ## Targets and results
 
-Figures from release 1.0's run (runs/release-1.0.rst): the layout built by `make signoff SIGNOFF_FLAGS=--release`
-in a fresh clone with an empty build folder, and the sign-off, own checks and flat timing at commit 7edb8ee.
+Figures from release 1.0's run at commit 7edb8ee (runs/release-1.0.rst), the tile's again from its sign-off at
+ce92b47 (runs/release-run-4.rst). The SRAMs have one Liberty view, typical, which sign-off and flat timing read at
+every corner, so a figure whose worst path starts or ends at an SRAM pin is an estimate, and so marked. The worst
+paths of the top's sign-off at 7edb8ee were not kept by endpoint, so its slacks are not known to be free of the
+SRAM view.
 
 | target (specification) | measured | where |
 |---|---|---|
 | one pixel per 1,000 cycles, sustained | 960 cycles a pixel | bench run workload, figure bench_cycles_per_pixel |
 | results bit-exact against the model | every bench run passes at both levels, each result beat compared; gate-level runs of the synthesized and routed netlists pass at both levels, from three random starts and from all ones | sign-off bench and gatesim |
 | core clock 976 ps at SS, setup uncertainty 30 ps, 5% OCV | tile +10.1 ps; top +15.3 ps (TT +134.3 ps); flat +7.8 ps | sign-off slack; `make flat-timing` (runs/flat-timing.txt) |
-| hold at FF, uncertainty 8 ps | tile +3.0 ps; top +14.0 ps (TT +25.2 ps); flat +2.3 ps at FF, in the tile | sign-off slack; `make flat-timing` |
+| hold at FF, uncertainty 8 ps | tile +3.0 ps; top +14.0 ps (TT +25.2 ps); flat +2.3 ps at FF, in the tile, and +6.1 ps across the tile's edge (estimate: bank write data into an SRAM) | sign-off slack; `make flat-timing` |
 | port skew at most 5% of the period | top 31.1 ps at SS against 48.8 ps | sign-off clocks |
 | clock-pin slew at most 60 ps | tile 59.4 ps, top 40.5 ps (TT, both modes) | sign-off clocks |
 | SLVT at most 25% of cells | tile 3.25% (3,744 of 115,356 cells), top 6 of 49,012 cells | threshold-swap stage logs |
 | tile starting utilization 58% | 58.0% at floorplan | `make check-floorplan` |
 | channels between tiles at most 10 um | 8.64 um | `make check-floorplan` |
 | no top-level wire on reserved M7 tracks | 0 shapes on 3,717 tracks after the route, the ECO's route and in the final top, and 0 tracks blocked in its abstract | `make reserved-tracks` in `make route-top` and `make signoff`; `make views-top` |
-| broadcast at most 3 cycles, bank read at most 5 | 3 and 5 by construction, asserted in every bench run; flat at SS in mode func: broadcast out of the tiles +113.7 ps, into the tiles +87.5 ps, bank read stages +436.8 ps or more; hold at FF: broadcast +69.7 ps, bank read +10.9 ps | `make flat-timing` in `make signoff` (runs/flat-timing.txt) |
+| broadcast at most 3 cycles, bank read at most 5 | 3 and 5 by construction, asserted in every bench run; flat at SS in mode func: broadcast out of the tiles +113.7 ps, into the tiles +87.5 ps, bank read stages +436.8 ps or more (the stages into and out of the SRAMs +550.0 and +620.2 ps, estimates); hold at FF: broadcast +69.7 ps, bank read +10.9 ps (estimate: a bank's address pin) | `make flat-timing` in `make signoff` (runs/flat-timing.txt) |
 | static IR drop 3% (1% tile, 2% top) | tile 0.091%; top 0.729% with each tile at its own run's 23.88 mW; the SRAMs' power and drop are estimates | sign-off ir |
 | power under the sustained workload | tile 23.88 mW, block 286.9 mW at TT (estimate: SRAMs' abstract figures) | sign-off power |
 | port budgets 390 / 490 ps, APB 4.5 ns | in the SDC; sign-off's sdc check passes at both levels | sign-off sdc |
@@ -64,24 +68,27 @@ f52eeb7), which took the result port off the top's worst paths.
 
 ## Status
 
-Closed in the release candidate: the specification, interface manual and review table; the bit-exact reference
+Closed at 7edb8ee, the last layout of both levels signed off together: the specification, interface manual and review table; the bit-exact reference
 model with its schedule replay (N = 40 to 52); the full RTL at N = 48; the self-checking testbench passing at both levels;
 sign-off's coverage and mutant bars at both levels; both levels' whole sign-off under the release bars from a
 clean checkout at 7edb8ee (above); the own checks on the same final databases, namely flat timing across the hierarchy at
 SS and FF in both modes, scan shift through every chain of both levels (SCAN PASS), 0 top-level shapes on the
 3,717 reserved M7 tracks, the floorplan check of both levels, the four-state check (XCHECK PASS) and the grid
 stacks' deck test; the hand-off views of both levels by `make views`, with `make check-views` ending as listed
-below and `make check-views-negative` passing; the integration notes and the release note.
+below and `make check-views-negative` passing; the integration notes and the release note. Closed since: the APB
+register mend with its bench run commit_reset (which fails on the earlier RTL), flat timing failing on any negative
+slack, the supply check in CI, and the tile's sign-off under the release bars at ce92b47.
 
-Open, and the known limits of the release candidate:
+Open, and the known limits:
 
-- The tile's sign-off at 3181548 failed on a time-out: its power check's gate-level workload run of the final
-  netlist (115,358 cells, 256 pixels) gave no verdict within 40 minutes under the sign-off's four cores, where it
-  had ended in time in every whole run before. Commit b3e7a1e doubles the sign-off's time-outs with the tool's
-  `patience` setting. That file is an input of the tile's parasitics stages, so both levels are being built again
-  from empty, which takes longer than one working session. The tile's routed, ECO and final databases came out
-  byte-identical to the passing run's, and its sign-off at b3e7a1e had not ended when this was written (runs/release-run-3.rst).
-
+- The top at ce92b47, with the APB register mend, is not signed off. Its flow stopped at the port guard after the
+  ECO's route: the register of bit 18 of the pixel word, which the clock-tree stage then left off the pixel leaf,
+  came 49.2 ps after the mean clock arrival at SS (limit 43.8 ps, sign-off's 48.8 ps), every other port register
+  within 9 ps of it (runs/release-run-4.rst). The clock-tree stage now puts that register on the pixel leaf.
+- No layout has been built with the two flow changes after ce92b47 (the supply connection and bit 18 on the pixel
+  leaf), and `make signoff` from the floorplan on takes longer than one working session: the tile's detailed route,
+  ECO and ECO route took 4,050, 3,923 and 4,964 s in the third release run, and the top's detailed route and ECO
+  route 5,968 and 5,802 s at ce92b47.
 - The models' earliest clock to output is their latest, because a model has one arc a pin: a parent reads hold on
   a level's outputs up to 15.4 ps late in the tile and 39.7 ps in the top at SS. Hold across the tile's edge is
   judged by flat timing, and the integration notes give the chip the margins to keep. `make check-views` fails
@@ -89,17 +96,16 @@ Open, and the known limits of the release candidate:
   paths are bounded by `set_max_delay -ignore_clock_latency`, which no model arc can hold, so the chip must
   constrain them as the block's SDC does (runs/views-check.rst).
 - Every stage that adds cells connects their supply pins before it saves its database, and CI fails on any
-  supply pin of the placed tile on no net (`make check-supply`). The layout whose figures are given here was built
-  before that change: its placed, routed and ECO databases have supply pins on no net, and its final databases
-  have none (runs/supply-check.rst). The change leaves placement as it was (the tile placed at -38.1 ps with the
-  same wirelength), but a layout at the commit that carries it has not yet been built and signed off.
+  supply pin of the placed tile on no net (`make check-supply`). The layouts signed off so far were built before
+  that change: their placed, routed and ECO databases have supply pins on no net, and their final databases have
+  none (runs/supply-check.rst). The change leaves the tile as it was through global route (the same slack and
+  wirelength), but a layout at the commit that carries it has not yet been built and signed off.
 - Hold margins are thin inside the tile: +3.0 ps at FF in its sign-off and +2.3 ps in flat timing.
 - The top's ECO repairs hold 30 ps over the SDC's at every endpoint, because its route of every net took 10 to
   16 ps of hold on a few paths. That buffered 5,078 endpoints and added 5,592 BUFx2, 7% of the top's cell area
   (runs/release-run-2.rst). A margin set endpoint by endpoint would cost less.
-- Bit 18 of the pixel and result words is left out of the clock-tree stage's list of port registers, so its
-  registers are not on the pixel leaf and set the block's port skew (31.1 ps at SS). The ECO's port guard counts
-  them.
+- In the layout of 7edb8ee, bit 18 of the pixel and result words is left out of the clock-tree stage's list of port
+  registers, so its registers are not on the pixel leaf and set the block's port skew (31.1 ps at SS).
 - The flow's own final reports extract with the platform's OpenRCX rules, which give about half of sign-off's
   wire capacitance, so they read the routed levels far better than sign-off does on the same database. The
   ECO stages and the threshold swap time on sign-off's own SPEF, with which the timer agrees to the
