@@ -77,7 +77,8 @@ SS and FF in both modes, scan shift through every chain of both levels (SCAN PAS
 stacks' deck test; the hand-off views of both levels by `make views`, with `make check-views` ending as listed
 below and `make check-views-negative` passing; the integration notes and the release note. Closed since: the APB
 register mend with its bench run commit_reset (which fails on the earlier RTL), flat timing failing on any negative
-slack, the supply check in CI, and the tile's sign-off under the release bars at ce92b47.
+slack, the supply check, which CI runs and which passes on the tile placed with the supply connection
+(runs/supply-check.rst), and the tile's sign-off under the release bars at ce92b47.
 
 Open, and the known limits:
 
