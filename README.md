@@ -121,7 +121,7 @@ Open, and the known limits:
   N) that pulse never falls on a slot boundary at N = 40 to 52, so the design depends on that timing for it.
 - The top passes the mutant bar in control logic at its floor (14 of 20, 70%); the survivors and their reasons
   are in doc/verification.rst.
-- The bench's runs take 146 s in the tile's sign-off and 185 s in the top's, beyond their 40 s aim, because the workload and fault runs must
+- The bench's runs take 146 s in the tile's sign-off and 185 s in the top's at 7edb8ee (246 s with the commit_reset run at 9047220, beside a detailed route), beyond their 40 s aim, because the workload and fault runs must
   each fill the 256-pixel window, and the mutant check, which repeats the bench for each mutant, is CI's longest
   step. CI (`.ci/run`, which calls `make ci`) passed in a fresh clone with an empty environment and HOME in 1,987 s
   (runs/release-1.0.rst), on the landing of 7edb8ee in 1,819 s, and on the three before it in 1,420 to 1,475 s,
