@@ -68,6 +68,8 @@ tile, APB mend            routed, signoff   +10.1 ps   0          +3.0 ps   0   
 top, APB mend route       routed, sign-off  -16.8 ps   -0.64 ns   -2.9 ps   0        0     ce92b47, 29,562 cells
 top, APB mend ECO         ECO, 2 rounds     +10.9 ps   0          +27.4 ps  0        open  151 hold buffers
 top, APB mend ECO routed  port guard        not read   not read   not read  0        0     bit 18 at +49.2 ps
+tile, supply connection   routed, signoff   +10.1 ps   0          +4.0 ps   0        0     68455f7, PASS
+top, supply connection    ECO, rounds       +10.4 ps   0          +18.8 ps  0        open  68455f7, route -21.0 ps
 ========================= ================= ========== ========== ========= ======== ===== ===============
 
 The top's first route row is against the routed tile's views, with its slack after the tree and repair
@@ -138,6 +140,8 @@ Records:
 - tile-models.rst: the tile's models made tables over clock and input transition with the tile's own
   derates, which the views check and flat timing of the eighth route bear out
 - colonia_qrd-route-9.rst: the top built again on the corrected tile models
+- release-run-5.rst: `make signoff` under the release bars at 68455f7 from an empty build folder; the tile's
+  sign-off passed with the supply connection, and the top's run went on past the record
 - release-run-1.rst: `make signoff` under the release bars from a fresh clone, whose tile repeated the build
   exactly and whose top, packed in another order by an address-ordered floorplan, missed port skew
 - release-run-2.rst: `make signoff` under the release bars from a fresh clone at 11bff7e: the tile passed, the

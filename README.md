@@ -78,7 +78,8 @@ stacks' deck test; the hand-off views of both levels by `make views`, with `make
 below and `make check-views-negative` passing; the integration notes and the release note. Closed since: the APB
 register mend with its bench run commit_reset (which fails on the earlier RTL), flat timing failing on any negative
 slack, the supply check, which CI runs and which passes on the tile placed with the supply connection
-(runs/supply-check.rst), and the tile's sign-off under the release bars at ce92b47.
+(runs/supply-check.rst), and the tile's sign-off under the release bars at ce92b47 and again at 68455f7, on a tile built from an empty
+build folder with the supply connection (+10.1 ps at SS, +4.0 ps at FF, runs/release-run-5.rst).
 
 Open, and the known limits:
 
@@ -86,10 +87,12 @@ Open, and the known limits:
   ECO's route: the register of bit 18 of the pixel word, which the clock-tree stage then left off the pixel leaf,
   came 49.2 ps after the mean clock arrival at SS (limit 43.8 ps, sign-off's 48.8 ps), every other port register
   within 9 ps of it (runs/release-run-4.rst). The clock-tree stage now puts that register on the pixel leaf.
-- No layout has been built with the two flow changes after ce92b47 (the supply connection and bit 18 on the pixel
-  leaf), and `make signoff` from the floorplan on takes longer than one working session: the tile's detailed route,
-  ECO and ECO route took 4,050, 3,923 and 4,964 s in the third release run, and the top's detailed route and ECO
-  route 5,968 and 5,802 s at ce92b47.
+- The top at 68455f7, with the supply connection and bit 18 on the pixel leaf, is not yet signed off. Its flow
+  from an empty build folder reached the ECO (+10.4 ps at SS, +18.8 ps at FF after its rounds, on sign-off's
+  parasitics of the routed database), and the ECO's route, final database, sign-off and flat timing were still to
+  run (runs/release-run-5.rst). On an idle machine the whole `make signoff` from an empty build folder takes about
+  8 h: the tile 3 h 33 min to its final database, its sign-off 1 h 36 min beside the top's build, the top about
+  3 h and its sign-off about 1 h 20 min.
 - The models' earliest clock to output is their latest, because a model has one arc a pin: a parent reads hold on
   a level's outputs up to 15.4 ps late in the tile and 39.7 ps in the top at SS. Hold across the tile's edge is
   judged by flat timing, and the integration notes give the chip the margins to keep. `make check-views` fails
@@ -101,7 +104,7 @@ Open, and the known limits:
   that change: their placed, routed and ECO databases have supply pins on no net, and their final databases have
   none (runs/supply-check.rst). The change leaves the tile as it was through global route (the same slack and
   wirelength), but a layout at the commit that carries it has not yet been built and signed off.
-- Hold margins are thin inside the tile: +3.0 ps at FF in its sign-off and +2.3 ps in flat timing.
+- Hold margins are thin inside the tile: +4.0 ps at FF in its sign-off at 68455f7 (+3.0 ps at 7edb8ee) and +2.3 ps in flat timing at 7edb8ee.
 - The top's ECO repairs hold 30 ps over the SDC's at every endpoint, because its route of every net took 10 to
   16 ps of hold on a few paths. That buffered 5,078 endpoints and added 5,592 BUFx2, 7% of the top's cell area
   (runs/release-run-2.rst). A margin set endpoint by endpoint would cost less.
