@@ -70,6 +70,10 @@ top, APB mend ECO         ECO, 2 rounds     +10.9 ps   0          +27.4 ps  0   
 top, APB mend ECO routed  port guard        not read   not read   not read  0        0     bit 18 at +49.2 ps
 tile, supply connection   routed, signoff   +10.1 ps   0          +4.0 ps   0        0     68455f7, PASS
 top, supply connection    ECO, rounds       +10.4 ps   0          +18.8 ps  0        open  68455f7, route -21.0 ps
+tile, sixth release       routed, signoff   +10.1 ps   0          +4.0 ps   0        0     29c7fe5, PASS
+top, sixth release swap   threshold swap    +10.2 ps   0          +16.1 ps  0        0     flow on sign-off SPEF
+top, sixth release        routed, signoff   +10.0 ps   0          +16.1 ps  0        0     FAIL, slew 328.8 ps
+top, slew repair route    slew ECO route    not read   not read   not read  0        78    0ecc91a, router
 ========================= ================= ========== ========== ========= ======== ===== ===============
 
 The top's first route row is against the routed tile's views, with its slack after the tree and repair
@@ -140,6 +144,9 @@ Records:
 - tile-models.rst: the tile's models made tables over clock and input transition with the tile's own
   derates, which the views check and flat timing of the eighth route bear out
 - colonia_qrd-route-9.rst: the top built again on the corrected tile models
+- release-run-6.rst: the fifth run's build folder carried on at 29c7fe5: the tile passed again, the top's
+  sign-off failed on the slew of one scan-enable net and on the record's count of excepted endpoints, and the
+  slew repair stage of 0ecc91a left 78 router markers
 - release-run-5.rst: `make signoff` under the release bars at 68455f7 from an empty build folder; the tile's
   sign-off passed with the supply connection, and the top's run went on past the record
 - release-run-1.rst: `make signoff` under the release bars from a fresh clone, whose tile repeated the build
@@ -190,3 +197,8 @@ The APB mend rows come from release-run-4.rst: the tile's is its sign-off under 
 third release run's databases, the top's route row the flow's own timing on sign-off's SPEF at the ECO's input,
 its ECO row the ECO's reading after its last round, and its last row the port guard on sign-off's SPEF of the
 ECO's routed database, which stopped the flow before the threshold swap and sign-off.
+The supply connection rows come from release-run-5.rst: the tile's is its sign-off under the release bars at
+68455f7, the top's the ECO's reading after its last round. The sixth release rows come from release-run-6.rst, on
+the same build folder at 29c7fe5: the tile's and the top's last rows are their sign-off runs under the release bars,
+the top's swap row the flow's own timing on sign-off's SPEF, and the slew repair row the detailed router's marker
+count at the end of the slew repair's route at 0ecc91a, on a database that no sign-off has read.

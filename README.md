@@ -15,18 +15,18 @@ and the placed cells, without the supply nets, M8 and M9.
 
 **Release 1.0 is not yet declared, and the design at this commit is not signed off.** Commit ce92b47 mends the
 APB register block (design review row R6): a COMMIT that waits through an APB reset is answered when the reset is
-released and commits nothing, where it had moved the cleared working set into the core. `make signoff
-SIGNOFF_FLAGS=--release` at ce92b47 signed the tile off (**SIGNOFF PASS**, 28 checks, on the databases of the third
-release run, whose stage inputs ce92b47 leaves unchanged), and stopped in the top's flow before its sign-off: the
-top's port guard read the register of bit 18 of the pixel word 49.2 ps after the mean clock arrival at SS, against
-43.8 ps (runs/release-run-4.rst). Two flow changes made since are not yet in a built layout: every stage that adds
-cells now connects their supply pins (runs/supply-check.rst), which changes each stage of both levels after the
-power grid, and bit 18 of the pixel word now goes on the top's pixel clock leaf. A `make signoff`
-from the floorplan on takes longer than one working session, so release 1.0 waits for a run that spans sessions.
+released and commits nothing, where it had moved the cleared working set into the core. Since then every stage
+that adds cells connects their supply pins (runs/supply-check.rst), and bit 18 of the pixel word is on the top's
+pixel clock leaf. On a layout carrying all three (stage inputs of 68455f7, run at 29c7fe5, runs/release-run-6.rst),
+`make signoff SIGNOFF_FLAGS=--release` signed the tile off (**SIGNOFF PASS**, 28 checks), and the top's sign-off
+passed 28 checks and failed two: the slew of one scan-enable net, 328.8 ps at FF on its eight farthest sinks
+against 320 ps, and the record's count of endpoints under exceptions, which the RTL change had moved (renewed
+since). Commit 0ecc91a adds a slew repair stage after the threshold swap; its route of the changed nets from
+the kept wires ended with 78 router markers, so the top has not yet been signed off with it.
 
 The last layout of both levels signed off together is release 1.0's run at commit 7edb8ee, whose RTL lacks the APB
 register mend. Its top figures below, in the integration notes and in the release note are that run's; the tile's
-figures are those of that run and of the tile's sign-off at ce92b47, which are the same.
+figures are those of that run and of the tile's later sign-offs, which are the same within 1 ps.
 
 ## Targets and results
 
@@ -83,16 +83,19 @@ build folder with the supply connection (+10.1 ps at SS, +4.0 ps at FF, runs/rel
 
 Open, and the known limits:
 
-- The top at ce92b47, with the APB register mend, is not signed off. Its flow stopped at the port guard after the
-  ECO's route: the register of bit 18 of the pixel word, which the clock-tree stage then left off the pixel leaf,
-  came 49.2 ps after the mean clock arrival at SS (limit 43.8 ps, sign-off's 48.8 ps), every other port register
-  within 9 ps of it (runs/release-run-4.rst). The clock-tree stage now puts that register on the pixel leaf.
-- The top at 68455f7, with the supply connection and bit 18 on the pixel leaf, is not yet signed off. Its flow
-  from an empty build folder reached the ECO (+10.4 ps at SS, +18.8 ps at FF after its rounds, on sign-off's
-  parasitics of the routed database), and the ECO's route, final database, sign-off and flat timing were still to
-  run (runs/release-run-5.rst). On an idle machine the whole `make signoff` from an empty build folder takes about
-  8 h: the tile 3 h 33 min to its final database, its sign-off 1 h 36 min beside the top's build, the top about
-  3 h and its sign-off about 1 h 20 min.
+- The top is not signed off with the APB register mend. Its sign-off under the release bars at 29c7fe5 (stage
+  inputs of 68455f7) passed 28 checks, with setup +10.0 ps at SS, hold +16.1 ps at FF, port skew 15.9 ps against
+  48.8 ps, clock slew 48.6 ps, 287.1 mW and IR drop 0.729% (estimates), and failed on the slew of
+  net11545, the scan-enable net of the commit gate's 84 clones, driven by the kit's strongest buffer from one
+  corner of their spread (328.8 ps at FF against 320 ps on 8 sinks), and on the record's endpoint counts, renewed
+  since. The ECO repairs slew on the route before its own and then routes every net afresh, so that net's new
+  route was judged by no repair. The slew repair stage of 0ecc91a splits such a net by place; its route from the
+  kept wires left 78 router markers (76 spacing, mostly between clock nets and supply rails far from the change,
+  and 2 shorts by the changed nets), so the stage's route is not yet fit for sign-off (runs/release-run-6.rst).
+- The whole `make signoff` from an empty build folder takes about 8 h on an idle machine: the tile 3 h 33 min to
+  its final database, its sign-off 1 h 28 to 1 h 36 min beside the top's build, the top about 3 h and its sign-off
+  about 1 h 20 min (runs/release-run-5.rst). The slew repair stage added 1 h 18 min to the top in
+  runs/release-run-6.rst.
 - The models' earliest clock to output is their latest, because a model has one arc a pin: a parent reads hold on
   a level's outputs up to 15.4 ps late in the tile and 39.7 ps in the top at SS. Hold across the tile's edge is
   judged by flat timing, and the integration notes give the chip the margins to keep. `make check-views` fails
