@@ -169,6 +169,83 @@ foreach entry [slow_clock_drivers $block $clock_slew_limit] {
     [$inst getName] $slew [llength $far] [llength $sinks] $name]
 }
 
+# strongest data drivers
+# A data net whose driver is already the kit's strongest buffer has no resize left, and the route of
+# every net after the ECO can lengthen it: at 68455f7 net11545 (the scan enable of the commit gate's
+# 79 clones, from a BUFx24) read 240 ps on the routed database and 328.8 ps at FF on the ECO's route,
+# against the 320 ps limit. Such a net whose sinks read over 70% of the limit keeps its driver for the
+# near half of its sinks by place; the far half gets a copy of the driver, which starts at the far
+# sink nearest their centre (a centre can fall on a macro) and is legalized with the other new cells.
+set strong_limit [expr {0.7 * 320.0}]
+set strong_split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} continue
+  set inst [$driver getInst]
+  if {![string match BUFx24_* [[$inst getMaster] getName]]} continue
+  set worst 0.0
+  foreach sink $sinks {
+    set pin [get_pins -quiet "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+    if {![llength $pin]} { error "no timing pin for [[$sink getInst] getName]/[[$sink getMTerm] getName]" }
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  if {$worst <= $strong_limit} continue
+  lassign [$inst getLocation] dx dy
+  set far {}
+  set far_distance -1
+  foreach cluster [sink_clusters $sinks [expr {([llength $sinks] + 1) / 2}]] {
+    set sx 0
+    set sy 0
+    foreach sink $cluster {
+      lassign [[$sink getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr {$sx / [llength $cluster]}]
+    set cy [expr {$sy / [llength $cluster]}]
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance > $far_distance} {
+      set far $cluster
+      set far_distance $distance
+      set centre [list $cx $cy]
+    }
+  }
+  lassign $centre cx cy
+  set nearest -1
+  foreach sink $far {
+    lassign [[$sink getInst] getLocation] x y
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$nearest < 0 || $distance < $nearest} {
+      set nearest $distance
+      set start [list $x $y]
+    }
+  }
+  set name "[$inst getName]_far"
+  set clone [odb::dbInst_create $block [$inst getMaster] $name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+  set far_net [odb::dbNet_create $block "${name}_net"]
+  [$clone findITerm [[$driver getMTerm] getName]] connect $far_net
+  foreach sink $far {
+    $sink disconnect
+    $sink connect $far_net
+  }
+  $clone setLocation {*}$start
+  $clone setPlacementStatus PLACED
+  incr strong_split
+  puts [format "strong driver %s: %.1f ps, %d of %d sinks moved to %s, %.1f um away" [$inst getName] $worst \
+    [llength $far] [llength $sinks] $name [expr {$far_distance / double([$block getDbUnitsPerMicron])}]]
+}
+puts "nets of the strongest buffers split: $strong_split"
+
 # From here on, nets that repair changes are estimated from placement; the rest keep sign-off's
 # parasitics.
 est::set_parasitics_src placement

@@ -81,19 +81,6 @@ define top_swap
 	  env $(top_eco_env) STAGE_INPUT=$(TOP)/11_eco_route.odb STAGE_OUTPUT=$(TOP)/12_vt_swap.odb $(TOP_SWAP_ENV) flow/common/vt_swap.sh
 endef
 
-# A data net that sign-off's parasitics of the ECO's route still read over the slew limit after the
-# threshold swap is split by place, its far sinks on a copy of the driver, and the changed nets
-# alone are routed again along guides of an incremental global route (flow/colonia_qrd/slew_eco.tcl).
-TOP_SLEW_ENV = ECO_SPEF_DIR=$(TOP_SWAP_INPUT)/parasitics CORNERS="slow fast typical" CLOCK_LAYERS=M4-M7 \
-  GRT_ADJUSTMENT="M2 0.45 M3 0.45 M4 0.45 M5 0.45 M6 0 M7 0" \
-  MACRO_LIBS_TYPICAL="$(SRAM_TYPICAL_LIBS) $(TILE)/qrd_tile_typical.lib"
-
-define top_slew
-	$(call stage,$(top_eco_env),$(TOP),13_slew_eco.odb,12_vt_swap.odb,flow/colonia_qrd/slew_eco.tcl,$(TILE_VIEWS) flow/common/tree.tcl flow/common/split_gates.tcl $(TOP_SWAP_SPEFS) $(SRAM_TYPICAL_LIBS),$(TOP_SLEW_ENV))
-	$(call stage,$(top_eco_env),$(TOP),13_slew_route.odb,13_slew_eco.odb,flow/qrd_tile/eco_route.tcl,$(TILE_VIEWS),CLOCK_LAYERS=M4-M7)
-	$(MAKE) --no-print-directory reserved-tracks ODB=$(TOP)/13_slew_route.odb
-endef
-
 .PHONY: route-top image-top clock-top
 route-top: THREADS = $(TOP_THREADS)
 route-top: place-top $(SRAM_TYPICAL_LIBS)
@@ -105,8 +92,7 @@ route-top: place-top $(SRAM_TYPICAL_LIBS)
 	$(top_eco)
 	$(MAKE) --no-print-directory reserved-tracks ODB=$(TOP)/11_eco_route.odb
 	$(top_swap)
-	$(top_slew)
-	$(call stage,$(top_eco_env),$(TOP),final.odb,13_slew_route.odb,flow/common/final.tcl,$(TILE_VIEWS))
+	$(call stage,$(top_eco_env),$(TOP),final.odb,12_vt_swap.odb,flow/common/final.tcl,$(TILE_VIEWS))
 	$(if $(wildcard $(TILE)/final.gds),$(TOP_GDS),@echo "route-top: no $(TILE)/final.gds yet, so the top's GDS waits")
 	$(call stage,$(top_eco_env),$(TOP),final.slow.rpt,final.odb,flow/common/final_report.tcl,$(TILE_VIEWS) flow/common/tree.tcl,CORNERS=slow)
 	$(call stage,$(top_eco_env),$(TOP),final.fast.rpt,final.odb,flow/common/final_report.tcl,$(TILE_VIEWS) flow/common/tree.tcl,CORNERS=fast)

@@ -1,3 +1,8 @@
+# Not in the flow: the slew repair stage of commit 0ecc91a (13_slew_eco, then flow/qrd_tile/eco_route.tcl
+# without ECO_REROUTE as 13_slew_route), run there on the top of the sixth release run
+# (runs/release-run-6.rst). Its route from the kept wires ended with 78 router markers, so the split of
+# nets at the strongest drive moved into the ECO (flow/colonia_qrd/eco.tcl), ahead of its route of every
+# net.
 # Last slew repair of the top, on the routed and threshold-swapped database, timed on sign-off's
 # parasitics of the ECO's route (the threshold swap moves no wire, so they stay exact). The ECO
 # (eco.tcl) repairs slew on the parasitics of the route before its own, and its route then takes
