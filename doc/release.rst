@@ -81,8 +81,11 @@ Changes since the passing run
   pin of the placed tile on no net (runs/supply-check.rst). This changes every stage of both levels after the power
   grid.
 - The top's clock-tree stage puts bit 18 of the pixel word on the pixel leaf.
+- The top's ECO splits each data net of the kit's strongest buffer whose sinks read over 70% of the slew limit,
+  ahead of its route of every net (commit a43798e).
 
-No layout carries the last two changes yet.
+A layout with the first three changes signed off the tile and failed the top's sign-off on the slew of one such
+net (runs/release-run-6.rst). No signed-off layout carries the last one yet.
 
 Views
 -----

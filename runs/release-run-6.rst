@@ -75,3 +75,18 @@ A trial on a copy of the slew repair's database, with the guides taken off every
 gave the router the 10 changed nets alone (512 wires in track assignment) and still read 62 markers after a tenth
 of its first iteration, so the spacing markers on the clock nets are the router's reading of the kept wires, not
 of the change. No sign-off has read either database. The top at 0ecc91a is not signed off.
+
+The split moved into the ECO
+----------------------------
+
+On the routed database (sign-off's parasitics of 9_named), net11545 read 240 ps at worst, under the ECO's slew
+repair margin (320 ps less 20%), and 328.8 ps after the ECO's route of every net: that route can lengthen a net, and
+at the kit's strongest buffer no resize is left. Eight data nets driven by a BUFx24 read between 218 and 266 ps
+there, five of them over 224 ps, and two more were over the limit. Commit a43798e has the ECO split each data net
+of a BUFx24 whose sinks read over 70% of the limit (224 ps), the far half of its sinks on a copy of the driver,
+before the ECO's repairs, so that its route of every net routes the new nets too.
+
+The top's flow then ran again from its ECO in the same build folder (`make route-top`, from 20:45). The ECO split
+seven nets (net11545 40 of 79 sinks, 52.1 um away; the others 10 to 39 sinks, 23.7 to 52.8 um away, and a long-wire
+net 5 of its 9 sinks, 468.1 um away) and ended its rounds at +10.4 ps at SS and +18.8 ps at FF on sign-off's parasitics of
+kept wires and global route for changed nets, the readings of the fifth run, in 895 s.

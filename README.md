@@ -21,8 +21,8 @@ pixel clock leaf. On a layout carrying all three (stage inputs of 68455f7, run a
 `make signoff SIGNOFF_FLAGS=--release` signed the tile off (**SIGNOFF PASS**, 28 checks), and the top's sign-off
 passed 28 checks and failed two: the slew of one scan-enable net, 328.8 ps at FF on its eight farthest sinks
 against 320 ps, and the record's count of endpoints under exceptions, which the RTL change had moved (renewed
-since). Commit 0ecc91a adds a slew repair stage after the threshold swap; its route of the changed nets from
-the kept wires ended with 78 router markers, so the top has not yet been signed off with it.
+since). Commit a43798e makes the top's ECO split the nets of the kit's strongest buffer whose sinks read over
+70% of the slew limit, ahead of its route of every net; the top has not yet been signed off with it.
 
 The last layout of both levels signed off together is release 1.0's run at commit 7edb8ee, whose RTL lacks the APB
 register mend. Its top figures below, in the integration notes and in the release note are that run's; the tile's
@@ -78,7 +78,7 @@ stacks' deck test; the hand-off views of both levels by `make views`, with `make
 below and `make check-views-negative` passing; the integration notes and the release note. Closed since: the APB
 register mend with its bench run commit_reset (which fails on the earlier RTL), flat timing failing on any negative
 slack, the supply check, which CI runs and which passes on the tile placed with the supply connection
-(runs/supply-check.rst), and the tile's sign-off under the release bars at ce92b47 and again at 68455f7, on a tile built from an empty
+(runs/supply-check.rst), and the tile's sign-off under the release bars at ce92b47, at 68455f7 and at 29c7fe5, on a tile built from an empty
 build folder with the supply connection (+10.1 ps at SS, +4.0 ps at FF, runs/release-run-5.rst).
 
 Open, and the known limits:
@@ -89,9 +89,11 @@ Open, and the known limits:
   net11545, the scan-enable net of the commit gate's 84 clones, driven by the kit's strongest buffer from one
   corner of their spread (328.8 ps at FF against 320 ps on 8 sinks), and on the record's endpoint counts, renewed
   since. The ECO repairs slew on the route before its own and then routes every net afresh, so that net's new
-  route was judged by no repair. The slew repair stage of 0ecc91a splits such a net by place; its route from the
-  kept wires left 78 router markers (76 spacing, mostly between clock nets and supply rails far from the change,
-  and 2 shorts by the changed nets), so the stage's route is not yet fit for sign-off (runs/release-run-6.rst).
+  route was judged by no repair; at the strongest drive no resize was left. A slew repair stage after the
+  threshold swap (flow/colonia_qrd/slew_eco.tcl, outside the flow, run at 0ecc91a) split the net by place, but its
+  route of the changed nets from the kept wires left 78 router markers (76 spacing, mostly between clock nets and
+  supply rails far from the change, and 2 shorts by the changed nets). Since a43798e the ECO splits such nets
+  before its route of every net (runs/release-run-6.rst).
 - The whole `make signoff` from an empty build folder takes about 8 h on an idle machine: the tile 3 h 33 min to
   its final database, its sign-off 1 h 28 to 1 h 36 min beside the top's build, the top about 3 h and its sign-off
   about 1 h 20 min (runs/release-run-5.rst). The slew repair stage added 1 h 18 min to the top in
