@@ -90,3 +90,8 @@ The top's flow then ran again from its ECO in the same build folder (`make route
 seven nets (net11545 40 of 79 sinks, 52.1 um away; the others 10 to 39 sinks, 23.7 to 52.8 um away, and a long-wire
 net 5 of its 9 sinks, 468.1 um away) and ended its rounds at +10.4 ps at SS and +18.8 ps at FF on sign-off's parasitics of
 kept wires and global route for changed nets, the readings of the fifth run, in 895 s.
+
+Its route of every net (11_eco_route) read 10,934 router markers after its first iteration and 1,445 after its
+second, 52 minutes into the stage, slower than the fifth run's route of the same stage (2,968 s in all). This
+record was written while it ran; the threshold swap, whose log reads the slew of every pin on sign-off's
+parasitics, and the top's sign-off were still to come.
