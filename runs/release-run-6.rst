@@ -91,7 +91,11 @@ seven nets (net11545 40 of 79 sinks, 52.1 um away; the others 10 to 39 sinks, 23
 net 5 of its 9 sinks, 468.1 um away) and ended its rounds at +10.4 ps at SS and +18.8 ps at FF on sign-off's parasitics of
 kept wires and global route for changed nets, the readings of the fifth run, in 895 s.
 
-Its route of every net (11_eco_route) read 10,934 router markers after its first iteration and 1,445 after its
-second, 52 minutes into the stage, slower than the fifth run's route of the same stage (2,968 s in all). This
-record was written while it ran; the threshold swap, whose log reads the slew of every pin on sign-off's
-parasitics, and the top's sign-off were still to come.
+Its route of every net (11_eco_route) ended with 0 router markers in 3,609 s (peak 18.6 GB), with 0 shapes on
+the reserved M7 tracks, and the port guard read the worst port register 13.9 ps off the mean arrival (limit
+43.8 ps). On sign-off's parasitics of that route, before the threshold swap, setup at SS read -1.6 ps (TNS
+-1.8 ps), hold at FF +18.5 ps, and two drivers were over the slew limit (346.0 and 339.6 ps), both with an SLVT
+flavour to take. The swap's one round gave +10.6 ps at SS, its slew pass swapped those 2 drivers to
+SLVT, and its report of slew violators after them is empty. Its report on the swapped database, on the same
+parasitics, reads +10.6 ps at SS and +18.5 ps at FF with no slew, capacitance or fanout violator; 18 cells are SLVT
+(0.04%). The final database was being written when this record was; the top's sign-off on it has not run.

@@ -22,7 +22,9 @@ pixel clock leaf. On a layout carrying all three (stage inputs of 68455f7, run a
 passed 28 checks and failed two: the slew of one scan-enable net, 328.8 ps at FF on its eight farthest sinks
 against 320 ps, and the record's count of endpoints under exceptions, which the RTL change had moved (renewed
 since). Commit a43798e makes the top's ECO split the nets of the kit's strongest buffer whose sinks read over
-70% of the slew limit, ahead of its route of every net; the top has not yet been signed off with it.
+70% of the slew limit, ahead of its route of every net. The top built with it reads +10.6 ps at SS, +18.5 ps at FF
+and no slew violator on sign-off's parasitics at its threshold swap, with 0 router markers; its sign-off has not
+yet run.
 
 The last layout of both levels signed off together is release 1.0's run at commit 7edb8ee, whose RTL lacks the APB
 register mend. Its top figures below, in the integration notes and in the release note are that run's; the tile's
