@@ -75,6 +75,8 @@ top, sixth release swap   threshold swap    +10.2 ps   0          +16.1 ps  0   
 top, sixth release        routed, signoff   +10.0 ps   0          +16.1 ps  0        0     FAIL, slew 328.8 ps
 top, slew repair route    slew ECO route    not read   not read   not read  0        78    0ecc91a, router
 top, ECO slew split       threshold swap    +10.6 ps   0          +18.5 ps  0        0     a43798e, no slew miss
+tile, seventh release     routed, signoff   +10.1 ps   0          +4.0 ps   0        0     e513f36, PASS
+top, seventh release swap threshold swap    +10.6 ps   0          +18.5 ps  0        0     flow on sign-off SPEF
 ========================= ================= ========== ========== ========= ======== ===== ===============
 
 The top's first route row is against the routed tile's views, with its slack after the tree and repair
@@ -204,3 +206,6 @@ the same build folder at 29c7fe5: the tile's and the top's last rows are their s
 the top's swap row the flow's own timing on sign-off's SPEF, and the slew repair row the detailed router's marker
 count at the end of the slew repair's route at 0ecc91a, on a database that no sign-off has read, and the ECO
 slew split row the flow's own timing on sign-off's SPEF at the threshold swap of the top built at a43798e.
+The seventh release rows come from release-run-7.rst, a run from an empty build folder at e513f36 (stage inputs
+of a43798e): the tile's is its sign-off under the release bars, the top's swap row the flow's own timing on
+sign-off's SPEF at the threshold swap.

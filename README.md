@@ -13,22 +13,17 @@ The placed top of release 1.0 (`make images`): the eight tiles, the 14 SRAMs in 
 column and a pair of window SRAMs in each of the first three), the reserved place of a seventh window SRAM (dashed)
 and the placed cells, without the supply nets, M8 and M9.
 
-**Release 1.0 is not yet declared, and the design at this commit is not signed off.** Commit ce92b47 mends the
-APB register block (design review row R6): a COMMIT that waits through an APB reset is answered when the reset is
-released and commits nothing, where it had moved the cleared working set into the core. Since then every stage
-that adds cells connects their supply pins (runs/supply-check.rst), and bit 18 of the pixel word is on the top's
-pixel clock leaf. On a layout carrying all three (stage inputs of 68455f7, run at 29c7fe5, runs/release-run-6.rst),
-`make signoff SIGNOFF_FLAGS=--release` signed the tile off (**SIGNOFF PASS**, 28 checks), and the top's sign-off
-passed 28 checks and failed two: the slew of one scan-enable net, 328.8 ps at FF on its eight farthest sinks
-against 320 ps, and the record's count of endpoints under exceptions, which the RTL change had moved (renewed
-since). Commit a43798e makes the top's ECO split the nets of the kit's strongest buffer whose sinks read over
-70% of the slew limit, ahead of its route of every net. The top built with it reads +10.6 ps at SS, +18.5 ps at FF
-and no slew violator on sign-off's parasitics at its threshold swap, with 0 router markers; its sign-off has not
-yet run.
-
-The last layout of both levels signed off together is release 1.0's run at commit 7edb8ee, whose RTL lacks the APB
-register mend. Its top figures below, in the integration notes and in the release note are that run's; the tile's
-figures are those of that run and of the tile's later sign-offs, which are the same within 1 ps.
+**Release 1.0 is not yet declared, and the top with the APB register mend is not signed off.** The RTL carries
+the mend of the APB register block (design review row R6): a COMMIT that is on the bus while the APB reset is
+asserted is answered when the reset is released and commits nothing. The last layout of both levels signed off
+together is release 1.0's run at commit 7edb8ee, whose RTL lacks that mend; the top's figures below, in the
+integration notes and in the release note are that run's. With the mend, the tile is signed off under the release
+bars (**SIGNOFF PASS**, 28 checks), last at e513f36 in a run of `make signoff SIGNOFF_FLAGS=--release` from an
+empty build folder (runs/release-run-7.rst). The top's last sign-off with the mend, at 29c7fe5, failed on the slew
+of one scan-enable net (328.8 ps at FF against 320 ps, listed in signoff/pending). Since a43798e the top's ECO
+splits such nets; the top built at e513f36 reads no slew violator on sign-off's parasitics at its threshold swap,
+and its sign-off under the release bars had not finished at this commit (its electrical and slack checks had
+passed).
 
 ## Targets and results
 
@@ -70,36 +65,34 @@ f52eeb7), which took the result port off the top's worst paths.
 
 ## Status
 
-Closed at 7edb8ee, the last layout of both levels signed off together: the specification, interface manual and review table; the bit-exact reference
-model with its schedule replay (N = 40 to 52); the full RTL at N = 48; the self-checking testbench passing at both levels;
-sign-off's coverage and mutant bars at both levels; both levels' whole sign-off under the release bars from a
-clean checkout at 7edb8ee (above); the own checks on the same final databases, namely flat timing across the hierarchy at
-SS and FF in both modes, scan shift through every chain of both levels (SCAN PASS), 0 top-level shapes on the
-3,717 reserved M7 tracks, the floorplan check of both levels, the four-state check (XCHECK PASS) and the grid
-stacks' deck test; the hand-off views of both levels by `make views`, with `make check-views` ending as listed
-below and `make check-views-negative` passing; the integration notes and the release note. Closed since: the APB
-register mend with its bench run commit_reset (which fails on the earlier RTL), flat timing failing on any negative
-slack, the supply check, which CI runs and which passes on the tile placed with the supply connection
-(runs/supply-check.rst), and the tile's sign-off under the release bars at ce92b47, at 68455f7 and at 29c7fe5, on a tile built from an empty
-build folder with the supply connection (+10.1 ps at SS, +4.0 ps at FF, runs/release-run-5.rst).
+Closed at 7edb8ee, the last layout of both levels signed off together: the specification, interface manual and
+review table; the bit-exact reference model with its schedule replay (N = 40 to 52); the full RTL at N = 48; the
+self-checking testbench passing at both levels; sign-off's coverage and mutant bars at both levels; both levels'
+whole sign-off under the release bars from a clean checkout at 7edb8ee (above); the own checks on the same final
+databases, namely flat timing across the hierarchy at SS and FF in both modes, scan shift through every chain of
+both levels (SCAN PASS), 0 top-level shapes on the 3,717 reserved M7 tracks, the floorplan check of both levels,
+the four-state check (XCHECK PASS) and the grid stacks' deck test; the hand-off views of both levels by `make
+views`, with `make check-views` ending as listed below and `make check-views-negative` passing; the integration
+notes and the release note. Closed on the RTL with the APB register mend: its bench run commit_reset (which fails
+on the earlier RTL), flat timing failing on any negative slack, the supply check, which CI runs, and the tile's
+sign-off under the release bars, last at e513f36 on a tile built from an empty build folder (+10.1 ps at SS,
++4.0 ps at FF, runs/release-run-7.rst).
 
 Open, and the known limits:
 
-- The top is not signed off with the APB register mend. Its sign-off under the release bars at 29c7fe5 (stage
-  inputs of 68455f7) passed 28 checks, with setup +10.0 ps at SS, hold +16.1 ps at FF, port skew 15.9 ps against
-  48.8 ps, clock slew 48.6 ps, 287.1 mW and IR drop 0.729% (estimates), and failed on the slew of
-  net11545, the scan-enable net of the commit gate's 84 clones, driven by the kit's strongest buffer from one
-  corner of their spread (328.8 ps at FF against 320 ps on 8 sinks), and on the record's endpoint counts, renewed
-  since. The ECO repairs slew on the route before its own and then routes every net afresh, so that net's new
-  route was judged by no repair; at the strongest drive no resize was left. A slew repair stage after the
-  threshold swap (flow/colonia_qrd/slew_eco.tcl, outside the flow, run at 0ecc91a) split the net by place, but its
-  route of the changed nets from the kept wires left 78 router markers (76 spacing, mostly between clock nets and
-  supply rails far from the change, and 2 shorts by the changed nets). Since a43798e the ECO splits such nets
-  before its route of every net (runs/release-run-6.rst).
-- The whole `make signoff` from an empty build folder takes about 8 h on an idle machine: the tile 3 h 33 min to
-  its final database, its sign-off 1 h 28 to 1 h 36 min beside the top's build, the top about 3 h and its sign-off
-  about 1 h 20 min (runs/release-run-5.rst). The slew repair stage added 1 h 18 min to the top in
-  runs/release-run-6.rst.
+- The top is not signed off with the APB register mend. Its last sign-off, under the release bars at 29c7fe5,
+  passed 28 checks and failed two: the slew of the scan-enable net of the commit gate's clones, driven by the
+  kit's strongest buffer (328.8 ps at FF against 320 ps on 8 sinks, signoff/pending), and the record's count of
+  endpoints under exceptions, renewed since (runs/release-run-6.rst). Since a43798e the top's ECO splits each data
+  net of that buffer whose sinks read over 70% of the slew limit ahead of its route of every net; the top built
+  with it at e513f36 has 0 router markers and no slew, capacitance or fanout violator on sign-off's parasitics at
+  its threshold swap; its sign-off, the own layout checks and flat timing had not finished at this commit
+  (runs/release-run-7.rst). The hand-off views of a layout with the mend have not been built.
+- flow/colonia_qrd/slew_eco.tcl, a slew repair stage after the threshold swap that the flow no longer runs, stays
+  in the tree outside the build and CI; it ran at 0ecc91a (runs/release-run-6.rst).
+- The whole `make signoff` from an empty build folder takes about 7 h on an idle machine: the tile 2 h 30 min to
+  its final database, its sign-off 1 h 28 min beside the top's build, the top about 2 h 45 min, its sign-off
+  about 1 h 20 min and flat timing about 30 min (runs/release-run-7.rst).
 - The models' earliest clock to output is their latest, because a model has one arc a pin: a parent reads hold on
   a level's outputs up to 15.4 ps late in the tile and 39.7 ps in the top at SS. Hold across the tile's edge is
   judged by flat timing, and the integration notes give the chip the margins to keep. `make check-views` fails
@@ -107,11 +100,11 @@ Open, and the known limits:
   paths are bounded by `set_max_delay -ignore_clock_latency`, which no model arc can hold, so the chip must
   constrain them as the block's SDC does (runs/views-check.rst).
 - Every stage that adds cells connects their supply pins before it saves its database, and CI fails on any
-  supply pin of the placed tile on no net (`make check-supply`). The layouts signed off so far were built before
-  that change: their placed, routed and ECO databases have supply pins on no net, and their final databases have
-  none (runs/supply-check.rst). The change leaves the tile as it was through global route (the same slack and
-  wirelength), but a layout at the commit that carries it has not yet been built and signed off.
-- Hold margins are thin inside the tile: +4.0 ps at FF in its sign-off at 68455f7 (+3.0 ps at 7edb8ee) and +2.3 ps in flat timing at 7edb8ee.
+  supply pin of the placed tile on no net (`make check-supply`). The tile signed off at e513f36 carries that
+  connection; the layout of both levels signed off at 7edb8ee was built before it, so its placed, routed and ECO
+  databases have supply pins on no net, and its final databases have none (runs/supply-check.rst).
+- Hold margins are thin inside the tile: +4.0 ps at FF in its sign-off at e513f36 (+3.0 ps at 7edb8ee) and +2.3 ps
+  in flat timing at 7edb8ee.
 - The top's ECO repairs hold 30 ps over the SDC's at every endpoint, because its route of every net took 10 to
   16 ps of hold on a few paths. That buffered 5,078 endpoints and added 5,592 BUFx2, 7% of the top's cell area
   (runs/release-run-2.rst). A margin set endpoint by endpoint would cost less.
