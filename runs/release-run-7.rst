@@ -80,3 +80,14 @@ on the same parasitics. The top reached its final database at 11:15, 1 h 48 min 
 The top's sign-off under the release bars started on that final database at 11:16, beside the own layout checks,
 with `make views` started by hand at 11:39 beside it. Its electrical check (slew, capacitance and fanout at every
 corner) and its slack check had passed when this record was first written.
+
+The top's sign-off under the release bars passed (its drc check took 3,054 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS colonia_qrd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own layout checks ran beside it (check-floorplan: all rules hold at both levels; check-supply: every supply pin
+on its supply at both levels; 0 top-level shapes on the 3,717 reserved M7 tracks; SCAN PASS at both levels). Flat
+timing and `make check-views` were running when the working session ended, at 14:30; their results are not in
+this record, and the README's figures were not yet renewed from this run.

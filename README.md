@@ -22,8 +22,9 @@ bars (**SIGNOFF PASS**, 28 checks), last at e513f36 in a run of `make signoff SI
 empty build folder (runs/release-run-7.rst). The top's last sign-off with the mend, at 29c7fe5, failed on the slew
 of one scan-enable net (328.8 ps at FF against 320 ps, listed in signoff/pending). Since a43798e the top's ECO
 splits such nets; the top built at e513f36 reads no slew violator on sign-off's parasitics at its threshold swap,
-and its sign-off under the release bars had not finished at this commit (its electrical and slack checks had
-passed).
+and its sign-off under the release bars at e513f36 passed (**SIGNOFF PASS colonia_qrd: 30 passed**,
+runs/release-run-7.rst). Flat timing and the hand-off views' check of that layout had not finished at this
+commit, and the figures in the table below are still release 1.0's.
 
 ## Targets and results
 
