@@ -81,13 +81,13 @@ sign-off under the release bars, last at e513f36 on a tile built from an empty b
 
 Open, and the known limits:
 
-- The top is not signed off with the APB register mend. Its last sign-off, under the release bars at 29c7fe5,
+- The top with the APB register mend signed off at e513f36; before that, its sign-off, under the release bars at 29c7fe5,
   passed 28 checks and failed two: the slew of the scan-enable net of the commit gate's clones, driven by the
   kit's strongest buffer (328.8 ps at FF against 320 ps on 8 sinks, signoff/pending), and the record's count of
   endpoints under exceptions, renewed since (runs/release-run-6.rst). Since a43798e the top's ECO splits each data
   net of that buffer whose sinks read over 70% of the slew limit ahead of its route of every net; the top built
   with it at e513f36 has 0 router markers and no slew, capacitance or fanout violator on sign-off's parasitics at
-  its threshold swap; its sign-off, the own layout checks and flat timing had not finished at this commit
+  its threshold swap, and its sign-off under the release bars passed there; flat timing had not finished at this commit
   (runs/release-run-7.rst). The hand-off views of a layout with the mend have not been built.
 - flow/colonia_qrd/slew_eco.tcl, a slew repair stage after the threshold swap that the flow no longer runs, stays
   in the tree outside the build and CI; it ran at 0ecc91a (runs/release-run-6.rst).
